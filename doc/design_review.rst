@@ -1,0 +1,171 @@
+Design review
+=============
+
+Each row is a fault in the plan, shown by a concrete case that fails, with
+its severity, the fix now in the specification (or why there is none) and the
+test or run that covers it. DR1 to DR9 were found before any design work.
+R10 to R14 are further cases, settled in the Interface document and the
+buffer pipeline model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - Pipeline 0 is saturated at priority 0 and has one aged cell at each of
+       priorities 1 to 7. The aging pass forces 7 cells but leaves its
+       capacity at 20, and the strict pass then grants 20 more at priority 0.
+       The pipeline holds 27 grants for a 20-slot window, so its window
+       overlaps itself or a seventh cell lands in one cycle.
+     - high
+     - Capacity is 20 minus the forced cells before the strict passes.
+     - Assertions in every run (at most 20 cells granted per pipeline, at most
+       ``LANES`` bits of ``out_valid`` per cycle), and test=aging with priority 0
+       saturated.
+   * - DR2
+     - Pipeline 2 has demand 5 at priority 0 and one aged cell at priority 6.
+       The forced cell is granted, and the strict pass grants the same cell
+       again because priority 6 now fits. Cells granted and not sent exceed
+       the cells held, the next demand is -1 and wraps to 63, and the arbiter
+       grants cells that do not exist.
+     - high
+     - The forced cell is taken off its priority's demand before the strict
+       passes, and the partition clamps demand at zero.
+     - Reference-model comparison of every grant (test=arbiter), and test=aging
+       with an aged one-cell queue whose priority then fits.
+   * - DR3
+     - A queue holds one cell X. In the cycle X is dequeued, cell Y arrives
+       for the same queue. The head is loaded from X's empty next field, so Y
+       is stranded or a later dequeue follows X's freed address into another
+       queue. X's completed link word also waits in the pending store for an
+       address that is already free.
+     - high
+     - The enqueue of the same cycle is a third bypass source. Y becomes head
+       and tail, and X's completed word is dropped, not written.
+     - Buffer pipeline model (``make model``), which reaches this case,
+       and test=one_cell with arrivals timed to every dequeue.
+   * - DR4
+     - ``out_ready`` falls in cycle c. The output register holds, but the read
+       pipeline sees the stall a cycle later, so the capture flop overwrites
+       a cell and the read issued in c returns with nowhere to go. Separately,
+       952 - 700 - 29 = 223 ps cannot carry ``out_ready`` to a clock-gate
+       enable whose branch spans 270 um.
+     - high
+     - Egress handshake with a ready latency of one, ``out_ready`` drives one
+       flop only, and an egress FIFO as deep as the read pipeline plus one
+       sits before the output register. Grants left unsent at the end of the
+       window are dropped.
+     - test=backpressure with ``out_ready`` low for 1, 2, 5 and 50 cycles in
+       mid-traffic, checking loss, order and the lane limit, and partition timing
+       of ``out_ready``.
+   * - DR5
+     - 200 cells queued in bank 0 leave over 200 cycles, so link macro 0 is
+       never idle. The first new cell of every queue whose tail is in bank 0
+       completes a bank-0 link word. A pending buffer of a few entries fills,
+       and ``in_ready`` stays low for up to 200 cycles while bank 1 has room.
+     - medium
+     - The pending store holds one word per queue, indexed by queue. A
+       dequeue slot is given up to drain it only when a queue would need a
+       second word.
+     - Buffer pipeline model (bounded store, no deadlock), and test=bank_drain
+       counting the cycles with ``in_ready`` low.
+   * - DR6
+     - A clock trunk along the strip taps the end columns far apart (786 um
+       in the first floorplan, 846 um in the present one), about 160 ps at
+       the slow corner. Port registers sit about 80 ps either side of the
+       mean, outside 5% of the period, and column 0 really has 640 ps for its
+       ``in_*`` paths. Clock pins on one partition edge also put one row
+       140 um further from the strip than the other.
+     - high
+     - ``core_clk`` runs to the strip and through a balanced H-tree to the
+       eight partition clock pins, each at mid-height of its west edge.
+     - Flat timing across the hierarchy at the slow and fast corners (own
+       script), and skew at the port registers of all eight partitions (own
+       script and sign-off).
+   * - DR7
+     - A 250 x 140 um partition holds 12,640 um2 of macros and 4,900 um2 of
+       synthesized cells, 50.1%. After scan and 8 to 24% growth to routing
+       it is at 53 to 56%, and with the reduced outline (250 x 132.7 um) at
+       56 to 59%, above the 55% allowed.
+     - high
+     - The partition is sized for placed cells at 270 x 140 um, and the top
+       at 1,140 x 366 um (3.1:1). SRAM clocks are tapped ahead of their
+       launching flops so that the write inputs need no hold buffers.
+     - Own utilization script in CI on the placed partition in both outlines,
+       and the hold-buffer count in the run record.
+   * - DR8
+     - The ring's last stage sits at the west end. Its clock carries the top
+       tree's insertion delay (about 250 ps), and the word then crosses
+       1,040 um to the east pins, while ``core_clk_out`` is a plain branch.
+       Against 952 - 400 - 29 = 523 ps at the pin the path misses by about
+       170 ps.
+     - medium
+     - Ring stages next to the west pins, in the middle of the strip and next
+       to the east pins. The forwarded clocks leave the tree at the depth of
+       the east output registers.
+     - Top timing of ``ring_out_*`` and ``pt_out_*`` against the forwarded
+       clocks at the slow and fast corners, and test=ring.
+   * - DR9
+     - The sizing rule turns to 6 pipelines once a partition passes about
+       30,900 placed cells (at 31,000, eight give 267,000 and six 205,000).
+       The write port is then held to 2,688 Gb/s, and two rows of three give
+       an outline far from 3:1 (about 2.3:1 with the present partition)
+       after the south pins were fixed. The top's own logic also has only
+       about 3,000 of its 19,000 cells once port buffers and repeaters are
+       counted.
+     - medium
+     - None to the rule, because ``PIPELINES`` is the sizing parameter and 6
+       is accepted. The count is now defined as placed cells estimated at the
+       first synthesis, the limits hold 400 Gb/s per pipeline, and a change
+       to 6 comes with a new top floorplan before placement.
+     - Cell counts and the choice of ``PIPELINES`` in the first synthesis run
+       record.
+   * - R10
+     - All six lanes are full and ``out_ready`` is low for one cycle. A
+       pipeline's held cell would leave in the next cycle beside the six
+       cells that own that cycle's slots, so seven cells reach the write
+       port.
+     - high
+     - A pipeline sends only in its own granted slots. A held cell waits in
+       the egress FIFO for the pipeline's next owned slot.
+     - test=stall (one-cycle stalls at full load), and the lane-limit assertion
+       in every run.
+   * - R11
+     - The cell forced by aging has a low priority, so it is sent last in its
+       window and is the first to go when a slot is lost to a stall. A
+       granted queue has its age cleared, so the age starts again every
+       epoch and the cell never leaves.
+     - medium
+     - In each window one cell of every granted priority is sent first,
+       lowest priority first, and the rest follow in strict priority order.
+     - test=aging with ``out_ready`` stalls, checking that every forced cell
+       leaves.
+   * - R12
+     - A dequeue slot given up to drain a pending link word loses a granted
+       slot. One such loss per epoch in the cluster gives 3,198.7 Gb/s,
+       under the 3,200 Gb/s target.
+     - high
+     - Cells are read ahead of their send slots into the egress FIFO, so a
+       drain cycle uses a read cycle that the pipeline does not need (at full
+       load a pipeline sends in 15 of 20 cycles).
+     - test=workload (``FIGURE write_gbps``) and test=bank_drain.
+   * - R13
+     - Cell A is dequeued while its completed link word is still pending. A's
+       address is freed and reused by a cell of another queue, and the stale
+       word is then written over the new cell's link.
+     - high
+     - A queue's pending entry is cleared in the cycle its cell is dequeued.
+     - Buffer pipeline model (``make model``) and test=bank_drain.
+   * - R14
+     - Every ring cycle carries a word, so a configuration read finds no free
+       word for its reply.
+     - medium
+     - Every word takes a fixed 8 cycles (``RING_LATENCY``), which covers the
+       slowest configuration read, and the reply is merged into the request's
+       own word.
+     - test=ring with a word in every cycle and reads of every target.

@@ -1,0 +1,467 @@
+Obernai-IBA ingress cluster
+===========================
+
+The cluster is the ingress buffer and fair-share PFC arbiter of one eighth of
+a 25.6 Tb/s switch, built in ASAP7 for a 1.05 GHz core clock. Eight ingress
+pipelines each take one 64-byte cell per cycle from the parser, keep it in one
+of 32 queues and send it to the traffic manager's write port in slots that a
+central arbiter grants once per 20-cycle epoch. The write port takes six cells
+per cycle for the whole cluster, so the arbiter hands out 120 slots an epoch.
+The top also serves a 64-bit configuration ring and carries a neighbour's
+576-bit read bus on that bus's own clock.
+
+We harden one pipeline as the partition ``ingress_pipe`` and place it eight
+times in the top ``ingress_cluster``. What the ports and registers show is
+given in the Interface document, and this plan points to its sections instead
+of repeating them.
+
+=====================================================  =========================================
+item                                                   name
+=====================================================  =========================================
+partition, hardened, 8 instances                       ``ingress_pipe``
+top                                                    ``ingress_cluster``
+core clock, 1.05 GHz (0.952 ns)                        ``core_clk``
+pass-through clock, 1.1 GHz (0.909 ns), asynchronous   ``pt_clk``
+forwarded clocks, east edge                            ``core_clk_out``, ``pt_clk_out``
+resets, asynchronous, active low                       ``core_rst_n``, ``pt_rst_n``
+partition reset, synchronous, from a top flop          ``rst_n``
+modes                                                  ``func``, ``shift`` (``scan_en`` and
+                                                       ``test_mode`` high, clocks at 10 ns)
+sizing parameter                                       ``PIPELINES``, 8 planned, 6 accepted
+=====================================================  =========================================
+
+Port names keep the prefixes ``in_``, ``out_``, ``pfc_``, ``ring_in_``,
+``ring_out_``, ``pt_in_``, ``pt_out_``, ``scan_in`` and ``scan_out``, and at
+the partition also ``arb_`` and ``cfg_``, because the limits match on them.
+
+Partition
+---------
+
+Units and pipelines
+~~~~~~~~~~~~~~~~~~~
+
+Cells enter the partition on its south edge and leave on its north edge, and
+the units follow that flow. Ingress logic fills the band south of the macro
+row and egress logic the band north of it. The buffer holds 512 cells in two
+banks of 256, each with a 256-bit free bitmap, and the 32 queues are linked
+lists with head, tail and count.
+
+A cell is written in this order:
+
+1. Input register and a one-entry skid, so that ``in_ready`` leaves from a
+   flop. Queue number ``{priority, port}`` from the metadata, and two
+   (266,256) SEC-DED codes over the 512 data bits.
+2. Free address from the bank that is not read in this cycle. Each bank's
+   find-first runs a cycle ahead of its use.
+3. Data write into that bank's four 256x128 macros. The link word of the
+   queue's previous tail, held in flops (32 x 52 bits), is now complete.
+4. The completed word waits in the pending store, one entry per queue, until
+   its bank's link macro is idle.
+
+A cell is read in this order:
+
+1. Slot check and choice of queue in the send order.
+2. Link read of the head (the pointer chase).
+3. Data read one cycle later, from a registered address.
+4. Bank select and capture in the channel between the two banks.
+5. SEC-DED check and correction, bit 543 set on an uncorrectable error.
+6. Egress FIFO, as deep as the read pipeline plus one, and output register.
+
+The queue manager sits next to the link macros. It tracks occupancy against
+the XOFF and XON thresholds, runs one pause timer per port and priority and
+sends the PFC messages. Demand is registered at the end of phase 0, and the
+grant loaded at the end of phase 17 drives the next epoch's send window. The
+configuration registers are reached over the ``cfg_`` bus from the top.
+
+Reads run ahead of the send slots, and the delay from slot to ``out_valid`` is
+fixed at ``SEND_OFFSET`` (Interface, section Epochs, demand and grants).
+
+The pointer chase is the partition's only loop through a macro. The link
+``rd_out`` of either bank goes through bank select and the bypass back to the
+link ``addr_in`` in one cycle, so that one queue can be dequeued on
+consecutive cycles. The bypass has three sources besides the macro: the
+pending store, the tail register and the enqueue of the same cycle. The SRAM
+view gives 218 ps from clock to ``rd_out`` and 50 ps of setup, both typical
+only, and sign-off derates such an instance by 10%. That leaves
+952 - 29 - 240 - 55 = 628 ps for bank select, bypass and wire (estimate,
+typical-only SRAM model). The data macros stay out of this loop because their
+address is registered.
+
+Macro row
+~~~~~~~~~
+
+===================  ==========  ====  ==========  ==============================================
+macro                size (um)   each  area (um2)  content
+===================  ==========  ====  ==========  ==============================================
+``fakeram_256x128``  16.72 x 84  8     11,235.8    cell data, four macros (512 bits) per bank
+``fakeram_256x64``   16.72 x 42  2     1,404.5     link word per cell (next pointer, descriptor,
+                                                   check bits)
+total                            10    12,640.3
+===================  ==========  ====  ==========  ==============================================
+
+The sizes are those of the kit's LEF views. Each macro has all its signal
+and supply pins on M4, the signal pins along its west edge (the long side),
+and obstructs M1 to M4 over its whole area.
+
+The macros form one row across the middle of the partition as five facing
+pairs. In each pair, bank 0 is placed FN and bank 1 N, so that their pin edges
+face each other across an 18 um logic channel. The channel holds that slice's
+write drivers, bank-select muxes and capture flops, which keeps the bank
+select ahead of the capture flop short. It carries cells, so the 12 um limit
+on plain channels does not apply to it. The backs of neighbouring pairs abut.
+From west to east the pairs are data bits 127:0, data bits 255:128, the link
+pair, data bits 383:256 and data bits 511:384. The link pair is in the centre,
+and the queue manager uses the 42 um of row height that its shorter macros
+leave free.
+
+One pair is 16.72 + 18 + 16.72 = 51.44 um wide, and five pairs take 257.2 um
+of the 270 um width, which leaves 6.4 um of rows at each end. The 84 um row
+leaves a 28 um band for ingress to the south and another for egress to the
+north.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+We size the partition for its placed cells, not for the synthesized netlist.
+The synthesis figure below is the plan's estimate for 27,000 cells and is
+replaced by the figure in the first synthesis run record.
+
+=============================  ==========  =============================================
+item                           area (um2)  basis
+=============================  ==========  =============================================
+standard cells at synthesis    4,900       estimate for 27,000 cells, about 9,000 flops
+scan flops                     +656        9,000 x (0.3645 - 0.2916), SDFHx1 against
+                                           DFFHQNx1
+clock tree, taps and repair    +720        13% of 5,556, the low end of the 8 to 24% seen
+                                           on this kit for a block that meets timing
+placed standard cells          6,300       rounded
+macros                         12,640      table above
+total                          18,940
+=============================  ==========  =============================================
+
+At 50% the partition needs 37,880 um2, so we take 270 x 140 um (37,800 um2,
+50.1%). If growth reaches the top of the range (24% after scan, 6,890 um2 of
+cells), the partition is at 51.7%.
+
+The reduced outline takes 4% of the top's height, 0.04 x 366 = 14.64 um, and
+each row of partitions gives up half of it. The partition becomes
+270 x 132.68 um (35,824 um2). The planned cells then use 52.9% and the worst
+growth 54.5%, both under the 55% allowed there. At 55% there is room for
+0.55 x 35,824 - 12,640 = 7,063 um2 of cells, 44% over the synthesis estimate.
+
+Port budgets
+~~~~~~~~~~~~
+
+The partition's port budgets come from the top's wires. Our first estimate is
+180 ps for a bus that crosses a partition and the strip, from the top's pin to
+the far partition's edge (8 + 140 + 70 = 218 um, about 0.83 ps/um with
+repeaters and port buffers). The south-row and north-row copies are the same
+block, so each port takes the longer of its two routes.
+
+The ``arb_`` and ``cfg_`` ports run between a partition register and a top
+register at the strip's centre. The farthest is a north-row partition in an
+end column, whose pins are in the middle of its north edge. Its wires run
+140 um back over the partition, 35 um into the strip and about 423 um along
+it, about 600 um in all or 500 ps at the same rate. The top register adds about 70 ps of clock-to-output or 30 ps of
+setup (SDFHx1, LVT, slow corner).
+
+==============================  ===  ==================  ====  ==========  ======
+partition ports                 dir  at the top (ps)     wire  budget      left
+==============================  ===  ==================  ====  ==========  ======
+``in_valid``, ``in_data``       in   380 input delay     180   560 input   363
+``in_ready``                    out  475 output delay    180   660 output  263
+``out_valid``, ``out_data``     out  475 output delay    180   660 output  263
+``pfc_*``                       out  430 output delay    180   610 output  313
+``out_ready``                   in   520 input delay     180   700 input   223
+``arb_grant``, ``arb_epoch``    in   70 clock-to-output  500   570 input   353
+``cfg_*`` inputs                in   70 clock-to-output  500   570 input   353
+``arb_demand``, ``cfg_rdata``   out  30 setup            500   530 output  393
+==============================  ===  ==================  ====  ==========  ======
+
+All figures are in ps, and what is left inside the partition is
+952 - 29 - budget. The smallest share is that of ``out_ready``, which is why
+it drives exactly one flop and nothing else. Flat timing across the hierarchy
+checks the sum on every path.
+
+Top
+---
+
+Units
+~~~~~
+
+- The arbiter holds the demand input registers, the aging pass, the eight
+  strict passes, the water fill, the slot schedule and the grant output
+  register, with ``AGE_LIMIT``, the age counters (8 x 8 x 6 bits) and the
+  rotating pointers. It sits in the centre of the strip. The algorithm is
+  given in Interface, section Arbitration.
+- The ring has three stage groups, next to the west pins, in the middle of
+  the strip and next to the east pins. The decode and the ``cfg_`` master are
+  at the middle group. Every word leaves after ``RING_LATENCY`` cycles.
+- The pass-through has two stages of 576 flops on ``pt_clk``, a third of the
+  way in from each end. It never meets core logic.
+- Reset logic has a two-flop synchronizer per domain. Each partition gets
+  ``rst_n`` from a top flop, because ASAP7 scan flops have no asynchronous
+  reset.
+- The epoch counter drives ``arb_epoch`` to every partition.
+- Port buffers and repeaters make up most of the top's cells. Each pipeline
+  has 573 south and 546 north port bits, so the eight need 8,952 port
+  buffers. The 4 x (573 + 546) = 4,476 bits that cross a partition get one
+  repeater each in the strip. With the pass-through, the ring and the
+  ``arb_`` and ``cfg_`` wires that is about 16,000 cells, which leaves about
+  3,000 of the 19,000 for the arbiter, the ring and the stages.
+
+Epoch timeline
+~~~~~~~~~~~~~~
+
+The loop from demand registered to grant loaded is fixed at cycles 0 to 17,
+so extra stages cannot help it. The arbiter does one priority per cycle, and
+only one priority can need the water fill, because that step uses up every
+remaining slot.
+
+========  =========  ===========================================================
+cycle     level      step
+========  =========  ===========================================================
+0         partition  ``arb_demand`` registered
+1         top        demand input register, one wire cycle from the farthest
+                     partition (about 600 um)
+2         top        aging pass, forced cells taken off demand, capacity and
+                     remaining slots
+3 to 10   top        one priority per cycle, full grant when the demand fits
+11 to 13  top        water-fill level search, 2 bits per cycle
+14        top        leftover slots after the rotating pointer
+15        top        start slots by wrap-around over the lanes
+16        top        grant output register
+17        partition  ``arb_grant`` loaded
+========  =========  ===========================================================
+
+Floorplan
+~~~~~~~~~
+
+The top is two rows of four partitions, all in orientation N, with a strip
+for the top logic between the rows. Pipeline ``i`` sits in row ``i / 4``
+(row 0 in the south) and column ``i mod 4`` counted from the west.
+
+=========  ================================================  ==========
+direction  parts (um)                                        total (um)
+=========  ================================================  ==========
+width      12 west + 4 x 270 + 3 x 12 channels + 12 east     1,140
+height     8 south + 140 + 70 strip + 140 + 8 north          366
+=========  ================================================  ==========
+
+The outline is 1,140 x 366 um (0.417 mm2), an aspect ratio of 3.1:1. The
+12 um channels and the west margin carry the clock branches to the
+partitions' west edges. The 8 um margins hold the south and north port
+buffers.
+
+The strip height comes from its horizontal track count. The pass-through and
+the ring run its whole length. The ring is counted twice, because the word on
+its way to the decode and the served word leaving it share the cut beside the
+arbiter. Each pipeline has 170 ``arb_`` and ``cfg_`` wires (48 demand, 48
+grant, 1 epoch and 73 for the ``cfg_`` bus), and at the cut beside the
+arbiter half of the pipelines pass. We count the ``cfg_`` buses per pipeline,
+although address and write data could be shared.
+
+=============================================  =====================
+bus                                            wires at the worst cut
+=============================================  =====================
+``pt_in_data`` to ``pt_out_data``              576
+ring, 2 x 65                                   130
+demand and grant, 4 pipelines x 96             384
+``cfg_`` and ``arb_epoch``, 4 pipelines x 74   296
+total                                          1,386
+=============================================  =====================
+
+The strip routes them horizontally on M4 (0.048 um pitch, 20.8 tracks/um) and
+M6 (0.064 um pitch, 15.6 tracks/um), 36.5 tracks/um together, from the
+technology LEF and the flow's track definitions. We let these buses take 55%
+of the tracks. The flow's global-route adjustment already holds back a
+quarter, and the remaining fifth goes to the strip logic, the M6 straps and
+the taps of the crossing repeaters. The strip needs 1,386 / (0.55 x 36.5) = 69 um, and we
+take 70 um.
+
+Half of the 544-bit buses cross the block. The north row's south-edge ports
+cross the south row, and the south row's north-edge ports cross the north
+row. They run on M7 over the partitions with one repeater each in the strip.
+The north row's ``arb_`` and ``cfg_`` pins face away from the strip, so they
+also cross their own partition.
+
+===================  ==========================================  =========  =====
+over                 bits per partition                          M7 tracks  share
+===================  ==========================================  =========  =====
+south-row partition  573 (``in_*``, ``pfc_*`` of the north row)  4,218      14%
+north-row partition  546 (``out_*`` of the south row) + 170      4,218      17%
+                     (own ``arb_`` and ``cfg_``)
+===================  ==========================================  =========  =====
+
+The track count is 270 / 0.064 um for the partition's width.
+
+M6 over the partitions is left for jogs and the power straps.
+
+Pins are placed over the column of the pipeline they serve. The order on
+every edge is given in the Integration notes, section Pins.
+
+Clocking
+--------
+
+``core_clk`` enters on the west edge at the strip's height and runs along the
+strip's centre line to the root of a balanced H-tree. The tree reaches the
+eight partition clock pins, each at mid-height of the partition's west edge.
+The pins sit at x = 12, 294, 576 and 858 um, so the root is at their centroid
+(x = 435 um, y = 183 um), 135 um west of the arbiter. Every leaf is then
+282 + 141 + 105 = 528 um of wire from the root, and both rows are the same
+distance from the strip. The vertical branches run in the channels west of
+each column.
+
+Each partition builds its own tree from its clock pin. The top's flops and
+the branch to ``core_clk_out`` hang on the same H-tree at matching depth,
+balanced to the partitions' insertion delay as read from their timing views
+(an estimate until the routed views exist). ``core_clk_out`` is taken at the
+depth of the east ring stage, so ``ring_out_*`` travel with it.
+
+At every corner the port registers must stay within 5% of the period of the
+mean clock arrival, 47.6 ps either side. A trunk along the strip fails this.
+Its taps for columns 0 and 3 would be 846 um apart, about 170 ps at the slow
+corner at the rate given under DR6 in the Design review, and the port
+registers would spread about 85 ps either side of the mean.
+
+The macros' clock pins are tapped about 50 ps ahead of the flops that launch
+their inputs, which covers the macros' 50 ps hold time without hold buffers
+(estimate, typical-only SRAM model). The write paths pay those 50 ps from
+their slack, the read paths gain them, and the pointer chase runs from macro
+to macro and is not affected.
+
+``pt_clk`` has a small tree of its own for the two pass-through stages and
+``pt_clk_out``, which is taken at the depth of the second stage.
+
+West inputs and east outputs are timed at the pins. The neighbour sends with
+our clock at our pin, and the east outputs go with the forwarded clocks.
+South and north ports are timed from the mean clock arrival at the
+registers. The first ring and pass-through stages see the insertion delay as
+hold against the pin, so their inputs may need hold padding at the fast
+corner. The count is in the run record.
+
+Scan
+----
+
+Scan is full, with ``scan_en`` and ``test_mode``, and every clock gate is an
+ICG whose test pin is on ``test_mode``.
+
+=========  ===================================  ==============================================
+level      chains                               content
+=========  ===================================  ==============================================
+partition  8 on ``core_clk``                    about 1,100 flops each (9,000 / 8)
+top        16 on ``core_clk`` (chains 0 to 15)  four partition chains and some top flops each,
+                                                about 4,500 flops
+top        2 on ``pt_clk`` (chains 16, 17)      the 1,152 pass-through flops, about 576 each
+=========  ===================================  ==============================================
+
+Top chain ``c`` passes chain ``c mod 8`` of the four partitions in row
+``c / 8``, from west to east, so that 16 x 4 covers all 64 partition chains.
+A lockup latch follows each partition chain, because the partition's flops
+and the top's flops are on different branches of the tree. No chain mixes
+clock domains, and no chain ends on the first stage of a synchronizer.
+
+Power grid
+----------
+
+=========  ============================================  ====  =====================
+level      grid                                          pins  static drop per rail
+=========  ============================================  ====  =====================
+partition  M1 and M2 rails, M4 and M5 straps             M5    1.5%
+top        M6 and M7 straps, rails in strip and margins  M7    1.5%
+=========  ============================================  ====  =====================
+
+The drops of the two levels add, so the specification's 3% per rail is
+shared out as 1.5% in the partition and 1.5% at the top. At 0.7 V each share
+is 10.5 mV. In the partition the M5 straps cross the macro row and join the
+macros' M4 supply pins. The top's M6 straps cross the partitions' M5 pins,
+and its M7 straps share their layer with the crossing buses.
+
+Each 256x128 macro counts 6 mW and each 256x64 macro 3 mW, so the macros of a
+partition draw 8 x 6 + 2 x 3 = 54 mW, or 77 mA at 0.7 V. The flops' clock
+pins alone take about 7 mW (9,000 x 0.75 fJ at 1.05 GHz, from the typical Liberty).
+Until the workload has given the logic's power, we plan the grid for as much
+again as the macros, about 108 mW or 155 mA per partition and 1.24 A for the
+eight. The measured figure comes from the power run record.
+
+Layers and threshold voltage
+----------------------------
+
+- Partitions route signals and supplies on M1 to M5.
+- The top routes on M1 to M7 in the strip, margins and channels, and on M6
+  and M7 only over the partitions.
+- The H-tree uses M6 and M7 at double width and spacing.
+- SLVT cells are at most 28% of the cells at each level, measured on the
+  final netlist by our own script. LVT is free.
+
+Reduced outline
+---------------
+
+The traffic manager's write block may take a strip of 4% of the top's height
+along the north edge. The reduced top is 1,140 x 351.36 um (3.2:1), built
+from the same frozen function.
+
+- Each row of partitions gives up 7.32 um, so the partition is
+  270 x 132.68 um at up to 55% (arithmetic in Partition outline). The strip
+  and channels keep their sizes.
+- The south row keeps its place, so every south pin keeps its coordinates.
+- West and east pins lie in the band from 148 to 210.68 um above the south
+  edge. That band is inside the strip in both outlines (148 to 218 um in the
+  base, 140.68 to 210.68 um in the reduced one), so those pins keep their
+  layer and coordinates. The band is also inside the lower 90% of the edge.
+- North pins move down with the edge and are spread again in the same order.
+
+The pin comparison between the two revisions must show no moved pin outside
+the north edge.
+
+Sizing ``PIPELINES``
+--------------------
+
+At the first synthesis we count each level's cells, add the port buffers,
+repeaters and the growth from scan, tree and repair, and set ``PIPELINES`` to
+whichever of 8 and 6 brings the cluster nearest 235,000 placed cells. With a
+partition of P cells and a top of about 19,000, the two are equally near when
+8P + 19,000 - 235,000 = 235,000 - 6P - 19,000, that is at P = 30,857. Eight
+therefore stays unless a partition passes about 30,900 placed cells.
+
++-----------------------------+-----------+---------+---------+---------------+
+| placed cells                | partition | top     | cluster | ``PIPELINES`` |
++=============================+===========+=========+=========+===============+
+| plan estimate               | 27,000    | 19,000  | 235,000 | 8             |
++-----------------------------+-----------+---------+---------+---------------+
+| measured at first synthesis | from the synthesis run record                 |
++-----------------------------+-----------------------------------------------+
+
+Either value meets the limits, which hold 400 Gb/s per pipeline. With 8 the
+write port's 6 lanes give 6 x 512 bit x 1.05 GHz = 3,225.6 Gb/s, and
+3,200 Gb/s needs 119.05 of the 120 slots of an epoch, so the cluster must
+not lose one slot per epoch (119 give 3,198.7 Gb/s). With 6 the port has 5
+lanes and 2,688 Gb/s. Six pipelines also need a new top floorplan (two rows
+of three, wider partitions) before placement.
+
+Decisions
+---------
+
+The architecture left these points open. The Interface document settles
+them, and the Design review gives the case behind each.
+
+- Egress slots. A pipeline raises ``out_valid`` only in cycles of its own
+  granted slots. A cell held by ``out_ready`` waits in the egress FIFO for
+  the pipeline's next owned slot (R10).
+- Send order. In each window a pipeline first sends one cell of every
+  granted priority, lowest priority first, then the rest in strict priority
+  order with round robin over the ports (R11).
+- Read-ahead. Cells are read ahead of their send slots into the egress FIFO,
+  so a cycle spent draining a pending link word uses a read cycle that the
+  pipeline does not need (R12).
+- Pending link words. A queue's pending entry is cleared in the cycle its
+  cell is dequeued, so a stale word never reaches a reused address (R13).
+  The buffer pipeline model (``make model``) checks this.
+- Ring latency. Every word leaves after ``RING_LATENCY = 8`` cycles, which
+  covers the slowest configuration read, and the reply travels in the
+  request's own word (R14).
+- Ring write against an internal update. When both hit one register in the
+  same cycle, the ring write wins and the internal update of that cycle is
+  lost.
+- Reset alignment. Every pipeline raises ``in_ready`` for the first time in
+  the same cycle after a core reset, and epoch 0 begins in that cycle.

@@ -1,0 +1,34 @@
+include = "signoff/ingress_cluster.limits.toml"
+design = "designs/ingress_cluster.json"
+patience = 4
+
+[files]
+synth = "build/ingress_cluster/1_synth.v"
+odb = "build/ingress_cluster/6_final.odb"
+gds = "build/ingress_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ingress_cluster/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ingress_cluster/shift.sdc"]
+
+[[macro]]
+name = "ingress_pipe"
+lef = "build/ingress_pipe/views/ingress_pipe.lef"
+gds = "build/ingress_pipe/6_final.gds"
+lib = { slow = "build/ingress_pipe/views/ingress_pipe_SS.lib", fast = "build/ingress_pipe/views/ingress_pipe_FF.lib", typical = "build/ingress_pipe/views/ingress_pipe_TT.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement, through the partitions' own chains"

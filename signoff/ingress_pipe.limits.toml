@@ -1,0 +1,30 @@
+# Ingress pipeline partition: one hardened block, placed eight times
+kind = "block"
+kit = "asap7"
+cells = 54000                      # twice the planned 27,000
+
+[timing]
+max_delay_ns = 0.952               # reset and static inputs settle within one core period
+
+[[timing.clock]]
+name = "core_clk*"
+modes = ["func"]
+period_ns = 0.952                  # 1.05 GHz
+uncertainty_ns = [0.008, 0.029]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0                   # scan shift, 100 MHz
+uncertainty_ns = [0.008, 0.029]
+
+[limits]
+ir_drop_pct = 1.5                  # the partition's share of the 3% per rail
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x128 = 6.0
+macro_mw.fakeram_256x64 = 3.0
