@@ -250,6 +250,9 @@ its phases are 0 to 19.
   the cycle before) is lost, and its cell counts as demand again. A cell that
   was read for a slot and could not be sent waits in the pipeline's egress
   FIFO and is sent first, in the pipeline's next owned slot.
+* Owned slots are used in time order, so a window that wraps (``s+G > 20``)
+  starts with slot 0. A cell counts as sent when it leaves on ``out_*``, so
+  cells read into the egress FIFO are still held for demand and occupancy.
 * Within a window the pipeline sends first one cell of every granted
   priority, lowest priority first, then the rest of the grant in strict
   priority order, and within a priority round robin over the four ports.
@@ -476,10 +479,13 @@ Resets
 ``core_rst_n`` and ``pt_rst_n`` are asynchronous at the pins and are
 synchronized in their own domains. A core reset alone clears every core
 register and the buffer's tables: cells held are lost, ``in_ready``,
-``out_valid``, ``pfc_valid`` and ``ring_out_valid`` are 0 from at most three
+``out_valid``, ``pfc_valid`` and ``ring_out_valid`` are 0 from at most four
 cycles after ``core_rst_n`` falls until the end of reset, and no port accepts
-a transfer. The pass-through keeps running. A pass-through reset alone clears
-both pass-through stages (``pt_out_data`` is 0) and leaves the core running.
+a transfer. The four cycles are the two synchronizer flops, the top's reset
+flop and the synchronous reset of the registers behind it. The pass-through
+keeps running. A pass-through reset alone clears both pass-through stages
+(``pt_out_data`` is 0 from at most four ``pt_clk`` cycles after ``pt_rst_n``
+falls) and leaves the core running.
 After a core reset ends, the first cycle of ``in_ready`` high is cycle ``F``
 above; a cell offered then is accepted, and a ring word arriving in that
 cycle is served.

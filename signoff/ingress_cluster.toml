@@ -32,3 +32,23 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement, through the partitions' own chains"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "pt_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets at the pins, each into a two-flop synchronizer on its own clock"
+
+# In shift every flop is a scan flop, synchronizers included, so the raw reset
+# reaches only the unselected data input of the first stage.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "pt_rst_n"]
+modes = ["shift"]
+reason = "shift mode selects the scan input of every synchronizer stage"
+
+[[crossing]]
+scheme = "static"
+from = ["cluster_id"]
+reason = "a strap, fixed before the core reset ends"
