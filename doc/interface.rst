@@ -246,8 +246,9 @@ its phases are 0 to 19.
   ``F + 20(k+1) + j + SEND_OFFSET`` with ``SEND_OFFSET = 8``. A pipeline with
   grant total ``G`` and start slot ``s`` owns slots ``s`` to ``s+G-1``
   modulo 20, and raises ``out_valid`` only in cycles of its own slots.
-* A granted slot that is not used (no cell ready, or ``out_ready`` was low in
-  the cycle before) is lost, and its cell counts as demand again. A cell that
+* A granted slot that is not used (no cell ready, a read cycle given up to
+  write a waiting link word, or ``out_ready`` low in the cycle before) is
+  lost, and its cell counts as demand again. A cell that
   was read for a slot and could not be sent waits in the pipeline's egress
   FIFO and is sent first, in the pipeline's next owned slot.
 * Owned slots are used in time order, so a window that wraps (``s+G > 20``)
@@ -328,10 +329,18 @@ yet sent). For queue (port, priority p):
 * When the occupancy reaches ``XOFF_THRESHOLD[p]`` while the queue is not
   paused, the queue becomes paused and an XOFF message is sent: ``pfc_port``
   = port, ``pfc_class`` = ``1 << p``, ``pfc_quanta`` = ``PAUSE_QUANTA``.
-* While paused, the message is repeated every ``PAUSE_REFRESH`` cycles (the
-  pause timer).
+* While paused, the message is repeated by the pause timer, every
+  ``PAUSE_REFRESH`` cycles rounded up to a multiple of 32 (the timer is
+  served by the same 32-cycle rotation that sends the messages).
 * When the occupancy falls to ``XON_THRESHOLD[p]`` or below while paused,
   the queue is released and an XON message (``pfc_quanta`` = 0) is sent.
+
+Messages follow the pause state, not its changes: an XOFF that has not
+left when its queue is released is never sent, so no XON follows it, and a
+release cancels a refresh that is due. ``PAUSE_QUANTA`` must cover more than
+the refresh period plus the 40-cycle message bound, or a MAC can resume
+between refreshes (the reset values give about 352,000 cycles of pause
+against 1,064).
 
 A message is one cycle of ``pfc_valid`` high. At most one message leaves per
 cycle, chosen round robin over the 32 queues, so a message may wait up to 32
