@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design and bench at both levels, the partition's flow
-# through global placement, early sign-off of every level, and the floorplan
-# and scan targets on the placed partition.
+# Landing checks: lock, design, bench and mutants, the partition's flow through
+# placement, early sign-off of every level, and the floorplan, scan and SLVT
+# targets on the placed partition.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,14 +42,19 @@ step "signoff function, ingress_cluster" verdict build/ci/function_cluster.log \
 step "signoff function, ingress_pipe" verdict build/ci/function_pipe.log \
   signoff/ingress_pipe.toml --only lock,design --out build/signoff/ci_function_pipe
 
-# FLOW THROUGH GLOBAL PLACEMENT
-step "flow ingress_pipe to global placement" make ci-flow THREADS="$threads"
-step "floorplan and scan targets, ingress_pipe" make check-floorplan-pipe
-step "synthesis ingress_cluster" make synth-cluster THREADS="$threads"
+# FLOW THROUGH PLACEMENT
+# The partition is placed in full (global and detailed), because the floorplan
+# check judges halos on legal positions and the top reads its abstract.
+step "flow ingress_pipe through placement and abstract" make pipe-place pipe-abstract THREADS="$threads"
+step "floorplan and scan targets, ingress_pipe" env ODB=build/ingress_pipe/3_place.odb \
+  SETTINGS=flow/ingress_pipe/setup.tcl SCAN_REQUIRED=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step "SLVT share, ingress_pipe" env DESIGN=build/ingress_pipe/3_place.odb \
+  openroad -no_init -no_splash -exit scripts/check_slvt.tcl
+step "synthesis ingress_cluster" make top-synth THREADS="$threads"
 
 # EARLY SIGN-OFF
 step "signoff early, ingress_pipe" verdict build/ci/early_pipe.log \
-  signoff/ingress_pipe.toml --early build/ingress_pipe/3_1_gpl.odb --out build/signoff/ci_early_pipe
+  signoff/ingress_pipe.toml --early build/ingress_pipe/3_place.odb --out build/signoff/ci_early_pipe
 step "signoff early, ingress_cluster" verdict build/ci/early_cluster.log \
   signoff/ingress_cluster.toml --early build/ingress_cluster/1_synth.v --out build/signoff/ci_early_cluster
 

@@ -7,6 +7,7 @@ packages=()
 command -v make >/dev/null || packages+=(make)
 command -v tclsh >/dev/null || packages+=(tcl)
 command -v python3 >/dev/null || packages+=(python3)
+command -v xvfb-run >/dev/null || packages+=(xvfb)
 if ((${#packages[@]})); then
   apt-get update -qq
   apt-get install -y -qq "${packages[@]}"

@@ -1,6 +1,6 @@
 package arbiter_model;
 
-  localparam int PIPELINES = 8;
+  localparam int PIPELINES = 6;
   localparam int PRIORITIES = 8;
   localparam int LANES = (PIPELINES == 8) ? 6 : 5;
   localparam int EPOCH_CYCLES = 20;

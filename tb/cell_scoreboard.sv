@@ -1,8 +1,12 @@
 package cell_scoreboard;
 
-  localparam int PIPELINES = 8;
+  localparam int PIPELINES = 6;
   localparam int QUEUES = 32;
   localparam int CELL_BITS = 544;
+
+  // Arrays of queues get a power-of-two row count. Verilator 5.046 applies push_back and pop_front on a
+  // range-checked element to an empty copy and writes that back, which wipes the queue at 6 rows.
+  localparam int PIPELINE_ROWS = 1 << $clog2(PIPELINES);
 
   // Cell content is a function of its serial number, so any corrupted bit shows at egress.
   function automatic logic [31:0] scramble(logic [31:0] value);
@@ -29,7 +33,7 @@ package cell_scoreboard;
 
   class cell_tracker;
 
-    int unsigned expected [PIPELINES][QUEUES][$];
+    int unsigned expected [PIPELINE_ROWS][QUEUES][$];
     int unsigned accepted;
     int unsigned delivered;
 

@@ -3,6 +3,7 @@
 module ingress_cluster_tb;
 
   localparam int PIPELINES = arbiter_model::PIPELINES;
+  localparam int PIPELINE_ROWS = cell_scoreboard::PIPELINE_ROWS;   // arrays of queues, see the scoreboard
   localparam int PRIORITIES = arbiter_model::PRIORITIES;
   localparam int LANES = arbiter_model::LANES;
   localparam int QUEUES = 32;
@@ -130,7 +131,7 @@ module ingress_cluster_tb;
   int unsigned offer_serial [PIPELINES];
   int offer_queue [PIPELINES];
   bit offer_reserved [PIPELINES];
-  int explicit_cells [PIPELINES][$];
+  int explicit_cells [PIPELINE_ROWS][$];
   int traffic_rate [PIPELINES];                  // percent of cycles with a new cell
   int traffic_weight [PIPELINES][PRIORITIES];
   int traffic_ports [PIPELINES];                 // mask of ports used
@@ -197,8 +198,8 @@ module ingress_cluster_tb;
 
   // window records of the window being sent
   int window_number = -1;
-  int window_slots [PIPELINES][$];
-  int window_priorities [PIPELINES][$];
+  int window_slots [PIPELINE_ROWS][$];
+  int window_priorities [PIPELINE_ROWS][$];
 
   // coverage and figures
   int windows_exact = 0;
@@ -541,8 +542,8 @@ module ingress_cluster_tb;
 
     // demand of every pipeline, then two grants, every epoch
     if (synced && monitor_arbiter && !core_in_reset) begin
-      if (phase >= 18 || phase <= 5) begin
-        epoch = epoch_of(cycle) - ((phase <= 5) ? 1 : 0);
+      if (phase >= 18 || phase <= PIPELINES - 3) begin
+        epoch = epoch_of(cycle) - ((phase <= PIPELINES - 3) ? 1 : 0);
         if (epoch >= 0) begin
           pipeline = (phase + 2) % EPOCH;
           word = ring_word(cluster_id, 1'b0, 1'b0, TOP_TARGET, 8 + pipeline, 48'h0);
@@ -1432,6 +1433,17 @@ module ingress_cluster_tb;
     while (phase_of(cycle + 1) != phase);
   endtask
 
+  function automatic logic [PIPELINES-1:0] pipeline_bit(int pipeline);
+    return PIPELINES'(1) << pipeline;
+  endfunction
+
+  function automatic void drop_ready(int at, logic [PIPELINES-1:0] pipelines);
+    if (out_ready_drop.exists(at))
+      out_ready_drop[at] |= pipelines;
+    else
+      out_ready_drop[at] = pipelines;
+  endfunction
+
   function automatic void set_traffic(int pipeline, int rate, int weights [PRIORITIES], int ports = 4'hF);
     traffic_rate[pipeline] = rate;
     traffic_weight[pipeline] = weights;
@@ -1649,12 +1661,12 @@ module ingress_cluster_tb;
     set_age_limit(uniform_limit(1));
     for (int round = 0; round < 2; round++) begin
       weights = '{1, 0, 0, 0, 0, 0, 0, 0};
-      for (int i = 0; i < 6; i++)
+      for (int i = 0; i < LANES; i++)
         set_traffic(i, 100, weights);
       step(4 * EPOCH);
       for (int n = 0; n < 7; n++) begin
         until_phase(3);
-        send_cell(6 + n % 2, 1 + n, n % 4);
+        send_cell(LANES + n % (PIPELINES - LANES), 1 + n, n % 4);
         if (n == 3 + round)
           stop_traffic();
       end
@@ -1698,7 +1710,7 @@ module ingress_cluster_tb;
     drain();
 
     // one pipeline reads every cycle for many epochs while all its queues receive
-    out_ready_base = 8'hFE;
+    out_ready_base = ~pipeline_bit(0);
     for (int n = 0; n < 320; n++)
       send_cell(0, (n / 4) % PRIORITIES, n % 4);
     while (explicit_cells[0].size() != 0)
@@ -1717,11 +1729,11 @@ module ingress_cluster_tb;
     drain();
 
     // full buffer behind a stopped write port, then no loss on release
-    out_ready_base = 8'hFE;
+    out_ready_base = ~pipeline_bit(0);
     weights = '{1, 1, 1, 1, 1, 1, 1, 1};
     set_traffic(0, 100, weights);
     set_traffic(3, 50, weights);
-    set_traffic(6, 50, weights);
+    set_traffic(PIPELINES - 2, 50, weights);
     peak = 0;
     for (int n = 0; n < 640; n++) begin
       step();
@@ -1742,6 +1754,8 @@ module ingress_cluster_tb;
   task automatic test_backpressure();
     int weights [PRIORITIES];
     int lengths [4] = '{1, 2, 5, 50};
+    logic [PIPELINES-1:0] mixed;
+    mixed = pipeline_bit(0) | pipeline_bit(2) | pipeline_bit(PIPELINES - 3) | pipeline_bit(PIPELINES - 1);
     weights = '{2, 1, 1, 1, 1, 1, 1, 1};
     all_traffic(85, weights);
     out_ready_base = '1;
@@ -1754,30 +1768,73 @@ module ingress_cluster_tb;
         out_ready_drop[cycle + 1 + c] = '1;
       step(lengths[n] + 4 * EPOCH + 3);
       for (int c = 0; c < lengths[n]; c++)
-        out_ready_drop[cycle + 1 + c] = 8'h01 << n;
+        out_ready_drop[cycle + 1 + c] = pipeline_bit(n);
       step(lengths[n]);
     end
     // long stalls of every pipeline at other phases, each with cells held in the egress FIFO
     for (int n = 0; n < 4; n++) begin
       step(4 * EPOCH + 5 * n);
       for (int c = 0; c < 50; c++)
-        out_ready_drop[cycle + 1 + c] = (n % 2 == 0) ? 8'hFF : 8'hA5;
+        out_ready_drop[cycle + 1 + c] = (n % 2 == 0) ? '1 : mixed;
       step(50);
     end
     step(3 * EPOCH);
     drain();
 
-    // equal grants fill every lane: a held cell must wait for its own next slot
+    // saturated demand fills every lane: a held cell must wait for its own next slot
     weights = '{1, 0, 0, 0, 0, 0, 0, 0};
     all_traffic(100, weights);
     step(6 * EPOCH);
     for (int n = 0; n < 6; n++) begin
-      int window_cycle;
+      int window;
+      int grant_slot;
+      int reachable;
+      int straight;
+      int wrapped;
+      int first;
+      int last;
       until_phase(SEND_OFFSET);
-      // pipeline 3 owns slots 5 to 19: drop ahead of slot 6 + 2n, and ahead of its last slot
-      window_cycle = cycle + 1;
-      out_ready_drop[window_cycle + ((n == 5) ? 18 : 5 + 2 * n)] = 8'h08;
-      out_ready_drop[window_cycle + 9 + n] = 8'h40;
+      window = epoch_of(cycle + 1);
+      grant_slot = (window - 1) % 8;
+
+      // The drops are placed from the grant of this window, which is known once the demand reads are back.
+      while (history_epoch[grant_slot] != window - 1 && cycle < window_start(window) + EPOCH / 2)
+        step();
+      if (history_epoch[grant_slot] != window - 1) begin
+        fail($sformatf("grant of window %0d still unknown in its slot %0d", window, cycle - window_start(window)));
+        continue;
+      end
+      reachable = cycle + 1 - window_start(window);
+
+      // one window ending in this epoch, one wrapping into slot 0
+      straight = -1;
+      wrapped = -1;
+      for (int i = 0; i < PIPELINES; i++) begin
+        first = history_start[grant_slot][i];
+        last = first + history_total[grant_slot][i] - 1;
+        if (last < EPOCH && last >= reachable + 2 && (straight < 0 || history_total[grant_slot][i] > history_total[grant_slot][straight]))
+          straight = i;
+        if (last >= EPOCH && first < EPOCH - 1 && wrapped < 0)
+          wrapped = i;
+      end
+      if (straight < 0 || wrapped < 0) begin
+        fail($sformatf("window %0d has no window to stop inside (straight %0d, wrapped %0d)", window, straight, wrapped));
+        continue;
+      end
+
+      // ahead of a slot inside the straight window, in the last round ahead of its last slot
+      first = history_start[grant_slot][straight];
+      last = first + history_total[grant_slot][straight] - 1;
+      first = (first > reachable) ? first : reachable;
+      if (n == 5 || first + 2 * n > last - 1)
+        drop_ready(window_start(window) + last - 1, pipeline_bit(straight));
+      else
+        drop_ready(window_start(window) + first + 2 * n, pipeline_bit(straight));
+
+      // ahead of a slot inside the wrapped window
+      first = history_start[grant_slot][wrapped] - 1;
+      first = (first > reachable) ? first : reachable;
+      drop_ready(window_start(window) + ((first + n < EPOCH - 1) ? first + n : EPOCH - 2), pipeline_bit(wrapped));
       step(EPOCH);
     end
     step(2 * EPOCH);
@@ -1802,7 +1859,7 @@ module ingress_cluster_tb;
     ring_read(1, 3);
     ring_read(1, 17);
     ring_wait();
-    out_ready_base = 8'b1101_1101;
+    out_ready_base = ~(pipeline_bit(1) | pipeline_bit(5));
     weights = '{1, 1, 1, 1, 0, 0, 0, 0};
     set_traffic(2, 30, weights);
     set_traffic(4, 30, weights);
@@ -1892,7 +1949,7 @@ module ingress_cluster_tb;
     for (int n = 0; n < 12; n++) begin
       until_phase(SEND_OFFSET - 1);
       // pipeline 0 always starts its window in slot 0
-      out_ready_drop[cycle + 1] = 8'h01;
+      out_ready_drop[cycle + 1] = pipeline_bit(0);
       step(2);
     end
     xon_cycle = -1;
@@ -1943,20 +2000,22 @@ module ingress_cluster_tb;
 
   task automatic test_ecc();
     int weights [PRIORITIES];
+    int other;
     weights = '{1, 1, 1, 1, 1, 1, 1, 1};
     out_ready_base = '1;
+    other = PIPELINES - 2;
     for (int i = 0; i < PIPELINES; i++)
-      if (i != 2 && i != 6)
+      if (i != 2 && i != other)
         set_traffic(i, 40, weights);
     step(4 * EPOCH);
     ecc_case(2, 1, 37);
     ecc_case(2, 1, 300);
-    ecc_case(6, 1, 511);
+    ecc_case(other, 1, 511);
     ecc_case(2, 2, 200);
-    ecc_case(6, 2, 421);
+    ecc_case(other, 2, 421);
     // clean cells after the errors leave untouched and are not counted
     set_traffic(2, 40, weights);
-    set_traffic(6, 40, weights);
+    set_traffic(other, 40, weights);
     step(6 * EPOCH);
     drain();
     for (int i = 0; i < PIPELINES; i++) begin
@@ -1964,9 +2023,9 @@ module ingress_cluster_tb;
       ring_read(i, 20);
     end
     ring_write(2, 19, 48'h1);
-    ring_write(6, 20, 48'h0);
+    ring_write(other, 20, 48'h0);
     ring_read(2, 19);
-    ring_read(6, 20);
+    ring_read(other, 20);
     ring_wait();
   endtask
 
@@ -2006,7 +2065,7 @@ module ingress_cluster_tb;
       else if (choice < 68)
         word = ring_word(cluster_id, 1'b0, 1'b0, TOP_TARGET, $urandom_range(31), {$urandom, $urandom});
       else if (choice < 74)
-        word = ring_word(cluster_id, $urandom_range(1), 1'b0, 8 + $urandom_range(6), $urandom_range(127), {$urandom, $urandom});
+        word = ring_word(cluster_id, $urandom_range(1), 1'b0, PIPELINES + $urandom_range(14 - PIPELINES), $urandom_range(127), {$urandom, $urandom});
       else if (choice < 82)
         word = ring_word(cluster_id ^ 3'($urandom_range(1, 7)), $urandom_range(1), 1'b0, target, address, {$urandom, $urandom});
       else if (choice < 90)
@@ -2084,12 +2143,12 @@ module ingress_cluster_tb;
       step(14);
       pt_reset_request_n = 1'b1;
       step(6 * EPOCH);
-      if (cells_out - sent_before < 6 * EPOCH * 4)
+      if (cells_out - sent_before < 6 * EPOCH * (LANES - 2))
         fail($sformatf("only %0d cells left during the pass-through reset", cells_out - sent_before));
     end
 
     // second core reset with the write port stopped
-    out_ready_base = 8'h0F;
+    out_ready_base = pipeline_bit(PIPELINES / 2) - 1'b1;
     step(2 * EPOCH + 5);
     offer_during_reset = 1'b1;
     ring_stream = 1'b1;
@@ -2116,6 +2175,8 @@ module ingress_cluster_tb;
       seed = 1;
     void'($urandom(seed));
     watchdog_cycles = 9000;
+    if (cell_scoreboard::PIPELINES != PIPELINES)
+      fail($sformatf("scoreboard has %0d pipelines, arbiter model %0d", cell_scoreboard::PIPELINES, PIPELINES));
     tracker = new();
     model = new();
     shadow_reset();
