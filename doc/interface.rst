@@ -374,6 +374,13 @@ and, for a read, the register value in ``data``.
    * - 47:0
      - write data, or read data on the way out
 
+A word that enters on ``ring_in_*`` in cycle ``t`` is served in cycle
+``t+2`` for a top register and ``t+3`` for a pipeline register (the pipeline
+sees ``cfg_valid`` then, and its read data is merged into the word in cycle
+``t+6``). ``LAST_DEMAND`` and ``LAST_GRANT`` change in phase 17 of each
+epoch, and ``AGE_LIMIT`` is sampled in phase 15 for the aging pass of the
+next epoch.
+
 A word for this cluster with an unused target or address is returned with
 ``done`` set and, for a read, zero data. A write takes effect in the cycle
 after the word is served; a read returns the value before any write carried
