@@ -1314,8 +1314,6 @@ module ingress_cluster_tb;
 
   // CORE MONITOR
   task automatic monitor_core();
-    if (core_clk_out !== 1'b0)
-      fail("core_clk_out does not follow core_clk");
     monitor_reset();
     detect_first_ready();
     monitor_ingress();
@@ -1325,6 +1323,25 @@ module ingress_cluster_tb;
     monitor_ring();
     epoch_after_monitors();
     record_history();
+  endtask
+
+  // The low phase is sampled away from the falling edge, where the monitors run.
+  task automatic forwarded_core_clock();
+    forever begin
+      @(negedge core_clk);
+      #(core_period * 0.2);
+      if (core_clk_out !== 1'b0)
+        fail("core_clk_out does not follow core_clk");
+    end
+  endtask
+
+  task automatic forwarded_pt_clock();
+    forever begin
+      @(negedge pt_clk);
+      #(pt_period * 0.2);
+      if (pt_clk_out !== 1'b0)
+        fail("pt_clk_out does not follow pt_clk");
+    end
   endtask
 
   task automatic core_cycles();
@@ -1365,8 +1382,6 @@ module ingress_cluster_tb;
         pt_in_data[32*n +: 32] = $urandom;
       pt_history[pt_cycle % 8] = pt_in_data;
       #(pt_period * 0.4);
-      if (pt_clk_out !== 1'b0)
-        fail("pt_clk_out does not follow pt_clk");
       expected = pt_history[(pt_cycle + 6) % 8];
       // no latency is given for the pass-through reset: a two-flop synchronizer and the stage itself
       if (pt_in_reset) begin
@@ -2194,7 +2209,9 @@ module ingress_cluster_tb;
       core_clock();
       pt_clock();
       core_cycles();
+      forwarded_core_clock();
       pt_cycles();
+      forwarded_pt_clock();
       watchdog();
     join_none
 
