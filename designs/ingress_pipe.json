@@ -1,25 +1,85 @@
 {
   "top": "ingress_pipe",
-  "files": ["rtl/common/clock_gate.sv", "rtl/common/sram_256x128.sv", "rtl/common/sram_256x64.sv", "rtl/pipe/pipe_secded_pkg.sv", "rtl/pipe/*.sv"],
+  "files": [
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x128.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/pipe/pipe_secded_pkg.sv",
+    "rtl/pipe/ingress_pipe.sv",
+    "rtl/pipe/pipe_buffer.sv",
+    "rtl/pipe/pipe_config.sv",
+    "rtl/pipe/pipe_egress.sv",
+    "rtl/pipe/pipe_free_list.sv",
+    "rtl/pipe/pipe_ingress.sv",
+    "rtl/pipe/pipe_queue_manager.sv",
+    "rtl/pipe/pipe_scheduler.sv",
+    "rtl/pipe/pipe_secded_check.sv",
+    "rtl/pipe/pipe_secded_encode.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.952, "target_ns": 0.952}
+    {
+      "port": "core_clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ingress_cluster_tb",
-    "files": ["rtl/common/clock_buffer.sv", "rtl/common/reset_sync.sv", "rtl/top/*.sv", "tb/arbiter_model.sv", "tb/cell_scoreboard.sv", "tb/ingress_cluster_tb.sv"],
+    "files": [
+      "rtl/common/clock_buffer.sv",
+      "rtl/common/reset_sync.sv",
+      "rtl/top/adder_pkg.sv",
+      "rtl/top/arbiter_ages.sv",
+      "rtl/top/arbiter_fill.sv",
+      "rtl/top/cluster_arbiter.sv",
+      "rtl/top/config_ring.sv",
+      "rtl/top/ingress_cluster.sv",
+      "rtl/top/passthrough_stage.sv",
+      "rtl/top/ring_stage.sv",
+      "tb/arbiter_model.sv",
+      "tb/cell_scoreboard.sv",
+      "tb/ingress_cluster_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.pipeline[0].u_pipe",
-    "plusargs": ["+test=workload", "+test=arbiter", "+test=buffer", "+test=backpressure", "+test=pfc", "+test=ecc", "+test=ring", "+test=reset"]
+    "plusargs": [
+      "+test=workload",
+      "+test=arbiter",
+      "+test=buffer",
+      "+test=backpressure",
+      "+test=pfc",
+      "+test=ecc",
+      "+test=ring",
+      "+test=reset"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/arbiter_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ingress_pipe/setup.tcl", "sdc": ["constraints/ingress_pipe/func.sdc"]},
-  "goal": {"figure": "bench_write_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ingress_pipe/setup.tcl",
+    "sdc": [
+      "constraints/ingress_pipe/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_write_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -5,7 +5,9 @@ Each row is a fault in the plan, shown by a concrete case that fails, with
 its severity, the fix now in the specification (or why there is none) and the
 test or run that covers it. DR1 to DR9 were found before any design work.
 R10 to R14 are further cases, settled in the Interface document and the
-buffer pipeline model.
+buffer pipeline model. The cases are stated for the eight-pipeline plan in
+which they were found. The cluster now has six pipelines (DR9), and every fix
+holds for six.
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +78,18 @@ buffer pipeline model.
        counting the cycles with ``in_ready`` low.
    * - DR6
      - A clock trunk along the strip taps the end columns far apart (786 um
-       in the first floorplan, 846 um in the present one), about 160 ps at
-       the slow corner. Port registers sit about 80 ps either side of the
-       mean, outside 5% of the period, and column 0 really has 640 ps for its
+       in the first floorplan, 846 um in the eight-pipeline one), about
+       160 ps at the slow corner. Port registers sit about 80 ps either side
+       of the mean, outside 5% of the period, and column 0 really has 640 ps for its
        ``in_*`` paths. Clock pins on one partition edge also put one row
        140 um further from the strip than the other.
      - high
      - ``core_clk`` runs to the strip and through a balanced H-tree to the
-       eight partition clock pins, each at mid-height of its west edge.
+       six partition clock pins, each at mid-height of its west edge. A trunk
+       in the six-pipeline floorplan would tap the end columns 704 um apart,
+       about 140 ps, and still fail.
      - Flat timing across the hierarchy at the slow and fast corners (own
-       script), and skew at the port registers of all eight partitions (own
+       script), and skew at the port registers of all six partitions (own
        script and sign-off).
    * - DR7
      - A 250 x 140 um partition holds 12,640 um2 of macros and 4,900 um2 of
@@ -93,8 +97,10 @@ buffer pipeline model.
        it is at 53 to 56%, and with the reduced outline (250 x 132.7 um) at
        56 to 59%, above the 55% allowed.
      - high
-     - The partition is sized for placed cells at 270 x 140 um, and the top
-       at 1,140 x 366 um (3.1:1). SRAM clocks are tapped ahead of their
+     - The partition is sized for placed cells, first at 270 x 140 um and,
+       after the first synthesis (DR9), at 340.416 x 126.09 um (48.8% before
+       clock tree and repair, 51.6% in the reduced outline). The top is
+       1,064.6 x 338.85 um (3.14:1). SRAM clocks are tapped ahead of their
        launching flops so that the write inputs need no hold buffers.
      - Own utilization script in CI on the placed partition in both outlines,
        and the hold-buffer count in the run record.
@@ -114,7 +120,7 @@ buffer pipeline model.
      - The sizing rule turns to 6 pipelines once a partition passes about
        30,900 placed cells (at 31,000, eight give 267,000 and six 205,000).
        The write port is then held to 2,688 Gb/s, and two rows of three give
-       an outline far from 3:1 (about 2.3:1 with the present partition)
+       an outline far from 3:1 (about 2.3:1 with the 270 x 140 um partition)
        after the south pins were fixed. The top's own logic also has only
        about 3,000 of its 19,000 cells once port buffers and repeaters are
        counted.
@@ -123,8 +129,15 @@ buffer pipeline model.
        is accepted. The count is now defined as placed cells estimated at the
        first synthesis, the limits hold 400 Gb/s per pipeline, and a change
        to 6 comes with a new top floorplan before placement.
-     - Cell counts and the choice of ``PIPELINES`` in the first synthesis run
-       record.
+
+       The case happened. Run record R01 puts a partition at about 48,000
+       placed cells, so ``PIPELINES`` is 6 with five write lanes
+       (2,688 Gb/s). The partitions grew to 340.416 x 126.09 um, and the top
+       is two rows of three at 1,064.6 x 338.85 um (3.14:1). The top's own
+       logic came to about 8,800 cells at synthesis, against the 3,000
+       planned.
+     - Cell counts and the choice of ``PIPELINES`` in run record R01, and the
+       top's cell count in its placement record.
    * - R10
      - All six lanes are full and ``out_ready`` is low for one cycle. A
        pipeline's held cell would leave in the next cycle beside the six
@@ -152,7 +165,8 @@ buffer pipeline model.
      - high
      - Cells are read ahead of their send slots into the egress FIFO, so a
        drain cycle uses a read cycle that the pipeline does not need (at full
-       load a pipeline sends in 15 of 20 cycles).
+       load a pipeline sends in 15 of 20 cycles). With six pipelines about 10
+       of the 100 slots an epoch are spare, and the fix stays.
      - test=workload (``FIGURE write_gbps``) and test=bank_drain.
    * - R13
      - Cell A is dequeued while its completed link word is still pending. A's

@@ -2,11 +2,15 @@ Integration notes
 =================
 
 ``ingress_cluster`` is one of the switch's eight ingress clusters. It is a
-hard block of 1,140 x 366 um in ASAP7, with eight hardened ``ingress_pipe``
-partitions inside, and it uses M1 to M7. A reduced revision of
-1,140 x 351.36 um gives the north 4% of the height to the traffic manager's
-write block. Both revisions come from the same frozen function and are
-proved equivalent.
+hard block of 1,064.6 x 338.85 um in ASAP7, with six hardened
+``ingress_pipe`` partitions inside, and it uses M1 to M7. A reduced revision
+of 1,064.6 x 325.3 um gives the north 4% of the height to the traffic
+manager's write block. Both revisions come from the same frozen function and
+are proved equivalent.
+
+The block has six pipelines (``PIPELINES = 6``), so the per-pipeline buses are
+six fields wide and the traffic manager's write port sees at most five cells
+per cycle (``LANES = 5``, 2,688 Gb/s).
 
 Views
 -----
@@ -35,8 +39,8 @@ every arc.
 Pins
 ----
 
-Pipeline ``i`` is placed in row ``i / 4`` (row 0 in the south) and column
-``i mod 4`` from the west, and its south and north pins lie within that
+Pipeline ``i`` is placed in row ``i / 3`` (row 0 in the south) and column
+``i mod 3`` from the west, and its south and north pins lie within that
 column. Per-pipeline buses are packed vectors with pipeline 0 in the low bits.
 Within a bus, bits run in ascending order from west to east on the south and
 north edges and from south to north on the west and east edges.
@@ -51,12 +55,12 @@ north edges and from south to north on the west and east edges.
    * - south
      - M5
      - For each column from the west, first the south-row pipeline ``c``,
-       then the north-row pipeline ``c + 4``. For each pipeline:
+       then the north-row pipeline ``c + 3``. For each pipeline:
        ``in_valid``, ``in_data``, ``in_ready``, ``pfc_valid``, ``pfc_port``,
        ``pfc_class``, ``pfc_quanta``.
    * - north
      - M5
-     - For each column from the west, first the north-row pipeline ``c + 4``,
+     - For each column from the west, first the north-row pipeline ``c + 3``,
        then the south-row pipeline ``c``. For each pipeline: ``out_valid``,
        ``out_data``, ``out_ready``.
    * - west
@@ -71,9 +75,13 @@ north edges and from south to north on the west and east edges.
        ``ring_out_data``, ``pt_clk_out``, ``pt_out_data``. The bits of
        ``pt_out_data`` alternate between M4 and M6.
 
-West and east pins lie between 148 and 210.68 um above the south edge, a band
-that the top's logic strip covers in both revisions. Coordinates are in the
-LEF.
+The clock, reset, strap, scan and ring pins on the west and east edges lie
+in the strip, between 134.73 and 197.34 um above the south edge, a band that
+the strip covers in both revisions. The pass-through pins need more room than
+the strip has, so they run beside the partition rows on M6, from 5% to 90% of
+the base height (16.9 to 305.0 um). The reduced outline is 325.3 um tall, so
+every west and east pin keeps its layer and coordinates in both revisions.
+Coordinates are in the LEF.
 
 Clocks
 ------
@@ -104,7 +112,7 @@ Resets
 ``core_rst_n`` and ``pt_rst_n`` are asynchronous and active low, and each is
 synchronized inside its own domain.
 
-- A core reset stops every core port within three cycles of ``core_rst_n``
+- A core reset stops every core port within four cycles of ``core_rst_n``
   falling. Cells held in the buffer are lost, and ring words that arrive or
   are in flight are lost. The pass-through keeps running.
 - A pass-through reset clears both pass-through stages, so ``pt_out_data``
@@ -126,9 +134,9 @@ the target and bits 54:48 the register.
 ======  ==============  ====================================================
 target  addresses       registers
 ======  ==============  ====================================================
-15      0x00 to 0x17    top registers ``AGE_LIMIT``, ``EPOCH_COUNT``,
+15      0x00 to 0x15    top registers ``AGE_LIMIT``, ``EPOCH_COUNT``,
                         ``LAST_DEMAND[i]`` and ``LAST_GRANT[i]``
-0 to 7  0x00 to 0x3F    registers of pipeline ``i``, with the PFC thresholds
+0 to 5  0x00 to 0x3F    registers of pipeline ``i``, with the PFC thresholds
                         and pause settings, ECC injection and counters,
                         ``BUFFER_FREE`` and ``QUEUE_COUNT[q]``
 ======  ==============  ====================================================
@@ -145,15 +153,15 @@ to the specification's 3% per rail measured from those pins, shared out as
 1.5% in the partitions and 1.5% in the top's grid. Any drop in the chip's
 grid above M7 comes on top of that.
 
-Each 256x128 macro is counted at 6 mW and each 256x64 macro at 3 mW, 432 mW
-for the 80 macros. The grid is planned for about 155 mA per partition, an
+Each 256x128 macro is counted at 6 mW and each 256x64 macro at 3 mW, 324 mW
+for the 60 macros. The grid is planned for about 155 mA per partition, an
 allowance of twice the macros' share until the power run on the workload
 gives the measured figure.
 
 Reduced outline
 ---------------
 
-The reduced revision is 14.64 um lower. Only north pins move. They follow the
+The reduced revision is 13.55 um lower. Only north pins move. They follow the
 north edge down and are spread again in their order along it. Every west,
 south and east pin keeps its layer and coordinates, and the pin comparison
 built by ``make views`` must show no moved pin outside the north edge. The
@@ -162,6 +170,7 @@ strip is given up only once the traffic manager's side approves it.
 Open items
 ----------
 
-The design is not signed off. Cell counts, timing, IR drop, power and the
-choice of ``PIPELINES`` come from the run records under ``runs/``, and the
-README lists the targets against the measured results.
+The design is not signed off. ``PIPELINES`` was set to 6 at the first
+synthesis (run record R01). Placed cell counts, timing, IR drop and power come
+from the run records under ``runs/``, and the README lists the targets against
+the measured results.

@@ -3,9 +3,11 @@ Interface
 
 This is what the cluster shows at its ports and registers. A testbench can be
 written from it alone. Times are in ``core_clk`` cycles unless stated.
-``PIPELINES`` is 8 (6 is accepted). ``LANES`` is 6 with 8 pipelines and 5
-with 6, and an epoch has ``SLOTS = 20 * LANES`` write slots. Pipeline ``i``
-uses bit field ``i`` of every per-pipeline bus (pipeline 0 in the low bits).
+``PIPELINES`` is 6 in this implementation (8 was planned, and the RTL still
+elaborates with 8). ``LANES`` is 5 with 6 pipelines and 6 with 8, and an
+epoch has ``SLOTS = 20 * LANES`` write slots (100 with 6 pipelines).
+Pipeline ``i`` uses bit field ``i`` of every per-pipeline bus (pipeline 0 in
+the low bits).
 
 Top ports
 ---------
@@ -238,9 +240,9 @@ its phases are 0 to 19.
 * At the end of phase 0 every pipeline registers its demand: per priority,
   the cells that it holds (accepted and not yet sent) minus the cells already
   granted to it and not yet sent, clamped at 0 and saturated at 63.
-* The arbiter turns the eight demands into grants. The grant is loaded by
-  the pipeline at the end of phase 17 of the same epoch, 18 cycles after the
-  demand was registered (cycles 0 to 17).
+* The arbiter turns the demands of all pipelines into grants. The grant is
+  loaded by the pipeline at the end of phase 17 of the same epoch, 18 cycles
+  after the demand was registered (cycles 0 to 17).
 * The grant of epoch ``k`` governs the send window of epoch ``k+1``. Slot
   ``j`` (0 to 19) of that window is output cycle
   ``F + 20(k+1) + j + SEND_OFFSET`` with ``SEND_OFFSET = 8``. A pipeline with
@@ -294,7 +296,8 @@ pipeline ``i`` and priority ``p`` from the demands ``d[i][p]``:
 2. Aging: ``f[i][p] = 1`` when ``AGE_LIMIT[p] != 0``,
    ``age[i][p] >= AGE_LIMIT[p]`` and ``d[i][p] > 0``, else 0. Then
    ``d[i][p] -= f[i][p]``, ``c[i] -= sum over p of f[i][p]`` and
-   ``R -= sum of all f``. At most 64 cells are forced, so they always fit.
+   ``R -= sum of all f``. At most ``8 * PIPELINES`` cells are forced (48 with
+   6 pipelines), fewer than ``SLOTS``, so they always fit.
 3. For ``p = 0`` to ``7``: ``e[i] = min(d[i][p], c[i])``.
 
    * If ``sum e <= R``: ``w[i][p] = e[i]``.

@@ -2,23 +2,24 @@ Obernai-IBA ingress cluster
 ===========================
 
 The cluster is the ingress buffer and fair-share PFC arbiter of one eighth of
-a 25.6 Tb/s switch, built in ASAP7 for a 1.05 GHz core clock. Eight ingress
+a 25.6 Tb/s switch, built in ASAP7 for a 1.05 GHz core clock. Six ingress
 pipelines each take one 64-byte cell per cycle from the parser, keep it in one
 of 32 queues and send it to the traffic manager's write port in slots that a
-central arbiter grants once per 20-cycle epoch. The write port takes six cells
-per cycle for the whole cluster, so the arbiter hands out 120 slots an epoch.
+central arbiter grants once per 20-cycle epoch. The write port takes five cells
+per cycle for the whole cluster, so the arbiter hands out 100 slots an epoch.
 The top also serves a 64-bit configuration ring and carries a neighbour's
 576-bit read bus on that bus's own clock.
 
-We harden one pipeline as the partition ``ingress_pipe`` and place it eight
-times in the top ``ingress_cluster``. What the ports and registers show is
-given in the Interface document, and this plan points to its sections instead
-of repeating them.
+We harden one pipeline as the partition ``ingress_pipe`` and place it six
+times in the top ``ingress_cluster``. We planned eight pipelines and six write
+lanes, and the first synthesis moved the cluster to six (section Sizing
+``PIPELINES``). What the ports and registers show is given in the Interface
+document, and this plan points to its sections instead of repeating them.
 
 =====================================================  =========================================
 item                                                   name
 =====================================================  =========================================
-partition, hardened, 8 instances                       ``ingress_pipe``
+partition, hardened, 6 instances                       ``ingress_pipe``
 top                                                    ``ingress_cluster``
 core clock, 1.05 GHz (0.952 ns)                        ``core_clk``
 pass-through clock, 1.1 GHz (0.909 ns), asynchronous   ``pt_clk``
@@ -27,7 +28,7 @@ resets, asynchronous, active low                       ``core_rst_n``, ``pt_rst_
 partition reset, synchronous, from a top flop          ``rst_n``
 modes                                                  ``func``, ``shift`` (``scan_en`` and
                                                        ``test_mode`` high, clocks at 10 ns)
-sizing parameter                                       ``PIPELINES``, 8 planned, 6 accepted
+sizing parameter                                       ``PIPELINES``, 6 (8 planned)
 =====================================================  =========================================
 
 Port names keep the prefixes ``in_``, ``out_``, ``pfc_``, ``ring_in_``,
@@ -115,55 +116,62 @@ and the queue manager uses the 42 um of row height that its shorter macros
 leave free.
 
 One pair is 16.72 + 18 + 16.72 = 51.44 um wide, and five pairs take 257.2 um
-of the 270 um width, which leaves 6.4 um of rows at each end. The 84 um row
-leaves a 28 um band for ingress to the south and another for egress to the
-north.
+of the 340.416 um width, which leaves 41.6 um of rows for logic at each end.
+The 84 um row leaves a 21 um band for ingress to the south and another for
+egress to the north.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
 We size the partition for its placed cells, not for the synthesized netlist.
-The synthesis figure below is the plan's estimate for 27,000 cells and is
-replaced by the figure in the first synthesis run record.
+We first estimated 27,000 placed cells (6,300 um2) and took 270 x 140 um.
+The first synthesis came out far larger, and the outline is now set from
+measured areas.
 
 =============================  ==========  =============================================
 item                           area (um2)  basis
 =============================  ==========  =============================================
-standard cells at synthesis    4,900       estimate for 27,000 cells, about 9,000 flops
-scan flops                     +656        9,000 x (0.3645 - 0.2916), SDFHx1 against
-                                           DFFHQNx1
-clock tree, taps and repair    +720        13% of 5,556, the low end of the 8 to 24% seen
-                                           on this kit for a block that meets timing
-placed standard cells          6,300       rounded
+standard cells at synthesis    6,487       42,403 cells, 10,497 flops (run record R01)
+placed standard cells          7,756       47,838 cells on the 270 x 140 um outline
+                                           (run record R01)
+placed standard cells          8,300       about 51,000 cells in a trial placement on
+                                           the present outline, to be confirmed by the
+                                           partition's placement record
 macros                         12,640      table above
-total                          18,940
+total                          20,940      placed cells on the present outline and macros
 =============================  ==========  =============================================
 
-At 50% the partition needs 37,880 um2, so we take 270 x 140 um (37,800 um2,
-50.1%). If growth reaches the top of the range (24% after scan, 6,890 um2 of
-cells), the partition is at 51.7%.
+We take 340.416 x 126.09 um (788 sites of 0.432 um by 467 rows of 0.27 um,
+42,923 um2). The placed cells and macros use 20,940 / 42,923 = 48.8% before
+clock tree and repair. The width comes from the top's aspect ratio with two
+rows of three (section Floorplan), the height from the area.
 
-The reduced outline takes 4% of the top's height, 0.04 x 366 = 14.64 um, and
-each row of partitions gives up half of it. The partition becomes
-270 x 132.68 um (35,824 um2). The planned cells then use 52.9% and the worst
-growth 54.5%, both under the 55% allowed there. At 55% there is room for
-0.55 x 35,824 - 12,640 = 7,063 um2 of cells, 44% over the synthesis estimate.
+The reduced outline takes 4% of the top's height, 0.04 x 338.85 = 13.55 um,
+and each row of partitions gives up half of it, about 6.78 um. The partition
+becomes 340.416 x 119.3 um (40,612 um2), and the same 20,940 um2 use 51.6%,
+under the 55% allowed there. At 55% there is room for
+0.55 x 40,612 - 12,640 = 9,697 um2 of cells, 17% over the placed figure, for
+the clock tree and repair. Their growth is measured in the placement record.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The partition's port budgets come from the top's wires. Our first estimate is
-180 ps for a bus that crosses a partition and the strip, from the top's pin to
-the far partition's edge (8 + 140 + 70 = 218 um, about 0.83 ps/um with
-repeaters and port buffers). The south-row and north-row copies are the same
-block, so each port takes the longer of its two routes.
+The partition's port budgets come from the top's wires. We allow 180 ps for a
+bus that crosses a partition and the strip, from the top's pin to the far
+partition's edge, at about 0.83 ps/um with repeaters and port buffers. The
+south-row and north-row copies are the same block, so each port takes the
+longer of its two routes. The budgets were derived on the eight-pipeline
+floorplan and are kept. In the present one the crossing is
+8.64 + 126.09 + 69.39 = 204 um, about 170 ps, so the 180 ps allowance still
+holds.
 
 The ``arb_`` and ``cfg_`` ports run between a partition register and a top
 register at the strip's centre. The farthest is a north-row partition in an
 end column, whose pins are in the middle of its north edge. Its wires run
-140 um back over the partition, 35 um into the strip and about 423 um along
-it, about 600 um in all or 500 ps at the same rate. The top register adds about 70 ps of clock-to-output or 30 ps of
-setup (SDFHx1, LVT, slow corner).
+126 um back over the partition, 35 um into the strip and 352 um along it,
+about 513 um in all or 426 ps at the same rate. The table keeps the 500 ps
+taken for the 600 um of the eight-pipeline floorplan. The top register adds
+about 70 ps of clock-to-output or 30 ps of setup (SDFHx1, LVT, slow corner).
 
 ==============================  ===  ==================  ====  ==========  ======
 partition ports                 dir  at the top (ps)     wire  budget      left
@@ -191,7 +199,7 @@ Units
 
 - The arbiter holds the demand input registers, the aging pass, the eight
   strict passes, the water fill, the slot schedule and the grant output
-  register, with ``AGE_LIMIT``, the age counters (8 x 8 x 6 bits) and the
+  register, with ``AGE_LIMIT``, the age counters (6 x 8 x 6 bits) and the
   rotating pointers. It sits in the centre of the strip. The algorithm is
   given in Interface, section Arbitration.
 - The ring has three stage groups, next to the west pins, in the middle of
@@ -203,12 +211,16 @@ Units
   ``rst_n`` from a top flop, because ASAP7 scan flops have no asynchronous
   reset.
 - The epoch counter drives ``arb_epoch`` to every partition.
-- Port buffers and repeaters make up most of the top's cells. Each pipeline
-  has 573 south and 546 north port bits, so the eight need 8,952 port
-  buffers. The 4 x (573 + 546) = 4,476 bits that cross a partition get one
-  repeater each in the strip. With the pass-through, the ring and the
-  ``arb_`` and ``cfg_`` wires that is about 16,000 cells, which leaves about
-  3,000 of the 19,000 for the arbiter, the ring and the stages.
+- Port buffers and repeaters make up much of the top's placed cells. Each
+  pipeline has 573 south and 546 north port bits, so the six need 6,714 port
+  buffers. The 3 x (573 + 546) = 3,357 bits that cross a partition get one
+  repeater each in the strip.
+
+The top's own logic came to about 8,800 cells at synthesis (run record R01),
+with 3,453 flops of which 1,152 are the pass-through, against the 3,000 cells
+planned. With port buffers and repeaters a placement gave about 28,900 cells,
+but on the superseded 270 x 140 um partitions. That figure is an estimate,
+and the top's placement record replaces it.
 
 Epoch timeline
 ~~~~~~~~~~~~~~
@@ -223,7 +235,7 @@ cycle     level      step
 ========  =========  ===========================================================
 0         partition  ``arb_demand`` registered
 1         top        demand input register, one wire cycle from the farthest
-                     partition (about 600 um)
+                     partition (about 513 um)
 2         top        aging pass, forced cells taken off demand, capacity and
                      remaining slots
 3 to 10   top        one priority per cycle, full grant when the demand fits
@@ -237,38 +249,41 @@ cycle     level      step
 Floorplan
 ~~~~~~~~~
 
-The top is two rows of four partitions, all in orientation N, with a strip
-for the top logic between the rows. Pipeline ``i`` sits in row ``i / 4``
-(row 0 in the south) and column ``i mod 4`` counted from the west.
+The top is two rows of three partitions, all in orientation N, with a strip
+for the top logic between the rows. Pipeline ``i`` sits in row ``i / 3``
+(row 0 in the south) and column ``i mod 3`` counted from the west.
 
-=========  ================================================  ==========
-direction  parts (um)                                        total (um)
-=========  ================================================  ==========
-width      12 west + 4 x 270 + 3 x 12 channels + 12 east     1,140
-height     8 south + 140 + 70 strip + 140 + 8 north          366
-=========  ================================================  ==========
+=========  ===========================================================  ==========
+direction  parts (um)                                                   total (um)
+=========  ===========================================================  ==========
+width      10 west + 3 x 340.416 + 2 x 11.664 channels + 10 east        1,064.6
+height     8.64 south + 126.09 + 69.39 strip + 126.09 + 8.64 north      338.85
+=========  ===========================================================  ==========
 
-The outline is 1,140 x 366 um (0.417 mm2), an aspect ratio of 3.1:1. The
-12 um channels and the west margin carry the clock branches to the
-partitions' west edges. The 8 um margins hold the south and north port
-buffers.
+The outline is 1,064.6 x 338.85 um (0.361 mm2), an aspect ratio of 3.14:1.
+The partition pitch is 352.08 um, a multiple of 0.432 um so that the
+partitions' pins stay on the top's tracks. The 11.664 um channels and the
+west margin carry the clock branches to the partitions' west edges. The
+8.64 um margins hold the south and north port buffers.
 
 The strip height comes from its horizontal track count. The pass-through and
 the ring run its whole length. The ring is counted twice, because the word on
 its way to the decode and the served word leaving it share the cut beside the
 arbiter. Each pipeline has 170 ``arb_`` and ``cfg_`` wires (48 demand, 48
-grant, 1 epoch and 73 for the ``cfg_`` bus), and at the cut beside the
-arbiter half of the pipelines pass. We count the ``cfg_`` buses per pipeline,
-although address and write data could be shared.
+grant, 1 epoch and 73 for the ``cfg_`` bus), 1,020 for the six. At the cut
+beside the arbiter the end column's two pipelines pass, and at most half the
+wires of the centre column, whose pins lie over the arbiter, so we count
+three pipelines. We count the ``cfg_`` buses per pipeline, although address
+and write data could be shared.
 
 =============================================  =====================
 bus                                            wires at the worst cut
 =============================================  =====================
 ``pt_in_data`` to ``pt_out_data``              576
 ring, 2 x 65                                   130
-demand and grant, 4 pipelines x 96             384
-``cfg_`` and ``arb_epoch``, 4 pipelines x 74   296
-total                                          1,386
+demand and grant, 3 pipelines x 96             288
+``cfg_`` and ``arb_epoch``, 3 pipelines x 74   222
+total                                          1,216
 =============================================  =====================
 
 The strip routes them horizontally on M4 (0.048 um pitch, 20.8 tracks/um) and
@@ -276,8 +291,10 @@ M6 (0.064 um pitch, 15.6 tracks/um), 36.5 tracks/um together, from the
 technology LEF and the flow's track definitions. We let these buses take 55%
 of the tracks. The flow's global-route adjustment already holds back a
 quarter, and the remaining fifth goes to the strip logic, the M6 straps and
-the taps of the crossing repeaters. The strip needs 1,386 / (0.55 x 36.5) = 69 um, and we
-take 70 um.
+the taps of the crossing repeaters. The strip needs
+1,216 / (0.55 x 36.5) = 61 um. We keep it at 69.39 um (257 rows), which
+leaves room for the top logic that came out larger than planned and holds
+the buses at 48% of the tracks.
 
 Half of the 544-bit buses cross the block. The north row's south-edge ports
 cross the south row, and the south row's north-edge ports cross the north
@@ -288,12 +305,12 @@ also cross their own partition.
 ===================  ==========================================  =========  =====
 over                 bits per partition                          M7 tracks  share
 ===================  ==========================================  =========  =====
-south-row partition  573 (``in_*``, ``pfc_*`` of the north row)  4,218      14%
-north-row partition  546 (``out_*`` of the south row) + 170      4,218      17%
+south-row partition  573 (``in_*``, ``pfc_*`` of the north row)  5,319      11%
+north-row partition  546 (``out_*`` of the south row) + 170      5,319      13%
                      (own ``arb_`` and ``cfg_``)
 ===================  ==========================================  =========  =====
 
-The track count is 270 / 0.064 um for the partition's width.
+The track count is 340.416 / 0.064 um for the partition's width.
 
 M6 over the partitions is left for jogs and the power straps.
 
@@ -305,12 +322,13 @@ Clocking
 
 ``core_clk`` enters on the west edge at the strip's height and runs along the
 strip's centre line to the root of a balanced H-tree. The tree reaches the
-eight partition clock pins, each at mid-height of the partition's west edge.
-The pins sit at x = 12, 294, 576 and 858 um, so the root is at their centroid
-(x = 435 um, y = 183 um), 135 um west of the arbiter. Every leaf is then
-282 + 141 + 105 = 528 um of wire from the root, and both rows are the same
-distance from the strip. The vertical branches run in the channels west of
-each column.
+six partition clock pins, each at mid-height of the partition's west edge
+(63.05 um up). The pins sit at x = 10, 362.08 and 714.16 um, so the root is at
+their centroid (x = 362.08 um, y = 169.43 um), 170 um west of the arbiter.
+Both rows are 97.74 um from the strip's centre line. Three columns do not
+split evenly, so the centre column's branch is laid with 352.08 um of extra
+wire in the strip, and every leaf is 352.08 + 97.74 = 449.8 um of wire from
+the root. The vertical branches run in the channels west of each column.
 
 Each partition builds its own tree from its clock pin. The top's flops and
 the branch to ``core_clk_out`` hang on the same H-tree at matching depth,
@@ -320,9 +338,9 @@ depth of the east ring stage, so ``ring_out_*`` travel with it.
 
 At every corner the port registers must stay within 5% of the period of the
 mean clock arrival, 47.6 ps either side. A trunk along the strip fails this.
-Its taps for columns 0 and 3 would be 846 um apart, about 170 ps at the slow
+Its taps for columns 0 and 2 would be 704 um apart, about 140 ps at the slow
 corner at the rate given under DR6 in the Design review, and the port
-registers would spread about 85 ps either side of the mean.
+registers would spread about 70 ps either side of the mean.
 
 The macros' clock pins are tapped about 50 ps ahead of the flops that launch
 their inputs, which covers the macros' 50 ps hold time without hold buffers
@@ -349,14 +367,19 @@ ICG whose test pin is on ``test_mode``.
 =========  ===================================  ==============================================
 level      chains                               content
 =========  ===================================  ==============================================
-partition  8 on ``core_clk``                    about 1,100 flops each (9,000 / 8)
-top        16 on ``core_clk`` (chains 0 to 15)  four partition chains and some top flops each,
-                                                about 4,500 flops
-top        2 on ``pt_clk`` (chains 16, 17)      the 1,152 pass-through flops, about 576 each
+partition  8 on ``core_clk``                    about 1,310 flops each (10,497 / 8, run
+                                                record R01)
+top        16 on ``core_clk`` (chains 0 to 15)  three partition chains and about 140 top flops
+                                                each, about 4,100 flops
+top        2 on ``pt_clk`` (chains 16, 17)      the 1,152 pass-through flops, 576 each
 =========  ===================================  ==============================================
 
-Top chain ``c`` passes chain ``c mod 8`` of the four partitions in row
-``c / 8``, from west to east, so that 16 x 4 covers all 64 partition chains.
+The six partitions have 48 chains. We stitch them as 16 top chains of three
+rather than 12 of four, so the scan ports stay as they were (``scan_in[15:0]``
+on ``core_clk``, ``scan_in[17:16]`` on ``pt_clk``). Top chain ``c`` passes
+chain ``c mod 8`` of the three partitions in row ``c / 8``, from west to east,
+so that 16 x 3 covers all 48 partition chains. The top flops per chain are
+the 2,301 core flops of the synthesis figure (run record R01) spread over 16.
 A lockup latch follows each partition chain, because the partition's flops
 and the top's flops are on different branches of the tree. No chain mixes
 clock domains, and no chain ends on the first stage of a synchronizer.
@@ -379,10 +402,10 @@ and its M7 straps share their layer with the crossing buses.
 
 Each 256x128 macro counts 6 mW and each 256x64 macro 3 mW, so the macros of a
 partition draw 8 x 6 + 2 x 3 = 54 mW, or 77 mA at 0.7 V. The flops' clock
-pins alone take about 7 mW (9,000 x 0.75 fJ at 1.05 GHz, from the typical Liberty).
-Until the workload has given the logic's power, we plan the grid for as much
-again as the macros, about 108 mW or 155 mA per partition and 1.24 A for the
-eight. The measured figure comes from the power run record.
+pins alone take about 8 mW (10,497 x 0.75 fJ at 1.05 GHz, from the typical
+Liberty and the flop count of run record R01). Until the workload has given
+the logic's power, we plan the grid for as much again as the macros, about
+108 mW or 155 mA per partition and 0.93 A for the six. The measured figure comes from the power run record.
 
 Layers and threshold voltage
 ----------------------------
@@ -398,17 +421,22 @@ Reduced outline
 ---------------
 
 The traffic manager's write block may take a strip of 4% of the top's height
-along the north edge. The reduced top is 1,140 x 351.36 um (3.2:1), built
-from the same frozen function.
+along the north edge, 13.55 um. The reduced top is 1,064.6 x 325.3 um
+(3.27:1), built from the same frozen function.
 
-- Each row of partitions gives up 7.32 um, so the partition is
-  270 x 132.68 um at up to 55% (arithmetic in Partition outline). The strip
-  and channels keep their sizes.
+- Each row of partitions gives up about 6.78 um, so the partition is
+  340.416 x 119.3 um at 51.6% of placed cells and macros, up to 55% allowed
+  (arithmetic in Partition outline). The strip and channels keep their sizes.
 - The south row keeps its place, so every south pin keeps its coordinates.
-- West and east pins lie in the band from 148 to 210.68 um above the south
-  edge. That band is inside the strip in both outlines (148 to 218 um in the
-  base, 140.68 to 210.68 um in the reduced one), so those pins keep their
-  layer and coordinates. The band is also inside the lower 90% of the edge.
+- The clock, reset, strap, scan and ring pins on the west and east edges lie
+  in the band from 134.73 to 197.34 um above the south edge, which is inside
+  the strip in both outlines (134.73 to 204.12 um in the base, 127.95 to
+  197.34 um in the reduced one). The pass-through pins run beside the
+  partition rows on M6, from 5% to 90% of the base height (16.9 to 305.0 um),
+  which the reduced outline (325.3 um) still contains. Every west and east
+  pin therefore keeps its layer and coordinates.
+- The partition's west-edge pins (clock, reset and scan) stay in the lower
+  90% of its edge in both partition outlines.
 - North pins move down with the edge and are spread again in the same order.
 
 The pin comparison between the two revisions must show no moved pin outside
@@ -429,15 +457,23 @@ therefore stays unless a partition passes about 30,900 placed cells.
 +=============================+===========+=========+=========+===============+
 | plan estimate               | 27,000    | 19,000  | 235,000 | 8             |
 +-----------------------------+-----------+---------+---------+---------------+
-| measured at first synthesis | from the synthesis run record                 |
-+-----------------------------+-----------------------------------------------+
+| run record R01, 8           | 48,000    | 19,000  | 403,000 |               |
++-----------------------------+-----------+---------+---------+---------------+
+| run record R01, 6           | 48,000    | 19,000  | 307,000 | 6             |
++-----------------------------+-----------+---------+---------+---------------+
 
-Either value meets the limits, which hold 400 Gb/s per pipeline. With 8 the
-write port's 6 lanes give 6 x 512 bit x 1.05 GHz = 3,225.6 Gb/s, and
-3,200 Gb/s needs 119.05 of the 120 slots of an epoch, so the cluster must
-not lose one slot per epoch (119 give 3,198.7 Gb/s). With 6 the port has 5
-lanes and 2,688 Gb/s. Six pipelines also need a new top floorplan (two rows
-of three, wider partitions) before placement.
+A partition came to 42,000 to 47,000 cells at synthesis and about 48,000 to
+51,000 placed, well above the 30,900-cell point, so ``PIPELINES`` is 6. The
+table keeps the plan's 19,000 for the top. The larger top estimate under Top
+(about 28,900) adds about as much to either choice and does not change the
+result.
+
+The limits hold 400 Gb/s per pipeline, 2,400 Gb/s for six. The write port's
+5 lanes give 5 x 512 bit x 1.05 GHz = 2,688 Gb/s, so 2,400 Gb/s needs 89.3
+of the 100 slots of an epoch and about 10 slots an epoch are spare. The
+workload test measures 2,688 Gb/s (``FIGURE write_gbps``) at 6 pipelines.
+Six pipelines came with the new top floorplan (two rows of three, wider
+partitions) before placement.
 
 Decisions
 ---------
