@@ -33,6 +33,15 @@ module ingress_pipe (
   output logic [31:0]  cfg_rdata
 );
 
+  // RESET
+  // rst_n comes from the top's synchronizer across the strip. One local flop
+  // takes it, so the reset tree inside the partition has a whole cycle.
+  logic reset_n;
+
+  always_ff @(posedge core_clk) begin
+    reset_n <= rst_n;
+  end
+
   // ingress to buffer
   logic            stage_valid;
   logic [31:0]     stage_hot;
@@ -92,7 +101,7 @@ module ingress_pipe (
 
   pipe_ingress u_ingress (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .in_valid(in_valid),
     .in_data(in_data),
@@ -113,7 +122,7 @@ module ingress_pipe (
 
   pipe_buffer u_buffer (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .stage_valid(stage_valid),
     .stage_hot(stage_hot),
@@ -141,7 +150,7 @@ module ingress_pipe (
 
   pipe_queue_manager u_queue_manager (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .accept_valid(accept_valid),
     .accept_queue(accept_queue),
@@ -164,7 +173,7 @@ module ingress_pipe (
 
   pipe_scheduler u_scheduler (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .arb_epoch(arb_epoch),
     .arb_grant(arb_grant),
     .arb_demand(arb_demand),
@@ -187,7 +196,7 @@ module ingress_pipe (
 
   pipe_egress u_egress (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .test_mode(test_mode),
     .read_valid(read_valid),
     .read_data(read_data),
@@ -213,7 +222,7 @@ module ingress_pipe (
 
   pipe_config u_config (
     .clk(core_clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_addr(cfg_addr),

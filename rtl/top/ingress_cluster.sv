@@ -35,10 +35,10 @@ module ingress_cluster #(
 
   // RESETS
 
-  // The top's own logic runs from the synchronizer output. The partitions get
-  // a flop one cycle later, and the arbiter's phase is reset to match.
+  // The top's own logic runs from the synchronizer output. Each partition
+  // registers it again on its own side, so its logic leaves reset one cycle
+  // later, and the arbiter's phase is reset to match.
   logic core_reset_n;
-  logic pipe_reset_n;
   logic pt_reset_n;
 
   reset_sync u_core_reset (
@@ -46,10 +46,6 @@ module ingress_cluster #(
     .rst_async_n(core_rst_n),
     .rst_sync_n(core_reset_n)
   );
-
-  always_ff @(posedge core_clk) begin
-    pipe_reset_n <= core_reset_n;
-  end
 
   reset_sync u_pt_reset (
     .clk(pt_clk),
@@ -190,7 +186,7 @@ module ingress_cluster #(
   for (genvar i = 0; i < PIPELINES; i++) begin : pipeline
     ingress_pipe u_pipe (
       .core_clk(core_clk),
-      .rst_n(pipe_reset_n),
+      .rst_n(core_reset_n),
       .scan_en(scan_en),
       .test_mode(test_mode),
       .scan_in(8'h00),
