@@ -1,0 +1,152 @@
+THREADS := 8
+BUILD := build
+
+export FLOW_ROOT := $(CURDIR)
+export FLOW_BUILD := $(CURDIR)/$(BUILD)
+export FLOW_CACHE := $(CURDIR)/$(BUILD)/kit
+export FLOW_THREADS := $(THREADS)
+export FLOW_HOME ?= /opt/orfs/flow
+# ABC hangs when TMPDIR is long
+export TMPDIR := /tmp
+
+PIPE := $(BUILD)/ingress_pipe
+TOP := $(BUILD)/ingress_cluster
+
+PIPE_RTL ?= $(shell tclsh flow/scripts/sources.tcl . ingress_pipe)
+TOP_RTL ?= $(shell tclsh flow/scripts/sources.tcl . ingress_cluster)
+PIPE_SDC ?= constraints/ingress_pipe/func.sdc
+TOP_SDC ?= constraints/ingress_cluster/func.sdc
+
+# A stage is redone when the hash of its inputs changes, not their dates. The note adds the
+# tool versions, the thread count and the check setting, which change results too.
+TOOLS := $(shell yosys -V; openroad -version)
+STAMP = flow/scripts/stamp.sh $@ "$(TOOLS) threads=$(THREADS) checks=$(1)"
+LIBRARY := flow/lib/kit.tcl flow/lib/sources.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/pins.tcl
+SIGNOFF_SDC := /opt/signoff/sdc.tcl
+PIPE_SETUP := flow/ingress_pipe/setup.tcl
+TOP_SETUP := flow/ingress_cluster/setup.tcl
+
+# PIPE_CHECKS=report or TOP_CHECKS=report turns that level's checks into warnings
+PIPE_CHECKS ?= stop
+TOP_CHECKS ?= stop
+
+# $(call run,BLOCK,SDC,RTL,COMMAND,LOG,CHECKS)
+run = mkdir -p $(BUILD)/$(1)/logs && \
+  FLOW_CHECKS=$(6) FLOW_BLOCK=$(1) FLOW_OUT=$(FLOW_BUILD)/$(1) FLOW_SDC=$(CURDIR)/$(2) RTL_FILES="$(3)" \
+  $(4) > $(BUILD)/$(1)/logs/$(5).log 2>&1 \
+  || { tail -n 30 $(BUILD)/$(1)/logs/$(5).log; echo "$(1) $(5) failed, see $(BUILD)/$(1)/logs/$(5).log"; exit 1; }
+YOSYS := yosys -c
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+# The GUI needs an X display: Debian's xvfb gives one
+PICTURE := timeout 600 xvfb-run -a openroad -no_init -no_splash -gui -threads $(THREADS)
+
+.DELETE_ON_ERROR:
+.PHONY: all pipe top place ci-flow early model bench clean-pipe clean-top FORCE \
+  pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract \
+  top-synth top-floorplan top-gplace top-place
+
+all: place
+
+place: pipe top
+
+# INGRESS_PIPE
+pipe: pipe-place pipe-abstract
+pipe-synth: $(PIPE)/1_synth.v
+pipe-floorplan: $(PIPE)/2_floorplan.odb
+pipe-gplace: $(PIPE)/3_1_gplace.odb
+pipe-place: $(PIPE)/3_place.odb $(PIPE)/reports/place.png
+pipe-abstract: $(PIPE)/abstract/ingress_pipe.lef
+
+$(PIPE)/stamps/synth: FORCE
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(PIPE_SETUP)
+$(PIPE)/1_synth.v: $(PIPE)/stamps/synth
+	$(call run,ingress_pipe,$(PIPE_SDC),$(PIPE_RTL),$(YOSYS) flow/synth.tcl,1_synth,$(PIPE_CHECKS))
+
+$(PIPE)/stamps/floorplan: FORCE | $(PIPE)/1_synth.v
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/1_synth.v flow/floorplan.tcl $(LIBRARY) $(PIPE_SETUP) flow/ingress_pipe/floorplan.tcl
+$(PIPE)/2_floorplan.odb: $(PIPE)/stamps/floorplan
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/floorplan.tcl,2_floorplan,$(PIPE_CHECKS))
+
+$(PIPE)/stamps/gplace: FORCE | $(PIPE)/2_floorplan.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/2_floorplan.odb flow/global_place.tcl flow/scripts/scan.tcl $(LIBRARY) \
+	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(PIPE)/3_1_gplace.odb: $(PIPE)/stamps/gplace
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/global_place.tcl,3_1_gplace,$(PIPE_CHECKS))
+
+$(PIPE)/stamps/place: FORCE | $(PIPE)/3_1_gplace.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_1_gplace.odb flow/place.tcl $(LIBRARY) \
+	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(PIPE)/3_place.odb: $(PIPE)/stamps/place
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/place.tcl,3_place,$(PIPE_CHECKS))
+
+$(PIPE)/reports/place.png: $(PIPE)/3_place.odb flow/scripts/picture.tcl
+	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(PIPE_CHECKS))
+
+# The top reads the partition as a macro: one LEF, and one Liberty view per corner, each
+# written in a session of its own.
+$(PIPE)/stamps/abstract: FORCE | $(PIPE)/3_place.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_place.odb flow/abstract.tcl $(LIBRARY) \
+	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(PIPE)/abstract/ingress_pipe.lef: $(PIPE)/stamps/abstract
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ss TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ss,$(PIPE_CHECKS))
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ff TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ff,$(PIPE_CHECKS))
+
+# INGRESS_CLUSTER
+top: top-place
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-gplace: $(TOP)/3_1_gplace.odb
+top-place: $(TOP)/3_place.odb $(TOP)/reports/place.png
+
+$(TOP)/stamps/synth: FORCE | $(PIPE)/abstract/ingress_pipe.lef
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(TOP_SETUP) $(PIPE)/abstract/ingress_pipe.ss.lib
+$(TOP)/1_synth.v: $(TOP)/stamps/synth
+	$(call run,ingress_cluster,$(TOP_SDC),$(TOP_RTL),$(YOSYS) flow/synth.tcl,1_synth,$(TOP_CHECKS))
+
+$(TOP)/stamps/floorplan: FORCE | $(TOP)/1_synth.v
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/1_synth.v flow/floorplan.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/floorplan.tcl \
+	  $(PIPE)/abstract/ingress_pipe.lef
+$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/floorplan.tcl,2_floorplan,$(TOP_CHECKS))
+
+$(TOP)/stamps/gplace: FORCE | $(TOP)/2_floorplan.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/2_floorplan.odb flow/global_place.tcl flow/scripts/scan.tcl $(LIBRARY) $(TOP_SETUP) \
+	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
+$(TOP)/3_1_gplace.odb: $(TOP)/stamps/gplace
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/global_place.tcl,3_1_gplace,$(TOP_CHECKS))
+
+$(TOP)/stamps/place: FORCE | $(TOP)/3_1_gplace.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/3_1_gplace.odb flow/place.tcl $(LIBRARY) $(TOP_SETUP) \
+	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
+$(TOP)/3_place.odb: $(TOP)/stamps/place
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/place.tcl,3_place,$(TOP_CHECKS))
+
+$(TOP)/reports/place.png: $(TOP)/3_place.odb flow/scripts/picture.tcl
+	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }
+	$(call run,ingress_cluster,$(TOP_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(TOP_CHECKS))
+
+# CI
+# Synthesis, floorplan and global placement of the partition. The stages stop on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal or overlapping
+# macro, or an unconnected supply pin.
+ci-flow: $(PIPE)/3_1_gplace.odb
+	@echo "placed database: $(PIPE)/3_1_gplace.odb"
+
+early: $(PIPE)/3_1_gplace.odb
+	signoff run signoff/ingress_pipe.toml --early $(PIPE)/3_1_gplace.odb
+
+# MODEL AND BENCH
+model:
+	model/run.sh
+
+bench:
+	signoff run signoff/ingress_cluster.toml --only design,bench
+
+clean-pipe:
+	rm -rf $(PIPE)/stamps $(PIPE)/logs $(PIPE)/reports $(PIPE)/abstract $(PIPE)/*.odb $(PIPE)/*.v
+
+clean-top:
+	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/*.odb $(TOP)/*.v
+
+FORCE:

@@ -1,0 +1,30 @@
+# DESIGN
+set design ingress_cluster
+set clock_period 952                      ;# ps, 1.05 GHz
+set black_boxes {ingress_pipe}
+set macros {fakeram_256x128 fakeram_256x64}   ;# inside the partitions, named because their RTL is read too
+
+# FLOORPLAN
+# Two rows of partitions around a strip for the top's own logic. The partition pitch is a
+# multiple of 0.432 um, where sites (0.054) and M5 tracks (0.048) coincide, so that the
+# partitions' pins stay on the top's tracks. The 10 um side margins are too narrow for
+# tapped rows and stay plain, like the channels.
+set columns 3                             ;# PIPELINES / 2, as the RTL sets it
+set partition_width 340.416               ;# ingress_pipe's die
+set partition_pitch 352.080               ;# 11.664 um channels
+set side_margin 10.0
+set die_width [expr {ceil((($columns - 1) * $partition_pitch + $partition_width + 2 * $side_margin) / 0.054) * 0.054}]
+set die_height 338.850                    ;# two rows of 126.09 um, the strip and margins
+set core_margin 0.540
+set strip_height 69.39
+set partition_pattern {pipeline\W*([0-9]+)}
+set partition_halo 1.0
+set routing_layers M2-M7
+set pin_layer_horizontal M4               ;# west and east edges within the strip
+set pin_layer_vertical M5                 ;# south and north edges under the adjacent row
+set pin_layer_crossing_horizontal M6      ;# west and east edges beside a partition row
+set pin_layer_crossing_vertical M7        ;# south and north edges under the far row
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 0

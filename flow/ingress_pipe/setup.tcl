@@ -1,0 +1,26 @@
+# DESIGN
+set design ingress_pipe
+set clock_period 952                      ;# ps, 1.05 GHz
+set black_boxes {}
+set macros {fakeram_256x128 fakeram_256x64}
+
+# FLOORPLAN
+set die_width 340.416                     ;# 788 x 0.432 um, wider for six pipelines
+set die_height 126.090                    ;# 467 rows
+set core_margin 0.540                     ;# 10 sites, 2 rows
+set channel_width 18.0                    ;# logic channel between facing banks
+set macro_halo 1.0
+set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
+set pin_layer_horizontal M4               ;# west and east edges
+set pin_layer_vertical M5                 ;# south and north edges
+
+# Bank and slice come from the hierarchical instance name of each macro
+set data_macro_pattern {bank\W*([01]).*slice\W*([0-3])}
+set link_macro_pattern {bank\W*([01])}
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 8
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out

@@ -1,0 +1,46 @@
+source $::env(FLOW_ROOT)/flow/lib/kit.tcl
+source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/setup.tcl
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/lib/checks.tcl
+open_stage 3_1_gplace
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# The functional SDC holds scan_en and test_mode by case analysis, which hides their loads
+# from repair, and scan_en alone drives every scan flop. Case values are lifted for
+# repair_design so that such ports get buffer trees, and then set again.
+buffer_ports
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    dict set held [get_full_name $port] $value
+    unset_case_analysis $port
+  }
+}
+estimate_parasitics -placement
+repair_design
+dict for {port value} $held {
+  set_case_analysis $value [get_ports $port]
+}
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing place
+report_cells place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
+
+save_stage 3_place
+
+# CONGESTION
+# An estimate only: the stage database above was saved before this global route
+set_routing_layers -signal $routing_layers
+utl::teeFileBegin $reports/place_congestion.txt
+global_route -allow_congestion -verbose
+utl::teeFileEnd
