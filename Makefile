@@ -91,6 +91,7 @@ $(PIPE)/stamps/abstract: FORCE | $(PIPE)/3_place.odb
 $(PIPE)/abstract/ingress_pipe.lef: $(PIPE)/stamps/abstract
 	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ss TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ss,$(PIPE_CHECKS))
 	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ff TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ff,$(PIPE_CHECKS))
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=tt TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_tt,$(PIPE_CHECKS))
 
 # INGRESS_CLUSTER
 top: top-place

@@ -17,9 +17,9 @@ sdc = ["constraints/ingress_cluster/shift.sdc"]
 
 [[macro]]
 name = "ingress_pipe"
-lef = "build/ingress_pipe/views/ingress_pipe.lef"
+lef = "build/ingress_pipe/abstract/ingress_pipe.lef"
 gds = "build/ingress_pipe/6_final.gds"
-lib = { slow = "build/ingress_pipe/views/ingress_pipe_SS.lib", fast = "build/ingress_pipe/views/ingress_pipe_FF.lib", typical = "build/ingress_pipe/views/ingress_pipe_TT.lib" }
+lib = { slow = "build/ingress_pipe/abstract/ingress_pipe.ss.lib", fast = "build/ingress_pipe/abstract/ingress_pipe.ff.lib", typical = "build/ingress_pipe/abstract/ingress_pipe.tt.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -52,3 +52,43 @@ reason = "shift mode selects the scan input of every synchronizer stage"
 scheme = "static"
 from = ["cluster_id"]
 reason = "a strap, fixed before the core reset ends"
+
+# PORT BUDGETS IN SHIFT
+# The specification's port delays hold in shift mode too, so that every port
+# stays constrained there. Shift times them from the mean clock arrival.
+[[timing.port]]
+name = "out_ready*"
+modes = ["shift"]
+input_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.475]
+
+[[timing.port]]
+name = "pfc_*"
+modes = ["shift"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "pt_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.410]
+
+[[timing.port]]
+name = "pt_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.410]
