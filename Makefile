@@ -41,7 +41,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 PICTURE := timeout 600 xvfb-run -a openroad -no_init -no_splash -gui -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all pipe top place ci-flow early model bench clean-pipe clean-top FORCE \
+.PHONY: all pipe top place ci ci-flow early model bench clean-pipe clean-top FORCE \
   pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract \
   top-synth top-floorplan top-gplace top-place
 
@@ -128,6 +128,10 @@ $(TOP)/reports/place.png: $(TOP)/3_place.odb flow/scripts/picture.tcl
 	$(call run,ingress_cluster,$(TOP_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(TOP_CHECKS))
 
 # CI
+# The landing checks that the README names as the test command.
+ci:
+	CI_THREADS=$(THREADS) bash scripts/ci.sh
+
 # Synthesis, floorplan and global placement of the partition. The stages stop on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal or overlapping
 # macro, or an unconnected supply pin.
