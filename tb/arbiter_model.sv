@@ -23,6 +23,7 @@ package arbiter_model;
     int fill_level;
     int leftovers;
     int forced_fitting;                          // forced cells whose priority fitted anyway
+    int forced_filled;                           // forced cells on the water-filled priority
     int forced_count;
 
     function new();
@@ -52,6 +53,7 @@ package arbiter_model;
       fill_level = 0;
       leftovers = 0;
       forced_fitting = 0;
+      forced_filled = 0;
       forced_count = 0;
 
       // aging pass
@@ -126,6 +128,8 @@ package arbiter_model;
         for (int p = 0; p < PRIORITIES; p++) begin
           if (forced[i][p] != 0 && (fill_priority < 0 || p < fill_priority))
             forced_fitting++;
+          if (forced[i][p] != 0 && p == fill_priority)
+            forced_filled++;
           grant[i][p] += forced[i][p];
           total[i] += grant[i][p];
         end

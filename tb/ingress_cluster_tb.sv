@@ -161,13 +161,14 @@ module ingress_cluster_tb;
   int probe_queue = 31;
   int probe_out [$];
   int max_out_per_cycle = 0;
+  int last_port_sent [PIPELINES][PRIORITIES];    // -1 after a core reset
+  int port_checks = 0;
 
   // ECC expectations by serial: 1 single-bit, 2 double-bit
   int ecc_kind [int unsigned];
   int ecc_bit [int unsigned];
-  int ecc_arm_pipeline = -1;
-  int ecc_arm_kind = 0;
-  int ecc_arm_bit = 0;
+  int ecc_arm_kind [PIPELINES];                  // 0 when the pipeline is not armed
+  int ecc_arm_bit [PIPELINES];
 
   // ARBITER REFERENCE
   arbiter_model::arbiter_reference model;
@@ -212,6 +213,7 @@ module ingress_cluster_tb;
   int pointer_moves = 0;
   int forced_cells = 0;
   int forced_fitting = 0;
+  int forced_filled = 0;
   int most_forced = 0;
   int forced_kept = 0;
   int grants_read = 0;
@@ -244,6 +246,8 @@ module ingress_cluster_tb;
   bit ring_stream = 1'b0;                        // a read in every free cycle
   int ring_words = 0;
   int ring_served = 0;
+  int ring_user_pushed = 0;                      // user words queued, and entered the ring
+  int ring_user_entered = 0;
 
   // register shadows
   logic [47:0] shadow_age_limit;
@@ -393,7 +397,10 @@ module ingress_cluster_tb;
     foreach (shortfall_window[n])
       shortfall_window[n] = -1;
     grant_checks.delete();
-    ecc_arm_pipeline = -1;
+    foreach (ecc_arm_kind[i])
+      ecc_arm_kind[i] = 0;
+    foreach (last_port_sent[i, p])
+      last_port_sent[i][p] = -1;
     model_valid = 1'b0;
   endfunction
 
@@ -564,6 +571,7 @@ module ingress_cluster_tb;
       void'(ring_request_phase.pop_front());
       valid = 1'b1;
       user = 1'b1;
+      ring_user_entered++;
     end
 
     if (!valid && ring_stream) begin
@@ -678,10 +686,10 @@ module ingress_cluster_tb;
         queue_occupancy[i][queue]++;
         cells_in++;
         offer_valid[i] = 1'b0;
-        if (ecc_arm_pipeline == i) begin
-          ecc_kind[offer_serial[i]] = ecc_arm_kind;
-          ecc_bit[offer_serial[i]] = ecc_arm_bit;
-          ecc_arm_pipeline = -1;
+        if (ecc_arm_kind[i] != 0) begin
+          ecc_kind[offer_serial[i]] = ecc_arm_kind[i];
+          ecc_bit[offer_serial[i]] = ecc_arm_bit[i];
+          ecc_arm_kind[i] = 0;
         end
       end
 
@@ -697,6 +705,28 @@ module ingress_cluster_tb;
   endtask
 
   // EGRESS MONITOR
+  // Ports of a priority take turns only while all four queues have cells to read. A cell may be read long
+  // before it is sent while out_ready is low, so the order is judged only after a long run of out_ready high.
+  function automatic void check_port_order(int pipeline, int queue);
+    int level;
+    int port;
+    bit backlogged;
+    level = queue / 4;
+    port = queue % 4;
+    backlogged = synced && ready_high(pipeline, cycle - 60, cycle - 1);
+    for (int c = cycle - OCCUPANCY_HISTORY + 1; c < cycle && backlogged; c++)
+      for (int k = 0; k < 4; k++)
+        if (c < first_ready || queue_history[c % OCCUPANCY_HISTORY][pipeline][4 * level + k] < 4)
+          backlogged = 1'b0;
+    if (backlogged && last_port_sent[pipeline][level] >= 0) begin
+      port_checks++;
+      if (port != (last_port_sent[pipeline][level] + 1) % 4)
+        fail($sformatf("pipeline %0d priority %0d sent port %0d after port %0d with every port backlogged", pipeline, level,
+                       port, last_port_sent[pipeline][level]));
+    end
+    last_port_sent[pipeline][level] = port;
+  endfunction
+
   function automatic void check_cell(int pipeline, logic [CELL_BITS-1:0] word);
     int unsigned serial;
     int queue;
@@ -704,7 +734,8 @@ module ingress_cluster_tb;
     int skipped;
     logic [CELL_BITS-1:0] expected;
     logic [CELL_BITS-1:0] flipped;
-    serial = word[31:0];
+    // the descriptor names the cell, because a double-bit error may hit the serial number in the data
+    serial = 32'(word[542:517]);
     queue = {word[516:514], word[513:512]};
     expected = cell_scoreboard::cell_word(serial, pipeline, queue);
 
@@ -736,6 +767,7 @@ module ingress_cluster_tb;
       return;
     end
 
+    check_port_order(pipeline, queue);
     if (pipeline == probe_pipeline && queue == probe_queue)
       probe_out.push_back(cycle);
     sent_count[pipeline][queue / 4]++;
@@ -1041,6 +1073,7 @@ module ingress_cluster_tb;
       end
     forced_cells += model.forced_count;
     forced_fitting += model.forced_fitting;
+    forced_filled += model.forced_filled;
     model_next_epoch++;
   endfunction
 
@@ -1480,6 +1513,7 @@ module ingress_cluster_tb;
   endfunction
 
   function automatic void ring_send(logic [63:0] word, int phase = -1);
+    ring_user_pushed++;
     ring_requests.push_back(word);
     ring_request_phase.push_back(phase);
   endfunction
@@ -1546,12 +1580,18 @@ module ingress_cluster_tb;
   task automatic quiet_register_check();
     for (int i = 0; i < PIPELINES; i++) begin
       ring_read(i, 21);
-      ring_read(i, 32 + (5 * i) % QUEUES);
       ring_read(i, 19);
       ring_read(i, 20);
     end
-    ring_wait();
+    read_queue_counts();
+    ring_wait(800);
   endtask
+
+  function automatic void read_queue_counts();
+    for (int i = 0; i < PIPELINES; i++)
+      for (int q = 0; q < QUEUES; q++)
+        ring_read(i, 32 + q);
+  endfunction
 
   // TESTS
   task automatic test_workload();
@@ -1691,20 +1731,51 @@ module ingress_cluster_tb;
     set_age_limit(uniform_limit(16));
     step(2 * EPOCH);
 
-    $display("INFO water fills with leftovers %0d, pointer moves %0d, forced cells %0d (on a fitting priority %0d), most forced in one pipeline %0d",
-             fills_with_leftovers, pointer_moves, forced_cells, forced_fitting, most_forced);
+    // water fill with leftovers at every priority in turn, each moving its pointer over several epochs
+    for (int p = PRIORITIES - 1; p >= 0; p--) begin
+      weights = '{default: 0};
+      weights[p] = 1;
+      all_traffic(100, weights);
+      step(3 * EPOCH);
+    end
+    drain();
+
+    // a forced cell on the priority that is water-filled
+    set_age_limit(uniform_limit(2));
+    for (int i = 0; i < PIPELINES; i++) begin
+      weights = '{default: 0};
+      weights[(i % 3 == 0) ? 0 : 1] = 1;
+      set_traffic(i, 100, weights);
+    end
+    // a backlog keeps the priority-0 pipelines at full capacity
+    out_ready_base = ~(pipeline_bit(0) | pipeline_bit(3));
+    step(3 * EPOCH);
+    out_ready_base = '1;
+    step(3 * EPOCH);
+    for (int n = 0; n < 6; n++)
+      for (int i = 0; i < PIPELINES; i += 3)
+        send_cell(i, 1, n % 4);
+    step(10 * EPOCH);
+    drain();
+    set_age_limit(uniform_limit(16));
+    step(2 * EPOCH);
+
+    $display("INFO water fills with leftovers %0d, pointer moves %0d, forced cells %0d (on a fitting priority %0d, on the filled one %0d), most forced in one pipeline %0d",
+             fills_with_leftovers, pointer_moves, forced_cells, forced_fitting, forced_filled, most_forced);
     $display("INFO demand checked %0d times, %0d exactly", demand_checked, demand_exact);
     if (fills_with_leftovers < 3 || pointer_moves < 3)
       fail("too few water fills with leftovers");
     if (forced_fitting == 0)
       fail("no forced cell fell on a priority that fitted");
+    if (forced_filled == 0)
+      fail("no forced cell fell on the water-filled priority");
     if (demand_exact < 100)
       fail("too few exact demand checks");
   endtask
 
   task automatic test_buffer();
     int weights [PRIORITIES];
-    int peak;
+    int peaks [PIPELINES];
     int low_before;
 
     // one-cell queues, arrivals drifting across every dequeue phase
@@ -1724,45 +1795,65 @@ module ingress_cluster_tb;
     end
     drain();
 
-    // one pipeline reads every cycle for many epochs while all its queues receive
-    out_ready_base = ~pipeline_bit(0);
-    for (int n = 0; n < 320; n++)
-      send_cell(0, (n / 4) % PRIORITIES, n % 4);
-    while (explicit_cells[0].size() != 0)
-      step();
-    step(4);
-    out_ready_base = '1;
-    step(2 * EPOCH);
-    low_before = stalled_with_room;
-    for (int n = 0; n < 20 * EPOCH; n++) begin
-      if (explicit_cells[0].size() < 2)
-        send_cell(0, (n / 4) % PRIORITIES, n % 4);
-      step();
+    // LANES pipelines at a time read in every slot for many epochs while their queues receive, first a new
+    // queue in every cycle and then two queues in turn, a new pair every ten cycles
+    for (int first = 0; first < PIPELINES; first += LANES) begin
+      logic [PIPELINES-1:0] group;
+      int last;
+      last = (first + LANES < PIPELINES) ? first + LANES - 1 : PIPELINES - 1;
+      group = '0;
+      for (int i = first; i <= last; i++)
+        group |= pipeline_bit(i);
+      out_ready_base = ~group;
+      for (int n = 0; n < 320; n++)
+        for (int i = first; i <= last; i++)
+          send_cell(i, (n / 4) % PRIORITIES, n % 4);
+      while (explicit_cells[first].size() != 0)
+        step();
+      step(4);
+      out_ready_base = '1;
+      step(2 * EPOCH);
+      low_before = stalled_with_room;
+      for (int n = 0; n < 16 * EPOCH; n++) begin
+        for (int i = first; i <= last; i++)
+          if (explicit_cells[i].size() < 2) begin
+            int queue;
+            if (n < 8 * EPOCH)
+              queue = 4 * ((n / 4) % PRIORITIES) + n % 4;
+            else
+              queue = ((n / 10 + 3 * i) % QUEUES + 5 * (n % 2)) % QUEUES;
+            send_cell(i, queue / 4, queue % 4);
+          end
+        step();
+      end
+      $display("INFO pipelines %0d to %0d read every slot for 16 epochs at %0d cells buffered, in_ready low with room in %0d cycles",
+               first, last, occupancy[first], stalled_with_room - low_before);
+      drain();
     end
-    $display("INFO pipeline 0 read every slot for 20 epochs at %0d cells buffered, in_ready low with room in %0d cycles",
-             occupancy[0], stalled_with_room - low_before);
-    drain();
 
-    // full buffer behind a stopped write port, then no loss on release
-    out_ready_base = ~pipeline_bit(0);
+    // full buffers behind a stopped write port, then reads and writes together at the limit, no loss
+    out_ready_base = '0;
     weights = '{1, 1, 1, 1, 1, 1, 1, 1};
-    set_traffic(0, 100, weights);
-    set_traffic(3, 50, weights);
-    set_traffic(PIPELINES - 2, 50, weights);
-    peak = 0;
-    for (int n = 0; n < 640; n++) begin
+    all_traffic(100, weights);
+    foreach (peaks[i])
+      peaks[i] = 0;
+    for (int n = 0; n < 560; n++) begin
       step();
-      if (occupancy[0] > peak)
-        peak = occupancy[0];
+      foreach (peaks[i])
+        if (occupancy[i] > peaks[i])
+          peaks[i] = occupancy[i];
     end
-    if (peak < BUFFER_CELLS || peak > BUFFER_CELLS + 12)
-      fail($sformatf("pipeline 0 held %0d cells behind a stopped write port", peak));
-    if (in_ready[0])
-      fail("pipeline 0 kept in_ready high with a full buffer");
-    ring_read(0, 21);
+    for (int i = 0; i < PIPELINES; i++) begin
+      if (peaks[i] < BUFFER_CELLS || peaks[i] > BUFFER_CELLS + 12)
+        fail($sformatf("pipeline %0d held %0d cells behind a stopped write port", i, peaks[i]));
+      if (in_ready[i])
+        fail($sformatf("pipeline %0d kept in_ready high with a full buffer", i));
+      ring_read(i, 21);
+    end
     ring_wait();
-    $display("INFO pipeline 0 filled to %0d cells", peak);
-    step(100);
+    $display("INFO pipelines filled to %p cells", peaks);
+    out_ready_base = '1;
+    step(12 * EPOCH);
     drain(6000);
   endtask
 
@@ -1982,6 +2073,98 @@ module ingress_cluster_tb;
       fail("no forced cell was checked against a lost slot");
     set_age_limit(uniform_limit(16));
     step(2 * EPOCH);
+    pfc_every_queue();
+  endtask
+
+  // Low thresholds pause every queue of every pipeline behind a stopped write port. Each must send its XOFF
+  // within 40 cycles, refresh it while paused and send an XON as it drains.
+  task automatic pfc_every_queue();
+    int crossing [PIPELINES][QUEUES];
+    int first_xoff [PIPELINES][QUEUES];
+    int refreshes [PIPELINES][QUEUES];
+    int xon [PIPELINES][QUEUES];
+    int release_cycle;
+    int pipeline;
+    int queue;
+    int missing;
+
+    for (int i = 0; i < PIPELINES; i++) begin
+      for (int p = 0; p < PRIORITIES; p++) begin
+        ring_write(i, p, 3);
+        ring_write(i, 8 + p, 1);
+      end
+      ring_write(i, 17, 64);
+    end
+    ring_wait();
+    foreach (crossing[i, q]) begin
+      crossing[i][q] = -1;
+      first_xoff[i][q] = -1;
+      refreshes[i][q] = 0;
+      xon[i][q] = -1;
+    end
+    pfc_log_cycle.delete();
+    pfc_log_pipeline.delete();
+    pfc_log_queue.delete();
+    pfc_log_quanta.delete();
+
+    out_ready_base = '0;
+    for (int n = 0; n < 8; n++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = 0; i < PIPELINES; i++)
+          send_cell(i, q / 4, (q + n + i) % 4);
+    while (explicit_cells[0].size() != 0 || explicit_cells[PIPELINES - 1].size() != 0 || any_offer()) begin
+      step();
+      foreach (crossing[i, q])
+        if (crossing[i][q] < 0 && queue_occupancy[i][q] >= 3)
+          crossing[i][q] = cycle;
+    end
+    read_queue_counts();
+    ring_wait(800);
+    release_cycle = cycle;
+    out_ready_base = '1;
+    while (tracker.outstanding() != 0 && cycle < release_cycle + 1500)
+      step();
+    step(60);
+
+    foreach (pfc_log_cycle[n]) begin
+      pipeline = pfc_log_pipeline[n];
+      queue = pfc_log_queue[n];
+      if (pfc_log_quanta[n] == 0)
+        xon[pipeline][queue] = pfc_log_cycle[n];
+      else if (first_xoff[pipeline][queue] < 0)
+        first_xoff[pipeline][queue] = pfc_log_cycle[n];
+      else if (pfc_log_cycle[n] < release_cycle)
+        refreshes[pipeline][queue]++;
+    end
+    missing = 0;
+    foreach (crossing[i, q]) begin
+      if (crossing[i][q] < 0 || first_xoff[i][q] < crossing[i][q] || first_xoff[i][q] > crossing[i][q] + 40) begin
+        missing++;
+        fail($sformatf("pipeline %0d queue %0d reached XOFF_THRESHOLD in cycle %0d, first XOFF in cycle %0d", i, q,
+                       crossing[i][q], first_xoff[i][q]));
+      end
+      if (crossing[i][q] >= 0 && refreshes[i][q] < (release_cycle - crossing[i][q]) / 64 - 2) begin
+        missing++;
+        fail($sformatf("pipeline %0d queue %0d sent %0d refreshes in %0d paused cycles at PAUSE_REFRESH 64", i, q,
+                       refreshes[i][q], release_cycle - crossing[i][q]));
+      end
+      if (xon[i][q] < release_cycle) begin
+        missing++;
+        fail($sformatf("pipeline %0d queue %0d sent no XON after the write port restarted", i, q));
+      end
+    end
+    $display("INFO every queue paused and released: %0d of %0d queues missed a message", missing, PIPELINES * QUEUES);
+
+    // reset values
+    for (int i = 0; i < PIPELINES; i++) begin
+      for (int p = 0; p < PRIORITIES; p++) begin
+        ring_write(i, p, 48);
+        ring_write(i, 8 + p, 24);
+      end
+      ring_write(i, 17, 1024);
+    end
+    ring_wait();
+    drain();
   endtask
 
   function automatic bit pfc_seen(int pipeline, int queue, int quanta);
@@ -1995,11 +2178,10 @@ module ingress_cluster_tb;
     ring_write(pipeline, 18, (kind == 1 ? 11'h200 : 11'h400) | index);
     ring_read(pipeline, 18);
     ring_wait();
-    ecc_arm_pipeline = pipeline;
-    ecc_arm_kind = kind;
-    ecc_arm_bit = index;
+    ecc_arm_kind[pipeline] = kind;
+    ecc_arm_bit[pipeline] = index;
     send_cell(pipeline, 2, 1);
-    while (ecc_arm_pipeline >= 0)
+    while (ecc_arm_kind[pipeline] != 0)
       step();
     // the arm bits clear once the cell is stored
     shadow_ecc_inject[pipeline] = 11'(index);
@@ -2013,9 +2195,34 @@ module ingress_cluster_tb;
     ring_wait();
   endtask
 
+  // Every data bit takes a single-bit error, and every bit pair a double-bit error. The next write waits
+  // for the armed cell to be taken, or it would move that cell's error.
+  task automatic ecc_sweep(int pipeline);
+    int ticket;
+    int kind;
+    int index;
+    for (int n = 0; n < 512 + 256; n++) begin
+      kind = (n % 3 == 2) ? 2 : 1;
+      index = (kind == 1) ? (37 * (n - n / 3) + 11 * pipeline) % 512 : 2 * ((29 * (n / 3) + 7 * pipeline) % 256);
+      ticket = ring_user_pushed;
+      ring_write(pipeline, 18, ((kind == 1) ? 11'h200 : 11'h400) | 11'(index));
+      while (ring_user_entered <= ticket)
+        step();
+      // served three cycles after entry, in force from the second cycle after that
+      step(5);
+      ecc_arm_kind[pipeline] = kind;
+      ecc_arm_bit[pipeline] = index;
+      send_cell(pipeline, n % PRIORITIES, n % 4);
+      while (ecc_arm_kind[pipeline] != 0)
+        step();
+      shadow_ecc_inject[pipeline] = 11'(index);
+    end
+  endtask
+
   task automatic test_ecc();
     int weights [PRIORITIES];
     int other;
+    int sweeps_left;
     weights = '{1, 1, 1, 1, 1, 1, 1, 1};
     out_ready_base = '1;
     other = PIPELINES - 2;
@@ -2033,7 +2240,24 @@ module ingress_cluster_tb;
     set_traffic(other, 40, weights);
     step(6 * EPOCH);
     drain();
+
+    // every bit position on every pipeline at once
+    grant_reads = 0;
+    sweeps_left = PIPELINES;
+    for (int i = 0; i < PIPELINES; i++)
+      fork
+        automatic int pipeline = i;
+        begin
+          ecc_sweep(pipeline);
+          sweeps_left--;
+        end
+      join_none
+    while (sweeps_left != 0)
+      step();
+    grant_reads = PIPELINES;
+    drain();
     for (int i = 0; i < PIPELINES; i++) begin
+      ring_read(i, 18);
       ring_read(i, 19);
       ring_read(i, 20);
     end
@@ -2148,6 +2372,7 @@ module ingress_cluster_tb;
     step(3);
     ring_stream = 1'b0;
     all_traffic(80, weights);
+    read_queue_counts();
     step(12 * EPOCH);
 
     // pass-through reset alone in mid-traffic
@@ -2176,6 +2401,7 @@ module ingress_cluster_tb;
     offer_during_reset = 1'b0;
     step(3);
     ring_stream = 1'b0;
+    read_queue_counts();
     step(8 * EPOCH);
     drain();
   endtask
@@ -2189,7 +2415,7 @@ module ingress_cluster_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
-    watchdog_cycles = 9000;
+    watchdog_cycles = 16000;
     if (cell_scoreboard::PIPELINES != PIPELINES)
       fail($sformatf("scoreboard has %0d pipelines, arbiter model %0d", cell_scoreboard::PIPELINES, PIPELINES));
     tracker = new();
@@ -2249,6 +2475,7 @@ module ingress_cluster_tb;
 
     $display("INFO test %s: %0d cycles, %0d cells in, %0d out, %0d windows exact and %0d loose, %0d LAST_GRANT reads, %0d PFC messages, at most %0d cells per cycle",
              test_name, cycle, cells_in, cells_out, windows_exact, windows_loose, grants_read, pfc_messages, max_out_per_cycle);
+    $display("INFO port order checked on %0d sends", port_checks);
     $display("INFO %0d granted slots unused with out_ready high (at most %0d in a window), in_ready low with room in %0d cycles",
              slots_lost_ready, most_lost_ready, stalled_with_room);
     if (errors == 0)
