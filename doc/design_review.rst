@@ -27,7 +27,7 @@ holds for six.
      - high
      - Capacity is 20 minus the forced cells before the strict passes.
      - Assertions in every run (at most 20 cells granted per pipeline, at most
-       ``LANES`` bits of ``out_valid`` per cycle), and test=aging with priority 0
+       ``LANES`` bits of ``out_valid`` per cycle), and test=arbiter with priority 0
        saturated.
    * - DR2
      - Pipeline 2 has demand 5 at priority 0 and one aged cell at priority 6.
@@ -38,7 +38,7 @@ holds for six.
      - high
      - The forced cell is taken off its priority's demand before the strict
        passes, and the partition clamps demand at zero.
-     - Reference-model comparison of every grant (test=arbiter), and test=aging
+     - Reference-model comparison of every grant (test=arbiter), and test=arbiter
        with an aged one-cell queue whose priority then fits.
    * - DR3
      - A queue holds one cell X. In the cycle X is dequeued, cell Y arrives
@@ -50,7 +50,7 @@ holds for six.
      - The enqueue of the same cycle is a third bypass source. Y becomes head
        and tail, and X's completed word is dropped, not written.
      - Buffer pipeline model (``make model``), which reaches this case,
-       and test=one_cell with arrivals timed to every dequeue.
+       and test=buffer with arrivals timed to every dequeue.
    * - DR4
      - ``out_ready`` falls in cycle c. The output register holds, but the read
        pipeline sees the stall a cycle later, so the capture flop overwrites
@@ -74,7 +74,7 @@ holds for six.
      - The pending store holds one word per queue, indexed by queue. A
        dequeue slot is given up to drain it only when a queue would need a
        second word.
-     - Buffer pipeline model (bounded store, no deadlock), and test=bank_drain
+     - Buffer pipeline model (bounded store, no deadlock), and test=buffer
        counting the cycles with ``in_ready`` low.
    * - DR6
      - A clock trunk along the strip taps the end columns far apart (786 um
@@ -146,7 +146,7 @@ holds for six.
      - high
      - A pipeline sends only in its own granted slots. A held cell waits in
        the egress FIFO for the pipeline's next owned slot.
-     - test=stall (one-cycle stalls at full load), and the lane-limit assertion
+     - test=backpressure (one-cycle stalls at full load), and the lane-limit assertion
        in every run.
    * - R11
      - The cell forced by aging has a low priority, so it is sent last in its
@@ -156,7 +156,7 @@ holds for six.
      - medium
      - In each window one cell of every granted priority is sent first,
        lowest priority first, and the rest follow in strict priority order.
-     - test=aging with ``out_ready`` stalls, checking that every forced cell
+     - test=arbiter with ``out_ready`` stalls, checking that every forced cell
        leaves.
    * - R12
      - A dequeue slot given up to drain a pending link word loses a granted
@@ -167,14 +167,14 @@ holds for six.
        drain cycle uses a read cycle that the pipeline does not need (at full
        load a pipeline sends in 15 of 20 cycles). With six pipelines about 10
        of the 100 slots an epoch are spare, and the fix stays.
-     - test=workload (``FIGURE write_gbps``) and test=bank_drain.
+     - test=workload (``FIGURE write_gbps``) and test=buffer.
    * - R13
      - Cell A is dequeued while its completed link word is still pending. A's
        address is freed and reused by a cell of another queue, and the stale
        word is then written over the new cell's link.
      - high
      - A queue's pending entry is cleared in the cycle its cell is dequeued.
-     - Buffer pipeline model (``make model``) and test=bank_drain.
+     - Buffer pipeline model (``make model``) and test=buffer.
    * - R14
      - Every ring cycle carries a word, so a configuration read finds no free
        word for its reply.
@@ -183,3 +183,17 @@ holds for six.
        slowest configuration read, and the reply is merged into the request's
        own word.
      - test=ring with a word in every cycle and reads of every target.
+   * - R15
+     - Found by a bench probe, not yet a bench run. Every pipeline reads in
+       every slot after its buffer was filled, and arrivals alternate
+       between two queues (8 and 13). A window then starts with two cells
+       held over from the previous window while ``out_ready`` stayed high,
+       and the first sends break the window's send order (priorities 3, 3,
+       3, 2 against a grant order of 3, 2 x 10, 3 x 9). The Interface names
+       ``out_ready`` low as the only reason a cell already read goes unsent,
+       so either the scheduler carries cells when a link-word drain delays a
+       read, or the specification must allow it.
+     - medium
+     - Open. The stimulus fails on the unmutated RTL, so it is not in the
+       bench yet, because every bench run must pass for the mutant check.
+     - To be added as a bench run once the cause is settled.

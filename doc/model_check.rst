@@ -188,7 +188,11 @@ The model leaves out:
   cell is written);
 * the data read pipeline after the registered address;
 * the next-free register, modelled as a find-first on the current bitmap;
-* reset, and every size above 2 queues and 6 cells.
+* reset, and every size above 2 queues and 6 cells;
+* the shared spill word that the partition RTL adds beside the pending
+  store. The RTL writes a second completed word of one bank there instead
+  of giving up a read cycle at once, so its drain order is richer than the
+  model's P5 and P6, and that part of the RTL rests on the bench alone.
 
 Counterexamples
 ---------------

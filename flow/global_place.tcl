@@ -24,7 +24,11 @@ repair_tie_fanout [lindex [get_lib_pins */[kit_cell TIEHIx1]/H] 0]
 # One timing-driven pass, at 20% overflow. Each pass rebuffers the whole netlist: a second
 # one at 63% gained about 80 ps on the partition but took four more minutes, which would
 # push CI's run of this stage past its budget.
-global_placement -timing_driven -timing_driven_net_reweight_overflow 20 -density $place_density
+if {$place_timing_driven} {
+  global_placement -timing_driven -timing_driven_net_reweight_overflow 20 -density $place_density
+} else {
+  global_placement -density $place_density
+}
 
 # Regions guide global placement only. The detailed placer finds no legal site for the
 # cells of a region (DPL-0017), so the regions go once their cells are in them.

@@ -26,5 +26,8 @@ set pin_layer_crossing_horizontal M6      ;# west and east edges beside a partit
 set pin_layer_crossing_vertical M7        ;# south and north edges under the far row
 
 # PLACEMENT
+# Timing-driven placement together with the strip's regions stalled at 60% overflow after
+# 1,200 iterations on this floorplan. The regions carry the data flow here instead.
 set place_density 0.60
+set place_timing_driven 0
 set scan_chains 0

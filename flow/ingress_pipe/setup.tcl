@@ -20,6 +20,7 @@ set link_macro_pattern {bank\W*([01])}
 
 # PLACEMENT
 set place_density 0.60
+set place_timing_driven 1
 set scan_chains 8
 set scan_enable_port scan_en
 set scan_in_port scan_in

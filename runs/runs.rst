@@ -1,0 +1,50 @@
+Runs
+====
+
+One row per run that decided something. Timing is setup at SS and hold at
+FF, at ideal clocks until a clock tree is built, in ps. Area is placed cell
+area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2), utilization
+   * - R01
+     - ingress_pipe, 270 x 140 um
+     - before the RTL's first commit
+     - placed
+     - -543.1
+     - -615,720
+     - 11.5 (SS)
+     - not run
+     - not run
+     - 7,756, 54.9%
+   * - R02
+     - ingress_pipe, 340 x 126 um
+     - 3c9cf9c
+     - placed
+     - -44.6
+     - -1,226
+     - -0.4
+     - 0
+     - not run
+     - 8,277, 49.7%
+   * - R03
+     - ingress_cluster, 1,064.6 x 338.9 um
+     - 3c9cf9c and the top's placement setting
+     - placed
+     - -1,439.5 (core_clk), -101.6 (pt_clk)
+     - -66,610 (core_clk)
+     - 0.4
+     - 0
+     - not run
+     - 5,748 (own cells; partitions as macros)
