@@ -58,6 +58,11 @@ Open:
 - Top placed timing (R03): the reset net and the `cluster_id` strap run
   unbuffered over the partitions, and the pass-through stages sit too far
   from their pins. These are floorplan and repeater fixes for the next run.
+- The top's placement stages run with the flow's own checks as warnings
+  (`TOP_CHECKS=report`): the flow counts the forwarded clock outputs, the
+  `cluster_id` strap and the synchronizers' first stages as unconstrained,
+  where early sign-off accepts the top's SDC. The top's synthesis, which CI
+  runs, still stops on a failed check.
 - Clock trees, routing, GDS, the full `signoff run` at each level, flat
   timing across the hierarchy, the scan-shift and four-state simulations,
   coverage, IR drop, DRC and LVS, and the reduced outline.
@@ -71,8 +76,8 @@ Open:
   cell at priority 0), one caught only by the R15 stimulus.
 - The top's own logic is about 8,800 cells at synthesis against the plan's
   3,000 (R01).
-- `make ci` takes about an hour, over the 20 minutes aimed at; the
-  mutants take most of it.
+- `make ci` takes about 40 minutes, over the 20 minutes aimed at; the
+  mutants take half of it.
 
 ## Building and testing
 
@@ -80,8 +85,9 @@ The test command is `make ci`. It runs the landing checks: `signoff` on the
 function (lock, design, bench, mutants) at the top and on the partition's
 design, the partition's flow through placement and its abstract, the
 floorplan, scan and SLVT checks on the placed partition, the top's
-synthesis, and early sign-off of both levels. It takes about an hour on
-8 threads and prints `N passed, N failed` at the end.
+synthesis, and early sign-off of both levels. It took 40 minutes on
+6 threads on a clean clone (20 of them in the mutants) and prints
+`N passed, N failed` at the end.
 
 | command | what it builds |
 |---|---|
