@@ -40,7 +40,7 @@ records R02 and R03 in `runs/`), and the bench figures from commit 9554f48.
 ## What is closed and what is open
 
 Closed:
-- The specification (`doc/plan.rst`, `doc/interface.rst`), the design review
+- The specification (the plan and the interface, in `doc/`), the design review
   table with the plan's nine findings and five further cases, and the model
   check of the buffer protocol (`make model`: two Murphi models, six seeded
   faults caught).
