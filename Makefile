@@ -20,19 +20,15 @@ TOP_SDC ?= constraints/ingress_cluster/func.sdc
 # A stage is redone when the hash of its inputs changes, not their dates. The note adds the
 # tool versions, the thread count and the check setting, which change results too.
 TOOLS := $(shell yosys -V; openroad -version)
-STAMP = flow/scripts/stamp.sh $@ "$(TOOLS) threads=$(THREADS) checks=$(1)"
+STAMP = STAMP_BUILD=$(BUILD) flow/scripts/stamp.sh $@ "$(TOOLS) threads=$(THREADS) checks=$(1)"
 LIBRARY := flow/lib/kit.tcl flow/lib/sources.tcl flow/lib/stage.tcl flow/lib/checks.tcl flow/lib/pins.tcl
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 PIPE_SETUP := flow/ingress_pipe/setup.tcl
 TOP_SETUP := flow/ingress_cluster/setup.tcl
 
-# PIPE_CHECKS=report or TOP_CHECKS=report turns that level's checks into warnings.
-# The top's placement stages report for now: its SDC gives the forwarded clock
-# outputs, the straps and the synchronizers' first stages no delay that the
-# flow's own unconstrained-endpoint check accepts (run record R03). Its
-# synthesis, which CI runs, still stops on a failed check.
+# PIPE_CHECKS=report or TOP_CHECKS=report turns that level's checks into warnings
 PIPE_CHECKS ?= stop
-TOP_CHECKS ?= report
+TOP_CHECKS ?= stop
 TOP_SYNTH_CHECKS ?= stop
 
 # $(call run,BLOCK,SDC,RTL,COMMAND,LOG,CHECKS)
@@ -47,20 +43,34 @@ PICTURE := timeout 600 xvfb-run -a openroad -no_init -no_splash -gui -threads $(
 
 .DELETE_ON_ERROR:
 .PHONY: all pipe top place ci ci-flow early model bench clean-pipe clean-top FORCE \
-  pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract \
-  top-synth top-floorplan top-gplace top-place
+  pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract pipe-cts pipe-grt pipe-route pipe-final pipe-gds \
+  top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-gds
 
 all: place
 
 place: pipe top
 
+# GDS
+# The kit's technology for KLayout, with every LEF named by its full path. The SRAM
+# models have an abstract only, so their cells stay empty in the stream.
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
+KIT_GDS := $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_GDS := klayout -zz -rd tech_file=$(KIT)/KLayout/asap7.lyt -rd allow_empty=fakeram_
+
 # INGRESS_PIPE
-pipe: pipe-place pipe-abstract
+pipe: pipe-gds pipe-abstract
 pipe-synth: $(PIPE)/1_synth.v
 pipe-floorplan: $(PIPE)/2_floorplan.odb
 pipe-gplace: $(PIPE)/3_1_gplace.odb
 pipe-place: $(PIPE)/3_place.odb $(PIPE)/reports/place.png
 pipe-abstract: $(PIPE)/abstract/ingress_pipe.lef
+pipe-cts: $(PIPE)/4_cts.odb
+pipe-grt: $(PIPE)/5_1_grt.odb
+pipe-route: $(PIPE)/5_route.odb
+pipe-final: $(PIPE)/6_final.odb
+pipe-gds: $(PIPE)/6_final.gds
 
 $(PIPE)/stamps/synth: FORCE
 	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(PIPE_SETUP)
@@ -84,26 +94,60 @@ $(PIPE)/stamps/place: FORCE | $(PIPE)/3_1_gplace.odb
 $(PIPE)/3_place.odb: $(PIPE)/stamps/place
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/place.tcl,3_place,$(PIPE_CHECKS))
 
+$(PIPE)/stamps/cts: FORCE | $(PIPE)/3_place.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_place.odb flow/cts.tcl $(LIBRARY) \
+	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl flow/ingress_pipe/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(PIPE)/4_cts.odb: $(PIPE)/stamps/cts
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/cts.tcl,4_cts,$(PIPE_CHECKS))
+
+$(PIPE)/stamps/grt: FORCE | $(PIPE)/4_cts.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/4_cts.odb flow/global_route.tcl $(LIBRARY) \
+	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(PIPE)/5_1_grt.odb: $(PIPE)/stamps/grt
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/global_route.tcl,5_1_grt,$(PIPE_CHECKS))
+
+$(PIPE)/stamps/route: FORCE | $(PIPE)/5_1_grt.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_1_grt.odb flow/detail_route.tcl $(LIBRARY) $(PIPE_SETUP)
+$(PIPE)/5_route.odb: $(PIPE)/stamps/route
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(PIPE_CHECKS))
+
+$(PIPE)/stamps/final: FORCE | $(PIPE)/5_route.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_route.odb flow/final.tcl $(LIBRARY) \
+	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(PIPE)/6_final.odb: $(PIPE)/stamps/final
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/final.tcl,6_final,$(PIPE_CHECKS))
+
+$(PIPE)/6_final.gds: $(PIPE)/6_final.odb flow/scripts/gds.py
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(KLAYOUT_GDS) -rd def_file=$(PIPE)/6_final.def -rd top=ingress_pipe \
+	  -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd out=$@ -r flow/scripts/gds.py,6_gds,$(PIPE_CHECKS))
+
 $(PIPE)/reports/place.png: $(PIPE)/3_place.odb flow/scripts/picture.tcl
 	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(PIPE_CHECKS))
 
-# The top reads the partition as a macro: one LEF, and one Liberty view per corner, each
-# written in a session of its own.
-$(PIPE)/stamps/abstract: FORCE | $(PIPE)/3_place.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_place.odb flow/abstract.tcl $(LIBRARY) \
+# The top reads the routed partition as a macro: one LEF, and one Liberty view per corner
+# from the extracted parasitics, each written in a session of its own. CI's early views
+# come from the placed partition (PIPE_VIEWS=3_place).
+PIPE_VIEWS ?= 6_final
+$(PIPE)/stamps/abstract: FORCE | $(PIPE)/$(PIPE_VIEWS).odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/$(PIPE_VIEWS).odb flow/abstract.tcl flow/lib/taps.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/abstract/ingress_pipe.lef: $(PIPE)/stamps/abstract
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ss TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ss,$(PIPE_CHECKS))
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ff TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ff,$(PIPE_CHECKS))
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=tt TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_tt,$(PIPE_CHECKS))
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ss FLOW_VIEWS=$(PIPE_VIEWS) TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ss,$(PIPE_CHECKS))
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ff FLOW_VIEWS=$(PIPE_VIEWS) TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ff,$(PIPE_CHECKS))
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=tt FLOW_VIEWS=$(PIPE_VIEWS) TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_tt,$(PIPE_CHECKS))
 
 # INGRESS_CLUSTER
-top: top-place
+top: top-gds
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-gplace: $(TOP)/3_1_gplace.odb
 top-place: $(TOP)/3_place.odb $(TOP)/reports/place.png
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 $(TOP)/stamps/synth: FORCE | $(PIPE)/abstract/ingress_pipe.lef
 	@$(call STAMP,$(TOP_SYNTH_CHECKS)) $(TOP_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(TOP_SETUP) $(PIPE)/abstract/ingress_pipe.ss.lib
@@ -117,7 +161,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/floorplan.tcl,2_floorplan,$(TOP_CHECKS))
 
 $(TOP)/stamps/gplace: FORCE | $(TOP)/2_floorplan.odb
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/2_floorplan.odb flow/global_place.tcl flow/scripts/scan.tcl $(LIBRARY) $(TOP_SETUP) \
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/2_floorplan.odb flow/global_place.tcl flow/scripts/scan.tcl flow/scripts/scan_top.tcl $(LIBRARY) $(TOP_SETUP) \
 	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
 $(TOP)/3_1_gplace.odb: $(TOP)/stamps/gplace
 	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/global_place.tcl,3_1_gplace,$(TOP_CHECKS))
@@ -127,6 +171,35 @@ $(TOP)/stamps/place: FORCE | $(TOP)/3_1_gplace.odb
 	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
 $(TOP)/3_place.odb: $(TOP)/stamps/place
 	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/place.tcl,3_place,$(TOP_CHECKS))
+
+TOP_VIEWS := $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
+
+$(TOP)/stamps/cts: FORCE | $(TOP)/3_place.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/3_place.odb flow/cts.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl \
+	  flow/ingress_cluster/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl $(PIPE)/abstract/ingress_pipe.ss.latency $(TOP_VIEWS)
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/cts.tcl,4_cts,$(TOP_CHECKS))
+
+$(TOP)/stamps/grt: FORCE | $(TOP)/4_cts.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/4_cts.odb flow/global_route.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/global_route.tcl,5_1_grt,$(TOP_CHECKS))
+
+$(TOP)/stamps/route: FORCE | $(TOP)/5_1_grt.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_1_grt.odb flow/detail_route.tcl $(LIBRARY) $(TOP_SETUP)
+$(TOP)/5_route.odb: $(TOP)/stamps/route
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
+
+$(TOP)/stamps/final: FORCE | $(TOP)/5_route.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/final.tcl $(LIBRARY) $(TOP_SETUP) \
+	  flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
+$(TOP)/6_final.odb: $(TOP)/stamps/final
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/final.tcl,6_final,$(TOP_CHECKS))
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PIPE)/6_final.gds flow/scripts/gds.py
+	$(call run,ingress_cluster,$(TOP_SDC),,$(KLAYOUT_GDS) -rd def_file=$(TOP)/6_final.def -rd top=ingress_cluster \
+	  -rd lefs="$(KIT_LEFS) $(PIPE)/abstract/ingress_pipe.lef" -rd gds="$(KIT_GDS) $(PIPE)/6_final.gds" -rd out=$@ \
+	  -r flow/scripts/gds.py,6_gds,$(TOP_CHECKS))
 
 $(TOP)/reports/place.png: $(TOP)/3_place.odb flow/scripts/picture.tcl
 	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }

@@ -330,6 +330,12 @@ split evenly, so the centre column's branch is laid with 352.08 um of extra
 wire in the strip, and every leaf is 352.08 + 97.74 = 449.8 um of wire from
 the root. The vertical branches run in the channels west of each column.
 
+The trunk and every branch are repeated by BUFx12 at most 90 um apart, so
+each branch has the same four stages of 88 um. The clock pins of a column's
+two partitions share one driver in the strip in front of the column's west
+edge. What placement leaves unequal between the columns is trimmed by
+buffers ahead of the earlier drivers.
+
 Each partition builds its own tree from its clock pin. The top's flops and
 the branch to ``core_clk_out`` hang on the same H-tree at matching depth,
 balanced to the partitions' insertion delay as read from their timing views
@@ -341,6 +347,12 @@ mean clock arrival, 47.6 ps either side. A trunk along the strip fails this.
 Its taps for columns 0 and 2 would be 704 um apart, about 140 ps at the slow
 corner at the rate given under DR6 in the Design review, and the port
 registers would spread about 70 ps either side of the mean.
+
+Synthesis gives each enable one clock gate, and the largest gates hold up to
+577 registers. The tree under such a gate is four levels deep, so the gate
+is clocked about 250 ps ahead of its registers and its enable path loses that
+much. Before the tree is built, each gate with more than 32 registers is
+copied, and its registers are shared among the copies by location.
 
 The macros' clock pins are tapped about 50 ps ahead of the flops that launch
 their inputs, which covers the macros' 50 ps hold time without hold buffers

@@ -1,13 +1,32 @@
 source $::env(FLOW_ROOT)/flow/lib/kit.tcl
 source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/lib/taps.tcl
 
 # One corner per session: with several loaded, write_timing_model gives every view the slow
 # clock-to-output. The SDC leaves the driving cell off the clock port when TIMING_VIEW is set,
 # because the model would add its delay to every arc.
 set corner $::env(FLOW_CORNER)
-open_stage 3_place [list $corner]
-estimate_parasitics -placement
+set stage $::env(FLOW_VIEWS)
+open_stage $stage [list $corner]
+if {$stage eq "6_final"} {
+  read_spef $out/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
+
+# CLOCK LATENCY
+# From the clock port to the registers' mean arrival, which the top's tree balances against.
+# Before the tree it is zero.
+set latency 0.0
+if {$::clock_tree_built} {
+  set port_arrival [clock_arrival_at [sta::get_port_pin [get_ports core_clk]] core_clk $corner]
+  set latency [expr {[mean_clock_arrival core_clk $corner] - $port_arrival}]
+}
+file mkdir $out/abstract
+set channel [open $out/abstract/$design.$corner.latency w]
+puts $channel [format "core_clk %.1f" $latency]
+close $channel
 
 file mkdir $out/abstract
 write_timing_model -library_name ${design}_$corner $out/abstract/$design.$corner.lib

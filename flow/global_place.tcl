@@ -11,7 +11,10 @@ set_dont_use $kit_dont_use
 
 # SCAN FLOPS
 # Swapped ahead of placement so that the placer sees their real size
-if {$scan_chains} {
+if {$scan_chains && $design eq "ingress_cluster"} {
+  source $::env(FLOW_ROOT)/flow/scripts/scan_top.tcl
+  swap_top_scan_flops $scan_enable_port
+} elseif {$scan_chains} {
   swap_scan_flops $scan_enable_port
 }
 
@@ -44,7 +47,9 @@ foreach region [$block getRegions] {
 }
 
 # SCAN CHAINS
-if {$scan_chains} {
+if {$scan_chains && $design eq "ingress_cluster"} {
+  stitch_top_scan_chains core_clk pt_clk
+} elseif {$scan_chains} {
   stitch_scan_chains $scan_chains $scan_in_port $scan_out_port
 }
 

@@ -365,7 +365,7 @@ proc output_net {inst} {
 # Next element on a chain: {kind inst pin} for the SI, D, scan_in or scan_out pin found behind repeaters.
 proc next_elements {net depth} {
   set found {}
-  if {$net eq "NULL" || $depth > 6} { return $found }
+  if {$net eq "NULL" || $depth > 64} { return $found }
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm [$bterm getName]] }
   }

@@ -45,7 +45,7 @@ step "signoff function, ingress_pipe" verdict build/ci/function_pipe.log \
 # FLOW THROUGH PLACEMENT
 # The partition is placed in full (global and detailed), because the floorplan
 # check judges halos on legal positions and the top reads its abstract.
-step "flow ingress_pipe through placement and abstract" make pipe-place pipe-abstract THREADS="$threads"
+step "flow ingress_pipe through placement and abstract" make pipe-place pipe-abstract PIPE_VIEWS=3_place THREADS="$threads"
 step "floorplan and scan targets, ingress_pipe" env ODB=build/ingress_pipe/3_place.odb \
   SETTINGS=flow/ingress_pipe/setup.tcl SCAN_REQUIRED=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step "SLVT share, ingress_pipe" env DESIGN=build/ingress_pipe/3_place.odb \

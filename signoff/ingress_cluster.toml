@@ -33,6 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement, through the partitions' own chains"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches on core_clk, open while the clock is low, before and after each partition chain"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

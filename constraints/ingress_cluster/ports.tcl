@@ -63,13 +63,26 @@ set_output_delay {*}$pt_outside -max $scan_budget [get_ports {scan_out[16] scan_
 set_output_delay {*}$pt_outside -min 0 [get_ports {scan_out[16] scan_out[17]}]
 
 # RESETS AND STRAP
+# Each of these inputs is referred to the clock of the register it enters, with
+# no external delay. Without it the bounds below start from an unclocked port,
+# and the timer lists the first synchronizer stages as unconstrained endpoints.
+set_input_delay -clock core_clk 0 [get_ports {core_rst_n cluster_id*}]
+set_input_delay -clock pt_clk 0 [get_ports pt_rst_n]
 # core_rst_n and pt_rst_n are asynchronous and enter two-flop synchronizers in
 # their own domains. A bound of one pass-through period keeps their wires short.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n pt_rst_n}]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n pt_rst_n}]
-# cluster_id is a strap, settled long before the core reset ends. It reaches the
-# ring's address compare and gets the same bound.
+# cluster_id is a strap, settled long before the core reset ends. It is
+# registered beside the ring's address compare and gets the same bound.
 set_max_delay 909 -ignore_clock_latency -from [get_ports cluster_id*]
 # A strap does not change while the clocks run, so it has no hold relation.
 set_false_path -hold -from [get_ports cluster_id*]
+
+# FORWARDED CLOCKS
+# core_clk_out and pt_clk_out get an output delay against their source clocks
+# so that neither port is an endpoint without a check. The timer does not time
+# a clock network as data, so this adds no path. The forwarded clocks are
+# judged through ring_out_* and pt_out_data, which are timed against them.
+set_output_delay -clock core_clk 0 [get_ports core_clk_out]
+set_output_delay -clock pt_clk 0 [get_ports pt_clk_out]

@@ -45,10 +45,10 @@ dict for {index inst} $partitions {
 # TOP LOGIC IN THE STRIP
 # Regions hold each unit where the data flow wants it: the arbiter and the ring's decoder at
 # the middle, the ring's first and last stages at the west and east pins, and the two
-# pass-through stages a third of the way in from each end. They guide global placement and
-# are removed after it. A register that drives a module port carries the name of the net
-# outside it, so each group also lists those names. An instance joins the first group that
-# claims it.
+# pass-through stages near their pins with the bus carried through the strip between them.
+# They guide global placement and are removed after it. A register that drives a module port
+# carries the name of the net outside it, so each group also lists those names. An instance
+# joins the first group that claims it.
 proc place_group {name patterns x0 x1 y0 y1} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -74,18 +74,189 @@ proc place_group {name patterns x0 x1 y0 y1} {
   }
   puts "Region $name: $count instances"
 }
+
+# Synthesis names only the registers, and the placer keeps every other cell out of a region.
+# Each group therefore also takes the gates around its registers: a gate joins when all the
+# grouped cells on its nets are in that one group. Nets of more than 16 pins (resets, enables)
+# are not followed. Gates between two groups stay free and are placed between them.
+proc grow_groups {rounds} {
+  set block [ord::get_db_block]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set joins {}
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set found {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict set found [$group getName] $group
+          }
+        }
+      }
+      if {[dict size $found] == 1} {
+        lappend joins $inst [lindex [dict values $found] 0]
+      }
+    }
+    if {![llength $joins]} {
+      break
+    }
+    foreach {inst group} $joins {
+      $group addInst $inst
+    }
+  }
+  foreach group [$block getGroups] {
+    puts "Region [$group getName]: [llength [$group getInsts]] instances with their gates"
+  }
+}
+
+# The strip's outer rows are kept for the partition pin drivers below
 set low [expr {$strip_bottom + $partition_halo}]
 set high [expr {$strip_top - $partition_halo}]
+set inner_low [expr {$low + $driver_band}]
+set inner_high [expr {$high - $driver_band}]
 set middle [expr {$die_width / 2.0}]
-set third [expr {$die_width / 3.0}]
-place_group ring_west {u_ring_west.* u_ring.data_in* u_ring.valid_in*} 2 60 $low $high
+set west_end [expr {$west + 6}]
+set east_end [expr {$die_width - 2}]
+
+# The first pass-through stage sits a little way in from the west pins: its inputs have half
+# a period from the pins, while the 576 bits to the second stage need most of a period for
+# the length of the strip. The second stage is at the east pins, whose outputs have the
+# least time. The pass-through reset clears the first stage only, so its synchronizer sits
+# with it.
+place_group ring_west {u_ring_west.* u_ring.data_in* u_ring.valid_in*} \
+  $west_end [expr {$west_end + $ring_stage_width}] $inner_low $inner_high
+# The west stage's valid register took the name of the decoder's clock gate that it feeds,
+# so the registers loaded from the ring's input ports, directly or through one gate, are
+# claimed by connection.
+set ring_west [$block findGroup ring_west]
+foreach bterm [$block getBTerms] {
+  if {![string match ring_in_* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set loads [list $iterm]
+    set gate [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "D" && ![string match ICG* [[$gate getMaster] getName]]} {
+      foreach output [$gate getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set loads [[$output getNet] getITerms]
+        }
+      }
+    }
+    foreach load $loads {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [$inst getGroup] eq "NULL"} {
+        $ring_west addInst $inst
+      }
+    }
+  }
+}
+place_group pass_first {pt_middle* u_pt_reset.* pt_reset_n_reg} \
+  [expr {$west_end + $pass_stage_offset}] [expr {$west_end + $pass_stage_offset + $pass_stage_width}] $inner_low $inner_high
+place_group pass_second {pt_out_data*} [expr {$east_end - $pass_stage_width}] $east_end $inner_low $inner_high
 place_group ring_east {u_ring_east.* ring_out_valid* ring_out_data*} \
-  [expr {$die_width - 60}] [expr {$die_width - 2}] $low $high
-place_group pass_first {pt_middle*} [expr {$third - 30}] [expr {$third + 30}] $low $high
-place_group pass_second {pt_out_data*} [expr {2 * $third - 30}] [expr {2 * $third + 30}] $low $high
-place_group ring_decoder {u_ring.* age_limit*} [expr {$middle + 80}] [expr {$middle + 160}] $low $high
+  [expr {$east_end - $pass_stage_width - $ring_stage_width}] [expr {$east_end - $pass_stage_width}] $inner_low $inner_high
+place_group ring_decoder {u_ring.* age_limit*} [expr {$middle + 90}] [expr {$middle + 170}] $inner_low $inner_high
 place_group arbiter {u_arbiter.* arb_grant* last_demand* epoch_count*} \
-  [expr {$middle - 120}] [expr {$middle + 80}] $low $high
+  [expr {$middle - 120}] [expr {$middle + 70}] $inner_low $inner_high
+
+# PARTITION RESET
+# The core reset flop sits at the strip's centre, next to its synchronizer, so that no
+# partition column is more than half the row away. The partitions' branch is taken at the
+# flop's own output, ahead of the buffers that synthesis put in for the top's loads, and each
+# column gets its own driver in the strip in front of its west edge, where the rst_n pins
+# are. Without them, repair left the wire down the channels and over the partitions
+# unbuffered (4.9 ns slew).
+
+# {net inverted} at the first output ahead of a net's buffers and inverters
+proc buffered_source {net} {
+  set inverted 0
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+      return [list $net $inverted]
+    }
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set reset_net [[[dict get $partitions 0] findITerm rst_n] getNet]
+lassign [buffered_source $reset_net] source inverted
+set buffer [[ord::get_db] findMaster [kit_cell BUFx4]]
+set root_master [expr {$inverted ? [[ord::get_db] findMaster [kit_cell INVx4]] : $buffer}]
+set root [odb::dbInst_create $block $root_master partition_reset_root]
+[$root findITerm A] connect $source
+set trunk [odb::dbNet_create $block partition_reset_n]
+[$root findITerm Y] connect $trunk
+place_group core_reset {u_core_reset.* core_reset_n_reg partition_reset_root} \
+  [expr {$middle - 150}] [expr {$middle - 130}] $inner_low $inner_high
+
+for {set column 0} {$column < $columns} {incr column} {
+  set driver [odb::dbInst_create $block $buffer partition_reset_column$column]
+  [$driver findITerm A] connect $trunk
+  set net [odb::dbNet_create $block partition_reset_n_column$column]
+  [$driver findITerm Y] connect $net
+  foreach index [list $column [expr {$column + $columns}]] {
+    set pin [[dict get $partitions $index] findITerm rst_n]
+    $pin disconnect
+    $pin connect $net
+  }
+  set edge [ord::dbu_to_microns [[[dict get $partitions $column] getBBox] xMin]]
+  place_group reset_column$column [list partition_reset_column$column] \
+    [expr {max(2.0, $edge - 8)}] [expr {$edge - 1}] $inner_low $inner_high
+}
+
+# The west ring stage is 350 um from the reset flop and beside column 0's driver, so the
+# gates that clear its registers take the reset from that driver.
+set west_registers {}
+foreach inst [[$block findGroup ring_west] getInsts] {
+  dict set west_registers $inst 1
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  set feeds_west [dict exists $west_registers $inst]
+  if {$output ne "NULL"} {
+    foreach load [$output getITerms] {
+      if {[dict exists $west_registers [$load getInst]]} {
+        set feeds_west 1
+      }
+    }
+  }
+  if {!$feeds_west || [string match partition_reset* [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || $net eq $output} {
+      continue
+    }
+    if {[buffered_source $net] eq [list $source $inverted]} {
+      $iterm disconnect
+      $iterm connect [$block findNet partition_reset_n_column0]
+      incr moved
+    }
+  }
+}
+puts "Reset: $moved pins of the west ring stage on column 0's driver"
+
 
 # TAPS
 # Rows in the channels between partitions and in the side margins are too short for taps,
@@ -141,6 +312,48 @@ place_pin_row [ports_in_order ring_out_valid ring_out_data] east $pin_layer_hori
   [expr {$strip_middle + 4.0}] [expr {$strip_top - 2.0}]
 place_pin_row [ports_in_order pt_out_data\[0:287\]] east $pin_layer_crossing_horizontal $edge_low $strip_bottom
 place_pin_row [ports_in_order pt_out_data\[288:575\]] east $pin_layer_crossing_horizontal $strip_top $edge_high
+
+# PARTITION PIN DRIVERS
+# The cfg_ and arb_ inputs are broadcast to every partition, and those of the north row
+# cross their own partition from the strip. The north row's in_* inputs cross the south row.
+# Each such pin gets a driver of its own on the strip's edge in front of its column, so that
+# no partition's wire hangs on another's and no crossing is driven from afar. Repair can
+# place no repeater over a partition. A crossing input's driver sits on the near edge of the
+# strip, where its wire comes out from under the south row.
+set drivers {}
+dict for {index partition} $partitions {
+  set column [expr {$index % $columns}]
+  set north [expr {$index >= $columns}]
+  foreach iterm [$partition getITerms] {
+    set name [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || ![regexp {^(cfg_|arb_|in_)} $name]} {
+      continue
+    }
+    set crossing [string match in_* $name]
+    if {$crossing && !$north} {
+      continue
+    }
+    set pin_name [string map {[ _ ] {}} $name]
+    set driver [odb::dbInst_create $block $buffer pipeline${index}_${pin_name}_driver]
+    [$driver findITerm A] connect $net
+    set driven [odb::dbNet_create $block pipeline${index}_${pin_name}_driven]
+    [$driver findITerm Y] connect $driven
+    $iterm disconnect
+    $iterm connect $driven
+    set edge [expr {$north && !$crossing ? "top" : "bottom"}]
+    dict lappend drivers "$column $edge" [$driver getName]
+  }
+}
+dict for {key names} $drivers {
+  lassign $key column edge
+  set box [[dict get $partitions $column] getBBox]
+  set y0 [expr {$edge eq "top" ? $high - $driver_band : $low}]
+  place_group drivers_${edge}_$column $names [ord::dbu_to_microns [$box xMin]] \
+    [ord::dbu_to_microns [$box xMax]] $y0 [expr {$y0 + $driver_band}]
+}
+
+grow_groups 24
 
 # POWER GRID
 # Rails and M5 straps feed the top's own cells in the strip, margins and channels. M6 and M7

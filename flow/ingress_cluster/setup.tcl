@@ -19,15 +19,31 @@ set core_margin 0.540
 set strip_height 69.39
 set partition_pattern {pipeline\W*([0-9]+)}
 set partition_halo 1.0
+set macro_halo $partition_halo            ;# the same keep-out, under the name the floorplan check reads
 set routing_layers M2-M7
+set route_adjustment 0.25                 ;# the platform's global-route capacity cut
 set pin_layer_horizontal M4               ;# west and east edges within the strip
 set pin_layer_vertical M5                 ;# south and north edges under the adjacent row
 set pin_layer_crossing_horizontal M6      ;# west and east edges beside a partition row
 set pin_layer_crossing_vertical M7        ;# south and north edges under the far row
+set pass_stage_width 30.0                 ;# pass-through stage regions
+set pass_stage_offset 100.0               ;# first pass-through stage, in from the west end of the strip
+set ring_stage_width 30.0                 ;# ring stage regions at each end of the strip
+set driver_band 4.0                       ;# partition pin drivers along the strip's edges
 
 # PLACEMENT
 # Timing-driven placement together with the strip's regions stalled at 60% overflow after
 # 1,200 iterations on this floorplan. The regions carry the data flow here instead.
 set place_density 0.60
 set place_timing_driven 0
-set scan_chains 0
+
+# SCAN
+# Chains 0 to 15 run on core_clk through one partition chain in each column, the rest on
+# pt_clk through the pass-through stages.
+set scan_chains 18
+set scan_core_chains 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_lockup_cell DLLx1_ASAP7_75t_R
+set scan_reset_ports {core_rst_n pt_rst_n}

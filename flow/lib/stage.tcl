@@ -45,11 +45,16 @@ proc read_constraints {} {
   source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/clock.tcl
 }
 
+# From the clock tree stage on, port budgets count from the tree's mean arrival
 proc open_stage {name {corners {}}} {
   global out kit_dont_use
   read_db $out/$name.odb
   read_corners $corners
+  set ::clock_tree_built [expr {[string index $name 0] >= 4}]
   read_constraints
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use $kit_dont_use
 }
 

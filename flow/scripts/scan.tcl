@@ -33,6 +33,30 @@ proc swap_scan_flops {enable_port} {
   return $swapped
 }
 
+# Removes a net that no longer has a load, with the buffers and tie cells that drove it
+proc remove_tie_off {net} {
+  foreach term [$net getITerms] {
+    if {![$term isOutputSignal]} {
+      continue
+    }
+    set driver [$term getInst]
+    set inputs {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend inputs [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      set terms [$input getITerms]
+      if {![llength [$input getBTerms]] && [llength $terms] == 1 && [[lindex $terms 0] isOutputSignal]} {
+        remove_tie_off $input
+      }
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
 # Chains by location: the flops are cut into horizontal bands of equal count, one chain each
 # from south to north. A chain runs east through the lower half of its band and back west
 # through the upper half, so that both of its ends are near the scan pins on the west edge.
@@ -69,10 +93,14 @@ proc stitch_scan_chains {chains in_port out_port} {
       }
     }
 
-    # The port's own net was tied low in the RTL. It now takes the chain's last flop.
+    # The port's own net was tied low in the RTL. It now takes the chain's last flop, and
+    # the old net goes with its tie-off, which write_verilog would otherwise print as a
+    # second driver of the port.
     set port [$block findBTerm "$out_port\[$chain\]"]
+    set stale [$port getNet]
     $port disconnect
     $port connect $previous
+    remove_tie_off $stale
     lappend lengths [llength $band]
   }
   puts "Scan: $chains chains of [join $lengths {, }] flops"

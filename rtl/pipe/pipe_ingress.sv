@@ -48,10 +48,14 @@ module pipe_ingress (
   // HANDSHAKE
   assign accept = in_valid & ready_q;
   assign stage_free = ~stage_valid_q | stage_taken;
-  assign stage_load = stage_free & (skid_valid_q | accept);
-  assign skid_load = ~stage_free & accept;
+  // The cell registers' clock gates open whenever a cell may arrive, without
+  // waiting for in_valid, because in_valid comes late from the pin and the gate
+  // is clocked ahead of its registers. A load without a cell is never marked
+  // valid.
+  assign stage_load = stage_free & (skid_valid_q | ready_q);
+  assign skid_load = ~stage_free & ready_q;
   assign stage_valid_d = ~stage_free | skid_valid_q | accept;
-  assign skid_valid_d = (skid_valid_q & ~stage_free) | skid_load;
+  assign skid_valid_d = (skid_valid_q & ~stage_free) | (~stage_free & accept);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

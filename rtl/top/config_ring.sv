@@ -33,6 +33,16 @@ module config_ring #(
   logic [7:2]        stage_clk;
   logic [6:1]        loaded;           // stage k loads when stage k-1 holds a word
 
+  // CLUSTER ADDRESS
+
+  // The strap is registered beside the decoder. Its pins are at the west edge,
+  // about 600 um away, and the address compare after it fills the cycle.
+  logic [2:0] cluster_q;
+
+  always_ff @(posedge clk) begin
+    cluster_q <= cluster_id;
+  end
+
   // WORD DECODE
 
   logic                 hit;
@@ -42,7 +52,7 @@ module config_ring #(
   logic                 to_top;
   logic [PIPELINES-1:0] to_pipe;
 
-  assign hit = valid_q[2] & (word_q[2][63:61] == cluster_id) & !word_q[2][59];
+  assign hit = valid_q[2] & (word_q[2][63:61] == cluster_q) & !word_q[2][59];
   assign write = word_q[2][60];
   assign target = word_q[2][58:55];
   assign address = word_q[2][54:48];

@@ -1,0 +1,49 @@
+source $::env(FLOW_ROOT)/flow/lib/kit.tcl
+source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/setup.tcl
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/lib/checks.tcl
+open_stage 3_place
+
+# CLOCK TREES
+# Each block builds its own trees, since their shape follows its floorplan
+estimate_parasitics -placement
+source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/tree.tcl
+set_propagated_clock [all_clocks]
+
+# PORT BUDGETS AFTER THE TREE
+# The port delays count from the mean clock arrival of the block's registers, which only
+# now exists. The constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_clock_nets
+repair_design
+detailed_placement
+
+# TIMING REPAIR
+# Hold only, with a margin for the flat analysis, which reads a block's hold a few ps worse
+# than the block alone. Setup repair waits for the global route: here each of its moves
+# took about 5 s on the partition, and 500 failing endpoints ran for over half an hour
+# while gaining 40 ps.
+# Most hold misses are scan paths between flops on different branches. A few were left at
+# -90 ps while 5,500 buffers went in, so the repair may stop on its buffer limit (RSZ-0060)
+# and the stage goes on with what it reached.
+set hold_margin 10
+estimate_parasitics -placement
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose} message]} {
+  puts "WARNING: hold repair stopped: $message"
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# REPORTS
+estimate_parasitics -placement
+report_stage_timing cts
+report_cells cts
+report_clock_skew -digits 1 > $reports/cts_skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.txt
+check_constrained
+save_stage 4_cts

@@ -1,0 +1,19 @@
+source $::env(FLOW_ROOT)/flow/lib/kit.tcl
+source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/setup.tcl
+source $::env(FLOW_ROOT)/flow/lib/stage.tcl
+source $::env(FLOW_ROOT)/flow/lib/checks.tcl
+open_stage 5_1_grt
+
+# DETAILED ROUTE
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global route"
+}
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
+  -top_routing_layer $top_layer -drc_report_iter_step 5 -verbose 1
+check_antennas -report_file $reports/route_antennas.txt
+
+# REPORTS
+# The placement estimate still stands in for the wires here. Extracted parasitics come in
+# the final stage.
+save_stage 5_route

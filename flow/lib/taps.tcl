@@ -1,0 +1,97 @@
+# CLOCK TAPS AND DELAY CHAINS
+# Arrivals come from the tags of the timing graph through the procedures of the SDC's
+# clock-arrival library, which the constraints have already sourced.
+
+# Rising clock arrival at a pin in ps, at one corner
+proc clock_arrival_at {pin clock corner} {
+  report_worst_slack -max -digits 1 > /dev/null
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock $corner]} {
+    error "no $clock arrival at [get_full_name $pin] for corner $corner"
+  }
+  return [sta::time_sta_ui [dict get $times $clock $corner]]
+}
+
+proc sta_pin {term} {
+  return [sta::find_pin [$term getName /]]
+}
+
+# {net x y arrival} for the root net and every net behind a buffer of its tree
+proc clock_tree_nets {root clock corner} {
+  set found {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      set port [lindex [$net getBTerms] 0]
+      lassign [$port getFirstPinLocation] placed x y
+      set arrival [clock_arrival_at [sta::get_port_pin [get_ports [$port getName]]] $clock $corner]
+    } else {
+      lassign [[$driver getInst] getLocation] x y
+      set arrival [clock_arrival_at [sta_pin $driver] $clock $corner]
+    }
+    lappend found [list $net $x $y $arrival]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Joins each pin to the tree net near it whose driver arrival, with the added branch, is
+# nearest the target. The branch was seen to add about 20 ps and 0.3 ps a micron. Distance
+# also counts 0.5 ps a micron, and a net takes one pin at most, because three SRAMs on one
+# leaf net arrived up to 65 ps after the registers.
+proc tap_clock_pins {pins taps target} {
+  set taken {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach tap $taps {
+      lassign $tap net tap_x tap_y arrival
+      if {[dict exists $taken $net]} {
+        continue
+      }
+      set distance [ord::dbu_to_microns [expr {abs($x - $tap_x) + abs($y - $tap_y)}]]
+      set cost [expr {abs($arrival + 20.0 + 0.3 * $distance - $target) + 0.5 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $net $arrival $distance]
+      }
+    }
+    lassign $best cost net arrival distance
+    $pin connect $net
+    dict set taken $net 1
+    puts [format "Clock tap: %s on %s, driver at %.1f ps, %.0f um away" \
+      [$pin getName /] [$net getName] $arrival $distance]
+  }
+}
+
+# A chain of buffers ahead of a pin, all placed at one spot for the legalizer to spread
+proc insert_delay_chain {pin count master x y name} {
+  set block [ord::get_db_block]
+  set previous [$pin getNet]
+  $pin disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block ${name}_$index]
+    [$buffer findITerm Y] connect $previous
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+  }
+  $pin connect $previous
+  return $count
+}
