@@ -42,7 +42,7 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 PICTURE := timeout 600 xvfb-run -a openroad -no_init -no_splash -gui -threads $(THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all pipe top place ci ci-flow early model bench clean-pipe clean-top FORCE \
+.PHONY: all pipe top place signoff ci ci-flow early model bench clean-pipe clean-top FORCE \
   pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract pipe-cts pipe-grt pipe-route pipe-final pipe-gds \
   top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-gds
 
@@ -204,6 +204,11 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PIPE)/6_final.gds flow/scripts/gds.py
 $(TOP)/reports/place.png: $(TOP)/3_place.odb flow/scripts/picture.tcl
 	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }
 	$(call run,ingress_cluster,$(TOP_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(TOP_CHECKS))
+
+# SIGN-OFF
+# Both levels to GDS, then the signoff command and the project's own checks
+signoff: pipe top
+	SIGNOFF_THREADS=$(THREADS) bash scripts/signoff.sh
 
 # CI
 # The landing checks that the README names as the test command.

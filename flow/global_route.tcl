@@ -4,22 +4,38 @@ source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/lib/checks.tcl
 open_stage 4_cts
 
+# CLOCK RULES
+# The tree builder gives its nets double spacing. In the partition that overflowed the
+# global route, which then dropped the rule one net at a time (GRT-0273) and ran ten more
+# iterations after each, so a block's setup can leave the rule off.
+if {!$clock_spacing_rule} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 # GLOBAL ROUTE
+# Overflow is allowed here and counted in the report, so that a congested block still
+# reaches the detailed router, which stops on what it cannot mend.
 set_routing_layers -signal $routing_layers
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
-global_route -congestion_report_file $reports/grt_congestion.rpt -verbose
+global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
 # REPAIR ON ROUTED PARASITICS
-# Estimates from the global route replace those from placement. Each repair is legalized
-# and its nets routed again incrementally. Setup repair works on the worst endpoints only
-# (-repair_tns 0), since a move takes seconds at this size.
+# Estimates from the global route replace those from placement, and repair_design mends
+# slew and capacitance. Each repair is legalized and its nets routed again incrementally.
+# Timing is not repaired here. Setup took about 5 s a move on the partition, and 700 moves
+# took the worst path from -308 to -254 ps and then stalled. Hold repair added about one
+# buffer a second on both levels, and at the top it pads the west inputs against the whole
+# insertion delay, which no padding closes (run records R04 and R05). Both wait for an
+# ECO on the routed database.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 0 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt -allow_congestion
 
 # REPORTS
 estimate_parasitics -global_routing

@@ -50,7 +50,7 @@ step "floorplan and scan targets, ingress_pipe" env ODB=build/ingress_pipe/3_pla
   SETTINGS=flow/ingress_pipe/setup.tcl SCAN_REQUIRED=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step "SLVT share, ingress_pipe" env DESIGN=build/ingress_pipe/3_place.odb \
   openroad -no_init -no_splash -exit scripts/check_slvt.tcl
-step "synthesis ingress_cluster" make top-synth THREADS="$threads"
+step "synthesis ingress_cluster" make top-synth PIPE_VIEWS=3_place THREADS="$threads"
 
 # EARLY SIGN-OFF
 step "signoff early, ingress_pipe" verdict build/ci/early_pipe.log \

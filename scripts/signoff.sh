@@ -50,6 +50,10 @@ step "scan shift, ingress_pipe" scan_shift_pipe python3 scripts/scan_shift.py bu
 step "scan shift, ingress_cluster" scan_shift_cluster \
   python3 scripts/scan_shift.py build/ingress_cluster/6_final.v build/ingress_pipe/6_final.v
 
+step "flat timing, both corners" flat_timing env FLAT_STRICT=1 scripts/flat_timing.sh ss ff
+step "SRAM input hold buffers, ingress_pipe" sram_hold env ODB=build/ingress_pipe/6_final.odb \
+  SPEF=build/ingress_pipe/6_final.spef CORNER=ff openroad -no_init -no_splash -exit scripts/sram_hold.tcl
+
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

@@ -22,6 +22,7 @@ set partition_halo 1.0
 set macro_halo $partition_halo            ;# the same keep-out, under the name the floorplan check reads
 set routing_layers M2-M7
 set route_adjustment 0.25                 ;# the platform's global-route capacity cut
+set clock_spacing_rule 1                  ;# the tree builder's double spacing on clock nets
 set pin_layer_horizontal M4               ;# west and east edges within the strip
 set pin_layer_vertical M5                 ;# south and north edges under the adjacent row
 set pin_layer_crossing_horizontal M6      ;# west and east edges beside a partition row

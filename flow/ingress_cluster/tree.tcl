@@ -155,6 +155,7 @@ if {$count > 0} {
   estimate_parasitics -placement
 }
 puts [format "Top registers: mean %.1f ps after the delay" [mean_clock_arrival core_clk ss]]
+report_clock_skew -digits 1
 
 # FORWARDED CLOCKS
 # Each forwarded clock leaves from the tree net whose arrival, with its own buffer, matches
@@ -165,7 +166,7 @@ foreach {pin net clock} [list $core_forward $core_net core_clk $pt_forward $pt_n
   tap_clock_pins [list $pin] [clock_tree_nets $net $clock ss] $target
 }
 estimate_parasitics -placement
-foreach {port clock} {core_clk_out core_clk pt_clk_out pt_clk} {
-  puts [format "Forwarded clock: %s at %.1f ps, registers at %.1f ps" $port \
-    [clock_arrival_at [sta::get_port_pin [get_ports $port]] $clock ss] [mean_clock_arrival $clock ss]]
+foreach {pin clock} [list $core_forward core_clk $pt_forward pt_clk] {
+  puts [format "Forwarded clock: %s at %.1f ps, registers at %.1f ps" [$pin getName /] \
+    [clock_arrival_at [sta_pin $pin] $clock ss] [mean_clock_arrival $clock ss]]
 }

@@ -71,7 +71,7 @@ proc report_stage_timing {stage} {
   foreach corner $kit_corners {
     set file $reports/${stage}_timing_$corner.txt
     set channel [open $file w]
-    puts $channel "Corner $corner, ideal clocks, slack in ps"
+    puts $channel "Corner $corner, [expr {$::clock_tree_built ? "propagated" : "ideal"}] clocks, slack in ps"
     puts $channel ""
     puts $channel [format "%-12s %10s %10s %10s %10s %10s" clock setup_wns setup_tns failing hold_wns failing]
     set setup [clock_slacks max $corner]

@@ -1,0 +1,109 @@
+R05: top placement fixes, scan chains and clock trees
+=====================================================
+
+``make top-cts`` with the partition's views taken from its clock tree stage
+(``PIPE_VIEWS=4_cts``, R04), so that the top could start before the
+partition was routed. The views' clock latency is an estimate on placement
+parasitics.
+
+Placement
+---------
+
+R03 had three faults, and each has its fix in the top's floorplan script or
+RTL:
+
+- The synchronized reset reached the six ``rst_n`` pins through one
+  unbuffered wire (4.9 ns slew). The reset flop and its synchronizer now sit
+  at the strip's centre, and a scripted branch from the flop feeds one
+  driver per column in front of the ``rst_n`` pins.
+- The ``cluster_id`` compare alone took about 940 ps, over the 909 ps bound
+  on the strap. The strap is now registered beside the ring's decoder
+  (``cluster_q``, one flop per bit, no reset). The bench and the mutant
+  figures are unchanged.
+- The pass-through stages were a third of the way in from each end. The
+  second stage now sits at the east pins and the first 100 um in from the
+  west end. A placement region had only ever held the registers, because
+  the placer keeps other gates out of it, so each register's own gates are
+  now pulled into its region by connection.
+
+Every partition pin of the ``cfg_*``, ``arb_*`` and ``in_*`` crossings also
+gets its own BUFx4 on the strip's edge, since one weak driver per bus over
+the partitions had cost -603 ps in an interim run. The flow's own checks now
+pass at the top (``TOP_CHECKS=stop``): the asynchronous resets and the
+strap get a zero input delay on their clock, and the forwarded clock ports
+a zero output delay, which only gives the check a clocked start.
+
+::
+
+   Corner ss, ideal clocks, slack in ps
+   clock         setup_wns  setup_tns    failing   hold_wns    failing
+   core_clk          -72.2     -305.0          8       25.9          0
+   pt_clk            -50.9      -91.2          2       41.6          0
+
+The two ``pt_clk`` misses are the long west-to-east hops of the two
+pass-through scan chains, timed at the functional period.
+
+Scan chains
+-----------
+
+Sixteen ``core_clk`` chains hold 143 to 146 top flops each and one partition
+chain in each column, with a DLLx1 lockup latch before and after each
+partition chain (96 latches). The two ``pt_clk`` chains hold 577 flops each.
+No chain ends on a synchronizer's first stage. ``reports/scan_chains.txt``
+lists every chain in order.
+
+Clock trees
+-----------
+
+The partition H-tree is built by script (``flow/ingress_cluster/tree.tcl``):
+a trunk of four BUFx12 stages from the west pin to the root over the middle
+column, and three branches of four 88 um stages. Before the repairs, the six
+partition clock pins were within 3.8 ps of each other at SS:
+
+::
+
+   Partition clock: pipeline\[0\].u_pipe/core_clk at 783.9 ps
+   Partition clock: pipeline\[2\].u_pipe/core_clk at 787.3 ps
+   Partition clock: pipeline\[3\].u_pipe/core_clk at 783.5 ps
+
+The top's register tree came out of the tree builder at a mean of 1,206.5 ps,
+equal to the partitions' pin arrival plus their own tree (422.6 ps at SS), so
+no delay chain was needed. ``core_clk_out`` and ``pt_clk_out`` are tapped
+within 20 ps of their registers' mean.
+
+::
+
+   Corner ss, propagated clocks, slack in ps
+   clock         setup_wns  setup_tns    failing   hold_wns    failing
+   core_clk         -313.1  -225965.8       2302     -932.3       2051
+   core_clk_out     -241.1    -8535.7         65       43.9          0
+   pt_clk           -111.4    -6833.6        445     -517.9        576
+   pt_clk_out       -120.5   -15411.4        254      -47.7        188
+
+   Corner ff, propagated clocks, slack in ps
+   core_clk          -16.1      -52.6          6     -630.8       4014
+   pt_clk            139.7        0.0          0     -401.1        606
+
+Diagnosis
+---------
+
+The clocks now arrive about 1.2 ns after the pin at SS and 0.66 ns at FF,
+and the interfaces that the plan times at the pins cannot live with that:
+
+- The west inputs (``ring_in_*``, ``pt_in_*``) are timed at the pins with a
+  minimum delay of 0, so their first registers see the whole insertion delay
+  as hold: -631 ps at FF on ``u_ring.data_in[22]_reg``. Hold repair put in
+  8,563 buffers before its limit and did not close one of them.
+- The south and north outputs count from the mean register arrival, and the
+  partitions' outputs leave 820 ps after their clock pin: -313 ps at SS on
+  ``out_data``.
+
+The fix belongs to the clock structure, not to repair: the first west stages
+need a clock that leaves the pin early and travels east with the data
+(source-synchronous on ``pt_clk``, and on the ring up to the strip's
+decoder), and the H-tree's 784 ps at SS is about twice what eight stages of
+88 um should cost. Both are the next run's work.
+
+Not run here: the clock routing rule on M6 and M7 that the plan gives the
+H-tree (the tree's nets keep the tree builder's default rule), and timing at
+the top against the routed partition's views.
