@@ -8,9 +8,8 @@ open_stage 5_1_grt
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
-lassign [split $routing_layers -] bottom_layer top_layer
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -drc_report_iter_step 5 -verbose 1
+set_routing_layers -signal $routing_layers
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $reports/route_antennas.txt
 
 # REPORTS
