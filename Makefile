@@ -70,7 +70,7 @@ pipe-cts: $(PIPE)/4_cts.odb
 pipe-grt: $(PIPE)/5_1_grt.odb
 pipe-route: $(PIPE)/5_route.odb
 pipe-final: $(PIPE)/6_final.odb
-pipe-gds: $(PIPE)/6_final.gds
+pipe-gds: $(PIPE)/6_final.gds $(PIPE)/reports/final.png
 
 $(PIPE)/stamps/synth: FORCE
 	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(PIPE_SETUP)
@@ -121,6 +121,9 @@ $(PIPE)/6_final.gds: $(PIPE)/6_final.odb flow/scripts/gds.py
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(KLAYOUT_GDS) -rd def_file=$(PIPE)/6_final.def -rd top=ingress_pipe \
 	  -rd lefs="$(KIT_LEFS)" -rd gds="$(KIT_GDS)" -rd out=$@ -r flow/scripts/gds.py,6_gds,$(PIPE_CHECKS))
 
+$(PIPE)/reports/final.png: $(PIPE)/6_final.odb flow/scripts/picture.tcl
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_STAGE=6_final $(PICTURE) flow/scripts/picture.tcl,picture_final,$(PIPE_CHECKS))
+
 $(PIPE)/reports/place.png: $(PIPE)/3_place.odb flow/scripts/picture.tcl
 	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(PIPE_CHECKS))
@@ -147,7 +150,7 @@ top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-final: $(TOP)/6_final.odb
-top-gds: $(TOP)/6_final.gds
+top-gds: $(TOP)/6_final.gds $(TOP)/reports/final.png
 
 $(TOP)/stamps/synth: FORCE | $(PIPE)/abstract/ingress_pipe.lef
 	@$(call STAMP,$(TOP_SYNTH_CHECKS)) $(TOP_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(TOP_SETUP) $(PIPE)/abstract/ingress_pipe.ss.lib
@@ -200,6 +203,9 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PIPE)/6_final.gds flow/scripts/gds.py
 	$(call run,ingress_cluster,$(TOP_SDC),,$(KLAYOUT_GDS) -rd def_file=$(TOP)/6_final.def -rd top=ingress_cluster \
 	  -rd lefs="$(KIT_LEFS) $(PIPE)/abstract/ingress_pipe.lef" -rd gds="$(KIT_GDS) $(PIPE)/6_final.gds" -rd out=$@ \
 	  -r flow/scripts/gds.py,6_gds,$(TOP_CHECKS))
+
+$(TOP)/reports/final.png: $(TOP)/6_final.odb flow/scripts/picture.tcl
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_STAGE=6_final $(PICTURE) flow/scripts/picture.tcl,picture_final,$(TOP_CHECKS))
 
 $(TOP)/reports/place.png: $(TOP)/3_place.odb flow/scripts/picture.tcl
 	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }

@@ -197,3 +197,36 @@ holds for six.
      - Open. The stimulus fails on the unmutated RTL, so it is not in the
        bench yet, because every bench run must pass for the mutant check.
      - To be added as a bench run once the cause is settled.
+   * - R16
+     - Found at the top's clock tree (run record R05). The west inputs are
+       timed at the pins with a minimum delay of 0, and the top's clock
+       reaches their first registers 0.66 ns after the pin at FF. Every
+       ``ring_in_*`` and ``pt_in_*`` bit then misses hold by up to 631 ps,
+       and hold repair cannot pad that much.
+     - high
+     - Open. The first west stages need a clock that leaves the pin early and
+       travels east with the data, and the H-tree's insertion delay must
+       come down.
+     - Hold at FF in the top's timing and in flat timing.
+   * - R17
+     - Found at the partition's clock tree (run record R04). A clock gate is
+       clocked ahead of its registers by the depth of the tree under it, so
+       an enable that arrives late in the cycle loses that much. The ingress
+       gates took ``in_valid`` straight from the pin (-352 ps), and the
+       buffer's ``pending_gate`` enables are a 15-gate compare of the tail
+       pointers (-205 ps).
+     - high
+     - Gates with more than 32 registers are split by the flow. The ingress
+       gates no longer wait for ``in_valid``. The pending enables are open:
+       their compare must move a cycle earlier.
+     - Setup at SS in the partition's timing.
+   * - R18
+     - Found at the partition's clock tree (run record R04). The plan taps
+       the SRAM clocks 50 ps early because the write paths have the slack to
+       pay for it. After the tree the link bank's ``wd_in`` was the worst
+       setup endpoint before repair (-163 ps).
+     - medium
+     - Open. The tap stays at the plan's 50 ps until the write data path is
+       shortened or the lead is reduced.
+     - Setup at SS in the partition's timing, and the SRAM input hold-buffer
+       count (``scripts/sram_hold.tcl``).

@@ -429,6 +429,17 @@ Layers and threshold voltage
 - SLVT cells are at most 28% of the cells at each level, measured on the
   final netlist by our own script. LVT is free.
 
+RTL freeze
+----------
+
+The RTL is frozen at the tag ``rtl-freeze-1``, after the first pass through
+clock trees and routing, with the testbench covering 99.04% of its lines and
+96.89% of its branches. From there an RTL change needs a reason from a
+report, a design review finding or a failing test, and CI runs the coverage
+check with the bench. The changes that the first pass called for and that
+are not in the frozen RTL are listed as open in the design review (R16 to
+R18).
+
 Reduced outline
 ---------------
 

@@ -8,8 +8,14 @@ open_stage 5_1_grt
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
+# A block's setup may cap the router's iterations (route_iterations), so that a first pass
+# reaches extraction, GDS and sign-off with the violations it has left.
 set_routing_layers -signal $routing_layers
-detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set iterations {}
+if {[info exists route_iterations]} {
+  set iterations [list -droute_end_iter $route_iterations]
+}
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1 {*}$iterations
 check_antennas -report_file $reports/route_antennas.txt
 
 # REPORTS

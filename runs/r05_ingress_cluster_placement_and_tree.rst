@@ -66,10 +66,14 @@ partition clock pins were within 3.8 ps of each other at SS:
    Partition clock: pipeline\[2\].u_pipe/core_clk at 787.3 ps
    Partition clock: pipeline\[3\].u_pipe/core_clk at 783.5 ps
 
-The top's register tree came out of the tree builder at a mean of 1,206.5 ps,
-equal to the partitions' pin arrival plus their own tree (422.6 ps at SS), so
-no delay chain was needed. ``core_clk_out`` and ``pt_clk_out`` are tapped
-within 20 ps of their registers' mean.
+The script then read the top registers' mean arrival as 1,206.5 ps, the
+same figure to 0.1 ps as the partitions' pin arrival plus their own tree
+(422.6 ps at SS from the views), and inserted no delay chain. We have not
+explained that equality, and after repair the report below times the top's
+outputs against an arbiter register at 910 ps, so the balance between the
+top's registers and the partitions is not shown by this run. Flat timing on
+the routed levels measures it. ``core_clk_out`` and ``pt_clk_out`` were
+tapped within 20 ps of their registers' mean.
 
 ::
 

@@ -2,8 +2,8 @@ Runs
 ====
 
 One row per run that decided something. Timing is setup at SS and hold at
-FF, at ideal clocks until a clock tree is built, in ps. Area is placed cell
-area without macros.
+FF, at ideal clocks until a clock tree is built and propagated after it, in
+ps. Area is placed cell area without macros.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +48,23 @@ area without macros.
      - 0
      - not run
      - 5,748 (own cells; partitions as macros)
+   * - R04
+     - ingress_pipe, 340 x 126 um
+     - 7d9fcd9
+     - clock tree
+     - -205.2
+     - -34,081
+     - -11.0
+     - not run
+     - not run
+     - 9,521, 52.7%
+   * - R05
+     - ingress_cluster, 1,064.6 x 338.9 um
+     - 00b3bfc
+     - clock tree, global route
+     - -313.1 (core_clk), -111.4 (pt_clk); -344.2 and -249.7 at global route
+     - -225,966 (core_clk)
+     - -630.8 (core_clk); -922.8 at global route
+     - 0
+     - not run (detailed route stopped)
+     - 7,190 (own cells; partitions as macros)

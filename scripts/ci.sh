@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: lock, design, bench and mutants, the partition's flow through
+# Landing checks: lock, design, bench, coverage and mutants, the partition's flow through
 # placement, early sign-off of every level, and the floorplan, scan and SLVT
 # targets on the placed partition.
 set -uo pipefail
@@ -38,7 +38,7 @@ mkdir -p build/ci
 
 # FUNCTION
 step "signoff function, ingress_cluster" verdict build/ci/function_cluster.log \
-  signoff/ingress_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci_function_cluster
+  signoff/ingress_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_cluster
 step "signoff function, ingress_pipe" verdict build/ci/function_pipe.log \
   signoff/ingress_pipe.toml --only lock,design --out build/signoff/ci_function_pipe
 

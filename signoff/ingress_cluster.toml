@@ -97,3 +97,26 @@ input_ns = [0.0, 0.410]
 name = "pt_out_*"
 modes = ["shift"]
 output_ns = [0.0, 0.410]
+
+# SCAN PORTS
+# A fifth of the period at each end of a chain, in both modes. The pass-through
+# chains' shorter period sets the functional figure for all of them.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.181]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.181]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]

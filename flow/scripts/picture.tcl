@@ -14,7 +14,13 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Heat Maps/Placement Density" visible true
+# A routed stage shows its signal wires instead of the density map
+if {[string index $stage 0] >= 5} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+} else {
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+}
 gui::set_display_controls "Misc/Scale bar" visible true
 gui::fit
 set die [[ord::get_db_block] getDieArea]
