@@ -8,8 +8,8 @@ open_stage 5_1_grt
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
-# A block's setup may cap the router's iterations (route_iterations), so that a first pass
-# reaches extraction, GDS and sign-off with the violations it has left.
+# A block's setup may set the router's last iteration (route_iterations, counted from 0),
+# so that a first pass reaches extraction, GDS and sign-off with the violations it leaves.
 set_routing_layers -signal $routing_layers
 set iterations {}
 if {[info exists route_iterations]} {

@@ -108,6 +108,28 @@ need a clock that leaves the pin early and travels east with the data
 decoder), and the H-tree's 784 ps at SS is about twice what eight stages of
 88 um should cost. Both are the next run's work.
 
+The picture (``r05_ingress_cluster_cts.png``) shows the placement density
+after the tree: the strip, the margins and the channel between the second
+and third columns hold the top's cells.
+
+Routing
+-------
+
+Global routing finished without overflow (``5_1_grt``), and early sign-off
+passes on that database (lock, placement, exceptions, constrained and sdc,
+after the scan ports got their budgets in the configuration). Detailed
+routing was started and stopped: its first pass had reached 10% after
+15 minutes with 730 violations, which put the whole pass at about
+150 minutes, beyond this run's time. The top therefore has no routed
+database, GDS, full sign-off run or flat timing yet.
+
+::
+
+   Corner ss, propagated clocks, slack in ps (global route)
+   clock         setup_wns  setup_tns    failing   hold_wns    failing
+   core_clk         -344.2  -358686.5       3486    -1254.4        951
+   pt_clk           -249.7   -72609.4        575     -835.7        601
+
 Not run here: the clock routing rule on M6 and M7 that the plan gives the
 H-tree (the tree's nets keep the tree builder's default rule), and timing at
 the top against the routed partition's views.

@@ -68,3 +68,13 @@ ps. Area is placed cell area without macros.
      - 0
      - not run (detailed route stopped)
      - 7,190 (own cells; partitions as macros)
+   * - R06
+     - ingress_pipe, 340 x 126 um
+     - dd4f8c9
+     - global route; detailed route stopped in its second iteration
+     - -478.4 at global route
+     - -272,913
+     - -171.3
+     - 0 (26.3% usage)
+     - 40,150 after the router's first iteration
+     - not measured after routing

@@ -13,7 +13,7 @@ set macro_halo 1.0
 set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
 set route_adjustment 0.10                 ;# global-route capacity cut, see run record R04
 set clock_spacing_rule 0                  ;# clock nets at plain spacing, see run record R04
-set route_iterations 1                    ;# first pass only, see run record R06
+set route_iterations 1                    ;# last router iteration (from 0) of the first pass, run record R06
 set pin_layer_horizontal M4               ;# west and east edges
 set pin_layer_vertical M5                 ;# south and north edges
 

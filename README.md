@@ -10,96 +10,112 @@ max-min fair share inside a priority and an aging guarantee. The top,
 `ingress_cluster`, also serves a 64-bit configuration ring and carries a
 neighbour's 576-bit read bus on its own clock.
 
-![placed ingress_cluster](runs/r03_ingress_cluster_place.png)
+![ingress_cluster after its clock tree](runs/r05_ingress_cluster_cts.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on their designed floorplans; clock trees, routing, GDS and the
-full sign-off run are the next work. The layout figures below come from
-commit 3c9cf9c with the top placement setting committed beside them (run
-records R02 and R03 in `runs/`), and the bench figures from commit 9554f48.
+The design is **not signed off**. Both levels have clock trees and a global
+route with no overflow. Neither level has finished detailed routing: the
+partition's router left 40,150 violations after its first iteration and
+needed about 35 minutes an iteration, and the top's first pass would have
+taken about 150 minutes. There is therefore no GDS, no full `signoff run`
+and no flat timing on routed data yet; what is open is listed below, in the
+run records and in `signoff/pending`. The RTL is frozen at tag
+`rtl-freeze-1`.
+
+Layout figures come from the flow of commit dd4f8c9 (run records R04 to R06
+in `runs/`), coverage from the same RTL, and the bench and mutant figures from a
+clean-clone run of `make ci` on commit bddc655.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -44.6 ps WNS, top -1,439.5 ps WNS, both placed at ideal clocks | R02, R03 |
-| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -101.6 ps WNS (inputs to the first stage), -216.2 ps at the east outputs | R03 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -0.4 ps (6 endpoints at FF), top +0.4 ps, ideal clocks | R02, R03 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -478.4 ps, top -344.2 ps, at global route with propagated clocks | R06, R05 |
+| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -249.7 ps at global route | R05 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -171.3 ps at FF; top -1,254 ps (west inputs timed at the pins, design review R16), at global route | R06, R05 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
-| partition utilization | 50% | 49.7% | R02 |
+| partition utilization | 50% | 49.7% placed, 52.7% after the clock tree and 11,390 hold buffers | R02, R04 |
 | top outline | about 3:1 | 1,064.6 x 338.9 um, 3.14:1 | R03 |
-| SLVT share | at most 28% | 11.0% (partition), 4.8% (top) | R02, R03 |
+| SLVT share | at most 28% | 9.1% (partition), 3.3% (top), after the clock tree | R04, R05 |
 | plain channels | at most 12 um | widest 0.02 um (partition) | R02 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `signoff --only bench,mutants`, commit 9554f48 |
-| static IR drop | 1.5% partition, 1.5% top | not run | |
-| routing, antenna, DRC, LVS | no violation | not run | |
+| coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches | `signoff --only coverage` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci` on a clean clone of commit bddc655 |
+| SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | none, worst hold 11.8 ps at FF, SRAM clocks 15 to 44 ps ahead of their flops (clock tree stage) | R06 |
+| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | not reached (detailed routing not complete) | R06 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | not built | |
 
 ## What is closed and what is open
 
 Closed:
 - The specification (the plan and the interface, in `doc/`), the design review
-  table with the plan's nine findings and five further cases, and the model
-  check of the buffer protocol (`make model`: two Murphi models, six seeded
-  faults caught).
-- Full-size RTL of both levels, with six pipelines by the plan's sizing rule
-  (run record R01).
-- The self-checking testbench: eight runs, about 8 s together, all passing,
-  with the arbiter compared against a reference model every epoch; mutants
-  28 of 30 and 19 of 20.
-- Constraints by mode (`func`, `shift`) at both levels; early sign-off passes
-  at both levels.
-- The partition placed on its designed floorplan at 49.7%, within 48 ps of
-  the period (R02); the top placed on its floorplan (R03).
+  table (DR1 to DR9 from the plan, R10 to R18 found since), and the model
+  check of the buffer protocol (`make model`).
+- Full-size RTL of both levels, frozen at `rtl-freeze-1` with coverage of
+  99.04% of lines and 96.89% of branches.
+- The self-checking testbench (eight runs, all passing) and the mutant check.
+- Constraints by mode (`func`, `shift`) at both levels.
+- The flow's stages through clock tree, global and detailed routing,
+  extraction and GDS, with the partition's clock gates split to 32
+  registers, its SRAM clock pins tapped ahead of their registers, and views
+  for the top from any stage (R04, R06).
+- The top's placement fixes (reset drivers per column, registered
+  `cluster_id` strap, pass-through stages at their pins), its 18 scan chains
+  through the partitions with lockup latches, and its H-tree with the six
+  partition clock pins within 3.8 ps of each other (R05).
+- The project's own checks: four-state simulation (`scripts/four_state.sh`),
+  scan-shift simulation through every chain (`scripts/scan_shift.py`), flat
+  timing across the hierarchy with the port-register skew
+  (`scripts/flat_timing.sh`), the SRAM input hold-buffer count
+  (`scripts/sram_hold.tcl`), and the floorplan, scan and SLVT checks. Each was
+  seen to fail on a bad input.
 
 Open:
-- Top placed timing (R03): the reset net and the `cluster_id` strap run
-  unbuffered over the partitions, and the pass-through stages sit too far
-  from their pins. These are floorplan and repeater fixes for the next run.
-- The top's placement stages run with the flow's own checks as warnings
-  (`TOP_CHECKS=report`): the flow counts the forwarded clock outputs, the
-  `cluster_id` strap and the synchronizers' first stages as unconstrained,
-  where early sign-off accepts the top's SDC. The top's synthesis, which CI
-  runs, still stops on a failed check.
-- Clock trees, routing, GDS, the full `signoff run` at each level, flat
-  timing across the hierarchy, the scan-shift and four-state simulations,
-  coverage, IR drop, DRC and LVS, and the reduced outline.
-- A probe found a window that starts with two held-over cells while
-  `out_ready` stayed high (design review R15). It is not a bench run yet,
-  because every run must pass for the mutant check.
-- The partition's shared spill word is not in the buffer model, and the
-  RTL's author measured 6 to 10% of granted slots lost when two to four
-  queues of one pipeline hold every slot. Neither is a bench run.
-- Two mutants survive: one the bench's author judges equivalent (a forced
-  cell at priority 0), one caught only by the R15 stimulus.
-- The top's own logic is about 8,800 cells at synthesis against the plan's
-  3,000 (R01).
-- `make ci` takes about 40 minutes, over the 20 minutes aimed at; the
-  mutants take half of it.
+- Detailed routing of both levels, and with it extraction, GDS, the full
+  `signoff run` of each level, flat timing on routed data and the scan-shift
+  simulation of the top's final netlist (R05, R06, `signoff/pending`).
+- Partition timing (R04, R06): setup is missed mainly at the buffer's
+  `pending_gate` clock gates and the link bank's write data (design review
+  R17, R18), and hold on scan and input paths. Timing repair after the tree
+  ran at about one move every 5 s and is left to an ECO on the routed
+  database.
+- The top's clock structure: the west inputs are timed at the pins against
+  an insertion delay of 1.2 ns at SS (design review R16), and the H-tree's
+  insertion delay is about twice what its stages should cost.
+- The H-tree's routing rule on M6 and M7 is not applied.
+- Design review R15 (two held-over cells at a window start) is not a bench
+  run yet; the partition's spill word is not in the buffer model; two
+  mutants survive (one judged equivalent, one caught only by the R15
+  stimulus).
+- The top's own logic is about 9,000 cells at synthesis against the plan's
+  3,000, and 44,300 cells after its tree, most of them buffers.
+- `make ci` took 43 minutes on 4 threads on a clean clone of commit bddc655,
+  over the 20 minutes aimed at. The bench and mutants took 17 of them, and
+  the coverage check added since takes about 2 more.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the landing checks: `signoff` on the
-function (lock, design, bench, mutants) at the top and on the partition's
+function (lock, design, bench, coverage, mutants) at the top and on the partition's
 design, the partition's flow through placement and its abstract, the
 floorplan, scan and SLVT checks on the placed partition, the top's
-synthesis, and early sign-off of both levels. It took 40 minutes on
-6 threads on a clean clone (20 of them in the mutants) and prints
-`N passed, N failed` at the end.
+synthesis, and early sign-off of both levels. It prints `N passed, N failed`
+at the end.
 
 | command | what it builds |
 |---|---|
-| `make pipe` | `ingress_pipe` through placement, its LEF and its SS, TT and FF Liberty views |
-| `make top` | `ingress_cluster` through placement (needs the partition's views) |
-| `make place` | both levels |
-| `make model` | the two Murphi models of the buffer protocol (outside CI, about 5 minutes) |
+| `make pipe` | `ingress_pipe` to GDS, its LEF and its SS, TT and FF Liberty views |
+| `make top` | `ingress_cluster` to GDS (needs the partition's views) |
+| `make signoff` | both levels, then `signoff run` on each and the project's own checks |
+| `make model` | the two Murphi models of the buffer protocol (about 5 minutes) |
 | `make bench` | the testbench through `signoff` |
 | `make ci` | the landing checks |
 
-Results go to `build/` (link it to a cache folder if you like). Each stage
-saves a database, and a stage is redone when the hash of its inputs changes.
+Stages save `1_synth.v`, `2_floorplan.odb`, `3_1_gplace.odb`, `3_place.odb`,
+`4_cts.odb`, `5_1_grt.odb`, `5_route.odb` and `6_final.odb` (with
+`6_final.v`, `6_final.spef`, `6_final.def` and `6_final.gds`) under
+`build/<block>/`, and a stage is redone when the hash of its inputs changes.
+`PIPE_VIEWS=4_cts` lets the top start from the partition's clock tree stage.
 Set `THREADS` to pin the thread count (8 by default); results repeat exactly
 at a fixed count.
 
@@ -116,10 +132,10 @@ when a machine tool is missing.
 |---|---|
 | `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, the model check, integration notes |
 | `rtl/` | `pipe/` the partition, `top/` the top, `common/` the SRAM, clock-gate, synchronizer and clock-buffer wrappers |
-| `tb/` | the self-checking testbench, the arbiter reference model, the cell scoreboard, SRAM models for our own simulations |
+| `tb/` | the self-checking testbench, the arbiter reference model, the cell scoreboard, SRAM and cell models for our own simulations |
 | `model/` | Murphi models and their runner |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library, stage scripts and each block's setup, floorplan, clock and ECO files |
+| `flow/` | the Tcl flow library, stage scripts and each block's setup, floorplan, clock tree and ECO files |
 | `signoff/` | `signoff` configurations, the locked limits and the list of open items |
-| `scripts/` | CI driver, installer, floorplan and SLVT checks |
+| `scripts/` | CI and sign-off drivers, installer, and the project's own checks |
 | `runs/` | the run table, run records and layout pictures |
