@@ -130,6 +130,43 @@ database, GDS, full sign-off run or flat timing yet.
    core_clk         -344.2  -358686.5       3486    -1254.4        951
    pt_clk           -249.7   -72609.4        575     -835.7        601
 
+Flat timing on the clock tree stage
+-----------------------------------
+
+``scripts/flat_timing.sh ss`` on both levels' clock tree netlists, with
+SPEF written from the placement estimates (``flat_timing.sh estimates
+4_cts``), took 757 s. It is an estimate: 95 drivers were only partly
+annotated, among them the H-tree's nets (see below).
+
+::
+
+   clock           setup_wns    setup_tns  failing   hold_wns     hold_tns  failing
+   core_clk           -446.7    -306917.1     4575     -932.3     -82546.2      567
+   core_clk_out         81.5          0.0        0      146.7          0.0        0
+   pt_clk              -54.8      -6703.1      444     -517.9    -219032.0      576
+   pt_clk_out          166.1          0.0        0        7.6          0.0        0
+
+   PORT-REGISTER SKEW ON core_clk (ps), window 47.6 either side of the mean
+   all                        11551     611.3     681.3     745.0     133.7
+   Mean arrival over 67653 registers 694.2 ps. Port registers reach 82.9 ps from it, against 47.6: BEYOND THE WINDOW
+
+- The port registers of the six partitions spread over 133.7 ps, and the
+  farthest is 82.9 ps from the mean, against the window of 47.6 ps (design
+  review DR6). The spread is the same in every partition, so it comes from
+  the partition's own tree (its clock gates and gated branches), not from
+  the H-tree.
+- The worst setup paths across a partition boundary are the scan hops from
+  the lockup latches into the partitions (-446.7 ps, timed at the
+  functional period) and ``arb_epoch`` into the partitions' schedulers
+  (-374.4 ps). The worst hold paths across a boundary are the partitions'
+  ``arb_demand`` into the top's ``last_demand`` registers (-209.4 ps).
+- ``ring_out_*`` and ``pt_out_*`` meet setup and hold against their
+  forwarded clocks at SS (design review DR8). FF was not run.
+
+The H-tree's buffers and nets had the same names, so a SPEF of the top reads
+nodes such as ``partition_clock_column2:2`` as pins that do not exist
+(``Warning 1652`` in sta). The scripts now give the nets an ``_out`` suffix.
+
 Not run here: the clock routing rule on M6 and M7 that the plan gives the
 H-tree (the tree's nets keep the tree builder's default rule), and timing at
 the top against the routed partition's views.

@@ -40,11 +40,12 @@ estimate_parasitics -placement
 # branches match at every corner. The middle column's branch runs east and back. Each
 # column driver feeds the clock pins of the south and the north partition, which are the
 # same distance from the strip.
+# A net named like its driver makes the SPEF's node names ambiguous, so the net takes _out
 proc place_buffer {name master input x y} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   [$buffer findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm Y] connect $output
   $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $buffer setPlacementStatus PLACED

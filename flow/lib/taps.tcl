@@ -87,7 +87,7 @@ proc insert_delay_chain {pin count master x y name} {
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block $master ${name}_$index]
     [$buffer findITerm A] connect $previous
-    set previous [odb::dbNet_create $block ${name}_$index]
+    set previous [odb::dbNet_create $block ${name}_${index}_out]
     [$buffer findITerm Y] connect $previous
     $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $buffer setPlacementStatus PLACED

@@ -41,6 +41,8 @@ clean-clone run of `make ci` on commit bddc655.
 | plain channels | at most 12 um | widest 0.02 um (partition) | R02 |
 | coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches | `signoff --only coverage` |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci` on a clean clone of commit bddc655 |
+| port-register window | 47.6 ps either side of the mean | 82.9 ps from the mean at SS, flat timing on the clock tree stage (estimate) | R05 |
+| forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | met at SS (setup 81.5 and 166.1 ps, hold 146.7 and 7.6 ps), clock tree stage; FF not run | R05 |
 | SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | none, worst hold 11.8 ps at FF, SRAM clocks 15 to 44 ps ahead of their flops (clock tree stage) | R06 |
 | routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | not reached (detailed routing not complete) | R06 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | not built | |
@@ -79,6 +81,9 @@ Open:
   R17, R18), and hold on scan and input paths. Timing repair after the tree
   ran at about one move every 5 s and is left to an ECO on the routed
   database.
+- Port-register skew (design review DR6): on the clock tree stage the
+  partitions' port registers spread over 133.7 ps, 82.9 ps from the mean
+  against a window of 47.6 ps (flat timing at SS, R05).
 - The top's clock structure: the west inputs are timed at the pins against
   an insertion delay of 1.2 ns at SS (design review R16), and the H-tree's
   insertion delay is about twice what its stages should cost.
