@@ -205,8 +205,10 @@ Units
 - The ring has three stage groups, next to the west pins, in the middle of
   the strip and next to the east pins. The decode and the ``cfg_`` master are
   at the middle group. Every word leaves after ``RING_LATENCY`` cycles.
-- The pass-through has two stages of 576 flops on ``pt_clk``, a third of the
-  way in from each end. It never meets core logic.
+- The pass-through has two stages of 576 flops on ``pt_clk``. The first sits
+  100 um in from the west end and the second at the east pins, with the bus
+  carried between them through the strip (run record R05). It never meets
+  core logic.
 - Reset logic has a two-flop synchronizer per domain. Each partition gets
   ``rst_n`` from a top flop, because ASAP7 scan flops have no asynchronous
   reset.
