@@ -4,11 +4,29 @@ source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/lib/checks.tcl
 open_stage 5_route
 
+# NET NAMES
+# A net named like an instance makes the SPEF's node names ambiguous, and its load went
+# unannotated in flat timing (the top's H-tree nets before commit 8cc8f1b). Such a net
+# takes the suffix _out here, which changes no connection.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_out"
+    incr renamed
+  }
+}
+puts "Net names: $renamed nets named like an instance renamed"
+
 # FILL
-# Decaps first, in the first Vt of the kit list, then plain fillers for the gaps left
+# Decaps first, then plain fillers for the gaps left, in every Vt of the kit list: the
+# placer fills a gap with cells of its neighbours' implant, and with the first Vt alone it
+# stopped on the first gap beside an RVT cell (DPL-0050, run record R07)
 set fillers {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fillers [kit_cell $name]
+foreach vt $kit_vts {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${name}_ASAP7_75t_[kit_vt_suffix $vt]
+  }
 }
 filler_placement $fillers
 check_placement

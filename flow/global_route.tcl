@@ -16,10 +16,41 @@ if {!$clock_spacing_rule} {
   }
 }
 
+# REPAIR ON PLACEMENT PARASITICS
+# Where the repair on routed parasitics below is left out (grt_repair_design 0), slew and
+# capacitance are mended here, before the route, with the case values of scan_en and
+# test_mode lifted as at placement: the clock tree stage's repair keeps them, and the
+# test_mode net to the 200 gate copies that the tree stage adds was left at 3.5 ns of slew
+# (run record R07).
+if {[info exists grt_repair_design] && !$grt_repair_design} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      dict set held [get_full_name $port] $value
+      unset_case_analysis $port
+    }
+  }
+  estimate_parasitics -placement
+  repair_design
+  dict for {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+  detailed_placement
+  check_placement -verbose
+}
+
 # GLOBAL ROUTE
 # Overflow is allowed here and counted in the report, so that a congested block still
-# reaches the detailed router, which stops on what it cannot mend.
-set_routing_layers -signal $routing_layers
+# reaches the detailed router, which stops on what it cannot mend. A block's setup may
+# keep its clock nets on upper layers (clock_routing_layers): on M2 and M3 the partition's
+# tree arrived about 350 ps later at global route than its estimate at the tree stage
+# (run records R06 and R07).
+if {[info exists clock_routing_layers]} {
+  set_routing_layers -signal $routing_layers -clock $clock_routing_layers
+} else {
+  set_routing_layers -signal $routing_layers
+}
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
@@ -31,11 +62,17 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_ite
 # buffer a second on both levels, and at the top it pads the west inputs against the whole
 # insertion delay, which no padding closes (run records R04 and R05). Both wait for an
 # ECO on the routed database.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt -allow_congestion
+# In the partition this repair ran for over 40 minutes without finishing its first pass:
+# each repeater sent the incremental router through its maze stage again around the
+# overflow between the link macros (run record R07). A block's setup can leave it out
+# (grt_repair_design 0); slew and capacitance are then judged on the routed database.
+if {![info exists grt_repair_design] || $grt_repair_design} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt -allow_congestion
+}
 
 # REPORTS
 estimate_parasitics -global_routing

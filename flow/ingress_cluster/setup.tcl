@@ -23,6 +23,7 @@ set macro_halo $partition_halo            ;# the same keep-out, under the name t
 set routing_layers M2-M7
 set route_adjustment 0.25                 ;# the platform's global-route capacity cut
 set clock_spacing_rule 1                  ;# the tree builder's double spacing on clock nets
+set route_iterations 0                     ;# the first iteration only: 2 h 41 min on 7 threads, the second about 2 h (run record R08)
 set pin_layer_horizontal M4               ;# west and east edges within the strip
 set pin_layer_vertical M5                 ;# south and north edges under the adjacent row
 set pin_layer_crossing_horizontal M6      ;# west and east edges beside a partition row

@@ -11,9 +11,11 @@ set core_margin 0.540                     ;# 10 sites, 2 rows
 set channel_width 18.0                    ;# logic channel between facing banks
 set macro_halo 1.0
 set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
+set clock_routing_layers M4-M5            ;# clock nets on the wider layers, run record R07
 set route_adjustment 0.10                 ;# global-route capacity cut, see run record R04
 set clock_spacing_rule 0                  ;# clock nets at plain spacing, see run record R04
-set route_iterations 1                    ;# last router iteration (from 0) of the first pass, run record R06
+set grt_repair_design 0                   ;# no repair on global-route parasitics, run record R07
+set route_iterations 4                    ;# last router iteration (from 0), run records R06 and R07
 set pin_layer_horizontal M4               ;# west and east edges
 set pin_layer_vertical M5                 ;# south and north edges
 
@@ -22,7 +24,7 @@ set data_macro_pattern {bank\W*([01]).*slice\W*([0-3])}
 set link_macro_pattern {bank\W*([01])}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.40                   ;# four routing layers: the platform's 0.60 packed the middle past M2-M5, run record R07
 set place_timing_driven 1
 set scan_chains 8
 set scan_enable_port scan_en
