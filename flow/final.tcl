@@ -33,6 +33,16 @@ check_placement
 global_connect
 check_supplies
 
+# HAND-OFF VIEWS
+# The database and the DEF are written before extraction, which drops the router's patch
+# wires from the database. Written after it, R07's final database had no patch wire, as
+# sign-off noted.
+write_verilog $out/6_final.v
+write_verilog -include_pwr_gnd $out/6_final_power.v
+write_def $out/6_final.def
+write_sdc -no_timestamp $out/6_final.sdc
+write_db $out/6_final.odb.partial
+
 # EXTRACTION
 # The kit gives one set of extraction rules, so both corners read the same parasitics
 define_process_corner -ext_model_index 0 nominal
@@ -40,14 +50,8 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
 
-# HAND-OFF VIEWS
-write_verilog $out/6_final.v
-write_verilog -include_pwr_gnd $out/6_final_power.v
-write_def $out/6_final.def
-write_sdc -no_timestamp $out/6_final.sdc
-
 # REPORTS
 report_stage_timing final
 report_cells final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
-save_stage 6_final
+file rename -force $out/6_final.odb.partial $out/6_final.odb

@@ -26,6 +26,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after global placement"
 
+# STRUCTURE
+# Pipeline registers are at most 16 bits wide (interface, section Pipeline registers), so
+# the upper half of the 32-bit configuration data is not read and reads as 0. Grant bits
+# 47:45 are reserved and 0 (interface, section Epochs, demand and grants), and cell bit 543
+# is reserved and ignored at ingress (interface, section Cell format).
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "pipeline registers are at most 16 bits wide; the upper half of cfg_rdata reads as 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "pipeline registers are at most 16 bits wide; the upper half of cfg_wdata is not stored"
+
+[[allow]]
+what = "unread_input"
+names = ["arb_grant[45]", "arb_grant[46]", "arb_grant[47]", "in_data[543]"]
+reason = "grant bits 47:45 are reserved and 0, and cell bit 543 is reserved and ignored at ingress"
+
 # PORT BUDGETS
 # The partition's share of each top-level budget, from the wires between the
 # partition's pins and the top's ports or strip registers (plan, section on
