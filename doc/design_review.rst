@@ -230,3 +230,19 @@ holds for six.
        shortened or the lead is reduced.
      - Setup at SS in the partition's timing, and the SRAM input hold-buffer
        count (``scripts/sram_hold.tcl``).
+   * - R19
+     - Found at the partition's global route (run record R07). The ten SRAMs
+       stand in one row across the middle and block M1 to M4, and the
+       partition routes on M2 to M5, so a horizontal net crosses the row
+       only in the 21 um strips above and below it or through the logic
+       channels. The 18 um channel between the link macros, beside the
+       queue manager, overflows at every capacity cut tried (100 edges at
+       10%, 4,622 at 25%), and the first detailed route left 40,150
+       violations.
+     - high
+     - Open. The placement density is down to 0.40, which spreads the logic
+       but costs about 150 ps of setup. The floorplan needs east-west
+       capacity across the macro row, for example a gap at the queue
+       manager or the link pair moved out of the row.
+     - Overflow map of the partition's global route, and the detailed
+       router's violation count.

@@ -440,7 +440,7 @@ clock trees and routing, with the testbench covering 99.04% of its lines and
 report, a design review finding or a failing test, and CI runs the coverage
 check with the bench. The changes that the first pass called for and that
 are not in the frozen RTL are listed as open in the design review (R16 to
-R18).
+R19).
 
 Reduced outline
 ---------------

@@ -78,3 +78,23 @@ ps. Area is placed cell area without macros.
      - 0 (26.3% usage)
      - 40,150 after the router's first iteration
      - not measured after routing
+   * - R07
+     - ingress_pipe, 340 x 126 um
+     - 60f9b13
+     - placed at density 0.40, clock tree, global route, detailed route (five iterations), final, GDS, views
+     - -162.8 placed (ideal clocks); -353.6 after the tree; -950.2 at global route; -1,015.2 final (extracted)
+     - -1,252,834 (final)
+     - -0.9 after the tree; -202.4 final (extracted)
+     - 550 edges (10% cut), in the link channel
+     - 814 router violations, 732 of them in the link channel
+     - 9,528, 52.7%
+   * - R08
+     - ingress_cluster, 1,064.6 x 338.9 um
+     - 60f9b13, from R05's global route
+     - detailed route, first iteration only
+     - as R05 (not extracted)
+     - as R05
+     - as R05
+     - 0 (R05)
+     - 10,023 after the first iteration (7 threads)
+     - 7,190 (own cells; partitions as macros)

@@ -10,48 +10,56 @@ max-min fair share inside a priority and an aging guarantee. The top,
 `ingress_cluster`, also serves a 64-bit configuration ring and carries a
 neighbour's 576-bit read bus on its own clock.
 
-![ingress_cluster after its clock tree](runs/r05_ingress_cluster_cts.png)
+![ingress_pipe routed, filled and extracted](runs/r07_ingress_pipe_final.png)
 
-The design is **not signed off**. Both levels have clock trees and a global
-route with no overflow. Neither level has finished detailed routing: the
-partition's router left 40,150 violations after its first iteration and
-needed about 35 minutes an iteration, and the top's first pass would have
-taken about 150 minutes. There is therefore no GDS, no full `signoff run`
-and no flat timing on routed data yet; what is open is listed below, in the
-run records and in `signoff/pending`. The RTL is frozen at tag
-`rtl-freeze-1`.
+![ingress_cluster after one detailed-route iteration](runs/r08_ingress_cluster_route.png)
 
-Layout figures come from the flow of commit dd4f8c9 (run records R04 to R06
-in `runs/`), coverage from the same RTL, and the bench and mutant figures from a
+The design is **not signed off**. The partition, `ingress_pipe`, is now
+routed, filled, extracted and streamed to GDS, and its full `signoff run`
+has been made (run record R07): its router left 814 violations, most of
+them in the channel between the two link macros (design review R19), and it
+misses setup at SS by about 1 ns and hold by about 250 ps. The top,
+`ingress_cluster`, has a routed database from one detailed-route iteration
+(R08, 10,023 violations, 2 hours 20 minutes on 8 threads), but no final
+database, GDS or full `signoff run` yet, and flat timing on routed data and
+the top's scan-shift simulation wait for them. What is open is listed
+below, in the run records and in `signoff/pending`. The RTL is frozen at
+tag `rtl-freeze-1`.
+
+Layout figures of the partition come from the flow of commit 60f9b13 (run
+record R07), with the final stage of commit 1a31232 for the rerun of its
+layout checks; those of the top from R05 and R08 (commit 60f9b13); coverage
+from the frozen RTL; and the bench and mutant figures of the top from a
 clean-clone run of `make ci` on commit bddc655.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -478.4 ps, top -344.2 ps, at global route with propagated clocks | R06, R05 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -1,015.2 ps (`signoff run`, routed and extracted); top -344.2 ps at global route | R07, R05 |
 | pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -249.7 ps at global route | R05 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -171.3 ps at FF; top -1,254 ps (west inputs timed at the pins, design review R16), at global route | R06, R05 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -247.4 ps at SS and -204.0 ps at FF (`signoff run`); top -1,254 ps (west inputs timed at the pins, design review R16), at global route | R07, R05 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
-| partition utilization | 50% | 49.7% placed, 52.7% after the clock tree and 11,390 hold buffers | R02, R04 |
+| partition utilization | 50% | 52.7% routed, with 10,541 hold buffers; the floorplan check's bound of 51% is missed | R07 |
 | top outline | about 3:1 | 1,064.6 x 338.9 um, 3.14:1 | R03 |
-| SLVT share | at most 28% | 9.1% (partition), 3.3% (top), after the clock tree | R04, R05 |
+| SLVT share | at most 28% | 9.1% (partition, routed), 3.3% (top, after the clock tree) | R07, R05 |
 | plain channels | at most 12 um | widest 0.02 um (partition) | R02 |
-| coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches | `signoff --only coverage` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | `make ci` on a clean clone of commit bddc655 |
+| coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches (top); 99.7% and 97.6% (partition) | `signoff --only coverage`, R07 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (top); 26 of 30, 20 of 20 (partition) | `make ci` on a clean clone of commit bddc655, R07 |
 | port-register window | 47.6 ps either side of the mean | 82.9 ps from the mean at SS, flat timing on the clock tree stage (estimate) | R05 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | met at SS (setup 81.5 and 166.1 ps, hold 146.7 and 7.6 ps), clock tree stage; FF not run | R05 |
-| SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | none, worst hold 11.8 ps at FF, SRAM clocks 15 to 44 ps ahead of their flops (clock tree stage) | R06 |
-| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | not reached (detailed routing not complete) | R06 |
+| SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (688 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 54.7 ps at FF | R07 |
+| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | partition: 814 router violations (732 in the link channel), routing, DRC and LVS misses in `signoff run` (see R07), no antenna violation, static drop 0.82%; top: not reached | R07, R08 |
+| power | none set; recorded | partition 111.4 mW at TT on the workload test, 83.7 mW of it in the SRAMs | R07 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | not built | |
 
 ## What is closed and what is open
 
 Closed:
 - The specification (the plan and the interface, in `doc/`), the design review
-  table (DR1 to DR9 from the plan, R10 to R18 found since), and the model
+  table (DR1 to DR9 from the plan, R10 to R19 found since), and the model
   check of the buffer protocol (`make model`).
 - Full-size RTL of both levels, frozen at `rtl-freeze-1` with coverage of
   99.04% of lines and 96.89% of branches.
@@ -59,8 +67,11 @@ Closed:
 - Constraints by mode (`func`, `shift`) at both levels.
 - The flow's stages through clock tree, global and detailed routing,
   extraction and GDS, with the partition's clock gates split to 32
-  registers, its SRAM clock pins tapped ahead of their registers, and views
-  for the top from any stage (R04, R06).
+  registers, its SRAM clock pins tapped ahead of their registers, its clock
+  nets on M4 and M5, and views for the top from any stage (R04, R06, R07).
+- The partition routed, filled, extracted and streamed to GDS, with its
+  views for the top written from the final database one corner a session,
+  and its full `signoff run` made (R07).
 - The top's placement fixes (reset drivers per column, registered
   `cluster_id` strap, pass-through stages at their pins), its 18 scan chains
   through the partitions with lockup latches, and its H-tree with the six
@@ -73,20 +84,33 @@ Closed:
   seen to fail on a bad input.
 
 Open:
-- Detailed routing of both levels, and with it extraction, GDS, the full
-  `signoff run` of each level, flat timing on routed data and the scan-shift
-  simulation of the top's final netlist (R05, R06, `signoff/pending`).
-- Partition timing (R04, R06): setup is missed mainly at the buffer's
-  `pending_gate` clock gates and the link bank's write data (design review
-  R17, R18), and hold on scan and input paths. Timing repair after the tree
-  ran at about one move every 5 s and is left to an ECO on the routed
-  database.
+- The top's detailed route (R08): one iteration left 10,023 violations
+  (2 hours 41 minutes on 7 threads, 2 hours 20 on 8); the second would have
+  taken about two hours. Then wait the top's extraction, GDS and full `signoff run`,
+  flat timing on routed data, the port-register skew on routed data and the
+  scan-shift simulation of the top's final netlist (`signoff/pending`).
+- The partition's layout (R07, `signoff/pending`): 814 detailed-route
+  violations, 732 of them in the channel between the link macros, where
+  the global route overflows at every capacity cut tried (design review
+  R19: east-west capacity across the macro row); the misses of its full
+  `signoff run` listed there.
+- Partition timing (R07): setup at SS is missed by 1,015 ps, worst at the
+  buffer's `pending_gate` clock gates (design review R17), whose enable
+  compare must move a cycle earlier; the placement density of 0.40 that
+  routing needed costs about 150 ps of it. Hold is missed by up to 247 ps,
+  mostly on scan paths, and by up to 54.7 ps at the SRAM inputs, where the
+  taps set on placement parasitics no longer lead after routing. Slew is
+  over its limit at about 3,200 pins. Timing repair runs at about one move
+  every 5 s at this size and is left to an ECO on the routed database.
 - Port-register skew (design review DR6): on the clock tree stage the
   partitions' port registers spread over 133.7 ps, 82.9 ps from the mean
-  against a window of 47.6 ps (flat timing at SS, R05).
+  against a window of 47.6 ps (flat timing at SS, R05); not run on routed
+  data.
 - The top's clock structure: the west inputs are timed at the pins against
   an insertion delay of 1.2 ns at SS (design review R16), and the H-tree's
-  insertion delay is about twice what its stages should cost.
+  insertion delay is about twice what its stages should cost. The top's tree
+  was balanced to the partition's clock tree stage views (R05), not to the
+  routed partition's 626 ps at SS.
 - The H-tree's routing rule on M6 and M7 is not applied.
 - Design review R15 (two held-over cells at a window start) is not a bench
   run yet; the partition's spill word is not in the buffer model; two
@@ -94,9 +118,10 @@ Open:
   stimulus).
 - The top's own logic is about 9,000 cells at synthesis against the plan's
   3,000, and 44,300 cells after its tree, most of them buffers.
-- `make ci` took 43 minutes on 4 threads on a clean clone of commit bddc655,
-  over the 20 minutes aimed at. The bench and mutants took 17 of them, and
-  the coverage check added since takes about 2 more.
+- `make ci` took 47 minutes on 4 threads on a clean clone with the
+  partition's placement density of 0.40, over the 20 minutes aimed at. The top's bench, coverage
+  and mutants took 18 of them and the partition's flow through placement
+  23.
 
 ## Building and testing
 
