@@ -48,9 +48,30 @@ Result
 On 8 threads the first iteration took 2 hours 20 minutes at a peak of
 17.3 GB and left the same 10,023 violations, by layer and rule exactly as
 above; ``check_antennas`` found no violation. The routed database
-(``5_route.odb``) is the top's first; the final stage, GDS and the full
-``signoff run`` of the top come next, and flat timing, the port-register
-skew across the hierarchy and the top's scan-shift simulation after them.
+(``5_route.odb``) is the top's first.
+
+The final stage (commit 1a31232) then filled the top with 289,021 cells,
+renamed the 77 H-tree nets that were named like their buffers, wrote the
+database before extraction and extracted it, with the routed partition's
+views of R07:
+
+::
+
+   Corner ss, propagated clocks, slack in ps (final, extracted)
+   clock         setup_wns  setup_tns    failing   hold_wns    failing
+   core_clk         -423.2  -327632.8       3170     -951.4       3684
+   core_clk_out     -229.8    -7646.5         65       12.1          0
+   pt_clk           -315.9   -66532.7        571     -581.9        593
+
+   Corner ff, propagated clocks, slack in ps (final, extracted)
+   core_clk          -81.0    -1569.6        104     -654.9       4387
+   core_clk_out      212.0        0.0          0     -355.8         65
+   pt_clk             65.1        0.0          0     -460.5        724
+
+The GDS (``make top-gds``, 204 cells, the partition's GDS of R07 inside)
+was written after it. These are the flow's own figures; the top's full ``signoff run``, flat
+timing on both corners, the port-register skew across the hierarchy and
+the top's scan-shift simulation were not run in this pass.
 
 .. image:: r08_ingress_cluster_route.png
 

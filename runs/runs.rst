@@ -91,10 +91,10 @@ ps. Area is placed cell area without macros.
    * - R08
      - ingress_cluster, 1,064.6 x 338.9 um
      - 60f9b13, from R05's global route
-     - detailed route, first iteration only
-     - as R05 (not extracted)
-     - as R05
-     - as R05
+     - detailed route (first iteration only), final, GDS
+     - -423.2 (core_clk), -315.9 (pt_clk), final (extracted, flow's report)
+     - -327,633 (core_clk)
+     - -654.9 at FF, -951.4 at SS (core_clk)
      - 0 (R05)
      - 10,023 after the first iteration (7 threads)
      - 7,190 (own cells; partitions as macros)

@@ -20,15 +20,16 @@ has been made (run record R07): its router left 814 violations, most of
 them in the channel between the two link macros (design review R19), and it
 misses setup at SS by about 1 ns and hold by about 250 ps. The top,
 `ingress_cluster`, has a routed database from one detailed-route iteration
-(R08, 10,023 violations, 2 hours 20 minutes on 8 threads), but no final
-database, GDS or full `signoff run` yet, and flat timing on routed data and
-the top's scan-shift simulation wait for them. What is open is listed
+(R08, 10,023 violations, 2 hours 20 minutes on 8 threads), extracted and
+streamed to GDS, but no full `signoff run` yet; flat timing on routed data
+and the top's scan-shift simulation have not been run on it. What is open is listed
 below, in the run records and in `signoff/pending`. The RTL is frozen at
 tag `rtl-freeze-1`.
 
 Layout figures of the partition come from the flow of commit 60f9b13 (run
 record R07), with the final stage of commit 1a31232 for the rerun of its
-layout checks; those of the top from R05 and R08 (commit 60f9b13); coverage
+layout checks; those of the top from R05 and R08 (commit 60f9b13, and the final stage of
+commit 1a31232); coverage
 from the frozen RTL; and the bench and mutant figures of the top from a
 clean-clone run of `make ci` on commit bddc655.
 
@@ -36,9 +37,9 @@ clean-clone run of `make ci` on commit bddc655.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -1,015.2 ps (`signoff run`, routed and extracted); top -344.2 ps at global route | R07, R05 |
-| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -249.7 ps at global route | R05 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -247.4 ps at SS and -204.0 ps at FF (`signoff run`); top -1,254 ps (west inputs timed at the pins, design review R16), at global route | R07, R05 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -1,015.2 ps (`signoff run`, routed and extracted); top -423.2 ps (flow's final report, extracted) | R07, R08 |
+| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -315.9 ps (flow's final report, extracted) | R08 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -247.4 ps at SS and -204.0 ps at FF (`signoff run`); top -951.4 ps at SS and -654.9 ps at FF (flow's final report; west inputs timed at the pins, design review R16) | R07, R08 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
@@ -51,7 +52,7 @@ clean-clone run of `make ci` on commit bddc655.
 | port-register window | 47.6 ps either side of the mean | 82.9 ps from the mean at SS, flat timing on the clock tree stage (estimate) | R05 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | met at SS (setup 81.5 and 166.1 ps, hold 146.7 and 7.6 ps), clock tree stage; FF not run | R05 |
 | SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (688 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 54.7 ps at FF | R07 |
-| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | partition: 814 router violations (732 in the link channel), routing, DRC and LVS misses in `signoff run` (see R07), no antenna violation, static drop 0.82%; top: not reached | R07, R08 |
+| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | partition: 814 router violations (732 in the link channel), routing, DRC and LVS misses in `signoff run` (see R07), no antenna violation, static drop 0.82%; top: 10,023 router violations after one iteration, not yet checked by `signoff run` | R07, R08 |
 | power | none set; recorded | partition 111.4 mW at TT on the workload test, 83.7 mW of it in the SRAMs | R07 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | not built | |
 
@@ -86,9 +87,12 @@ Closed:
 Open:
 - The top's detailed route (R08): one iteration left 10,023 violations
   (2 hours 41 minutes on 7 threads, 2 hours 20 on 8); the second would have
-  taken about two hours. Then wait the top's extraction, GDS and full `signoff run`,
-  flat timing on routed data, the port-register skew on routed data and the
-  scan-shift simulation of the top's final netlist (`signoff/pending`).
+  taken about two hours. Its final database and GDS exist; its full
+  `signoff run`, flat timing on routed data, the port-register skew across
+  the hierarchy and the scan-shift simulation of its final netlist have not
+  been run (`signoff/pending`). At the final stage the top misses setup at
+  SS by 423.2 ps (`core_clk`) and 315.9 ps (`pt_clk`), and hold by up to
+  951.4 ps.
 - The partition's layout (R07, `signoff/pending`): 814 detailed-route
   violations, 732 of them in the channel between the link macros, where
   the global route overflows at every capacity cut tried (design review
