@@ -69,9 +69,22 @@ views of R07:
    pt_clk             65.1        0.0          0     -460.5        724
 
 The GDS (``make top-gds``, 204 cells, the partition's GDS of R07 inside)
-was written after it. These are the flow's own figures; the top's full ``signoff run``, flat
-timing on both corners, the port-register skew across the hierarchy and
-the top's scan-shift simulation were not run in this pass.
+was written after it. These are the flow's own figures. Flat timing across
+the hierarchy (``scripts/flat_timing.sh ss``, both final netlists and SPEF,
+782 s) then ran at SS only:
+
+::
+
+   clock           setup_wns    setup_tns  failing   hold_wns     hold_tns  failing
+   core_clk          -1040.7   -7766424.4    34934     -951.4    -313123.2     5032
+   core_clk_out         66.9          0.0        0      122.2          0.0        0
+   pt_clk             -315.9     -66532.7      571     -581.9    -252953.6      593
+   pt_clk_out           90.3          0.0        0        2.6          0.0        0
+   Mean arrival over 67653 registers 1215.7 ps. Port registers reach 183.4 ps from it, against 47.6: BEYOND THE WINDOW
+
+The forwarded buses meet their clocks at SS (DR8). The top's full
+``signoff run``, flat timing at FF and the top's scan-shift simulation were
+not run in this pass.
 
 .. image:: r08_ingress_cluster_route.png
 

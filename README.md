@@ -21,8 +21,8 @@ them in the channel between the two link macros (design review R19), and it
 misses setup at SS by about 1 ns and hold by about 250 ps. The top,
 `ingress_cluster`, has a routed database from one detailed-route iteration
 (R08, 10,023 violations, 2 hours 20 minutes on 8 threads), extracted and
-streamed to GDS, but no full `signoff run` yet; flat timing on routed data
-and the top's scan-shift simulation have not been run on it. What is open is listed
+streamed to GDS, but no full `signoff run` yet; flat timing on the routed
+data has run at SS only, and the top's scan-shift simulation not at all. What is open is listed
 below, in the run records and in `signoff/pending`. The RTL is frozen at
 tag `rtl-freeze-1`.
 
@@ -49,8 +49,8 @@ clean-clone run of `make ci` on commit bddc655.
 | plain channels | at most 12 um | widest 0.02 um (partition) | R02 |
 | coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches (top); 99.7% and 97.6% (partition) | `signoff --only coverage`, R07 |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (top); 26 of 30, 20 of 20 (partition) | `make ci` on a clean clone of commit bddc655, R07 |
-| port-register window | 47.6 ps either side of the mean | 82.9 ps from the mean at SS, flat timing on the clock tree stage (estimate) | R05 |
-| forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | met at SS (setup 81.5 and 166.1 ps, hold 146.7 and 7.6 ps), clock tree stage; FF not run | R05 |
+| port-register window | 47.6 ps either side of the mean | 183.4 ps from the mean at SS, flat timing on the routed data | R08 |
+| forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | met at SS on the routed data (setup 66.9 and 90.3 ps, hold 122.2 and 2.6 ps); FF not run | R08 |
 | SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (688 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 54.7 ps at FF | R07 |
 | routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | partition: 814 router violations (732 in the link channel), routing, DRC and LVS misses in `signoff run` (see R07), no antenna violation, static drop 0.82%; top: 10,023 router violations after one iteration, not yet checked by `signoff run` | R07, R08 |
 | power | none set; recorded | partition 111.4 mW at TT on the workload test, 83.7 mW of it in the SRAMs | R07 |
@@ -88,9 +88,10 @@ Open:
 - The top's detailed route (R08): one iteration left 10,023 violations
   (2 hours 41 minutes on 7 threads, 2 hours 20 on 8); the second would have
   taken about two hours. Its final database and GDS exist; its full
-  `signoff run`, flat timing on routed data, the port-register skew across
-  the hierarchy and the scan-shift simulation of its final netlist have not
-  been run (`signoff/pending`). At the final stage the top misses setup at
+  `signoff run`, flat timing at FF and the scan-shift simulation of its
+  final netlist have not been run (`signoff/pending`). Flat timing at SS
+  on the routed data misses setup by 1,040.7 ps and hold by 951.4 ps, and
+  puts the port registers 183.4 ps from the mean (R08). At the final stage the top misses setup at
   SS by 423.2 ps (`core_clk`) and 315.9 ps (`pt_clk`), and hold by up to
   951.4 ps.
 - The partition's layout (R07, `signoff/pending`): 814 detailed-route
@@ -106,10 +107,9 @@ Open:
   taps set on placement parasitics no longer lead after routing. Slew is
   over its limit at about 3,200 pins. Timing repair runs at about one move
   every 5 s at this size and is left to an ECO on the routed database.
-- Port-register skew (design review DR6): on the clock tree stage the
-  partitions' port registers spread over 133.7 ps, 82.9 ps from the mean
-  against a window of 47.6 ps (flat timing at SS, R05); not run on routed
-  data.
+- Port-register skew (design review DR6): flat timing at SS on the routed
+  data puts the partitions' port registers 183.4 ps from the mean against a
+  window of 47.6 ps (R08); the partition alone reads 147.6 ps (R07).
 - The top's clock structure: the west inputs are timed at the pins against
   an insertion delay of 1.2 ns at SS (design review R16), and the H-tree's
   insertion delay is about twice what its stages should cost. The top's tree
