@@ -43,8 +43,8 @@ PICTURE := timeout 600 xvfb-run -a openroad -no_init -no_splash -gui -threads $(
 
 .DELETE_ON_ERROR:
 .PHONY: all pipe top place signoff ci ci-flow early model bench clean-pipe clean-top FORCE \
-  pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract pipe-cts pipe-grt pipe-route pipe-final pipe-gds \
-  top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-final top-gds
+  pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract pipe-cts pipe-grt pipe-route pipe-eco pipe-final pipe-gds \
+  top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-eco top-final top-gds
 
 all: place
 
@@ -69,6 +69,7 @@ pipe-abstract: $(PIPE)/abstract/ingress_pipe.lef
 pipe-cts: $(PIPE)/4_cts.odb
 pipe-grt: $(PIPE)/5_1_grt.odb
 pipe-route: $(PIPE)/5_route.odb
+pipe-eco: $(PIPE)/5_2_eco.odb
 pipe-final: $(PIPE)/6_final.odb
 pipe-gds: $(PIPE)/6_final.gds $(PIPE)/reports/final.png
 
@@ -111,8 +112,14 @@ $(PIPE)/stamps/route: FORCE | $(PIPE)/5_1_grt.odb
 $(PIPE)/5_route.odb: $(PIPE)/stamps/route
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(PIPE_CHECKS))
 
-$(PIPE)/stamps/final: FORCE | $(PIPE)/5_route.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_route.odb flow/final.tcl $(LIBRARY) \
+$(PIPE)/stamps/eco: FORCE | $(PIPE)/5_route.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_route.odb flow/eco.tcl flow/ingress_pipe/eco.tcl $(LIBRARY) $(PIPE_SETUP) \
+	  flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(PIPE)/5_2_eco.odb: $(PIPE)/stamps/eco
+	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/eco.tcl,5_2_eco,$(PIPE_CHECKS))
+
+$(PIPE)/stamps/final: FORCE | $(PIPE)/5_2_eco.odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_2_eco.odb flow/final.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/6_final.odb: $(PIPE)/stamps/final
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/final.tcl,6_final,$(PIPE_CHECKS))
@@ -149,6 +156,7 @@ top-place: $(TOP)/3_place.odb $(TOP)/reports/place.png
 top-cts: $(TOP)/4_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
+top-eco: $(TOP)/5_2_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds $(TOP)/reports/final.png
 
@@ -193,8 +201,14 @@ $(TOP)/stamps/route: FORCE | $(TOP)/5_1_grt.odb
 $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
 
-$(TOP)/stamps/final: FORCE | $(TOP)/5_route.odb
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/final.tcl $(LIBRARY) $(TOP_SETUP) \
+$(TOP)/stamps/eco: FORCE | $(TOP)/5_route.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/eco.tcl flow/ingress_cluster/eco.tcl $(LIBRARY) $(TOP_SETUP) \
+	  flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
+$(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
+	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/eco.tcl,5_2_eco,$(TOP_CHECKS))
+
+$(TOP)/stamps/final: FORCE | $(TOP)/5_2_eco.odb
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_2_eco.odb flow/final.tcl $(LIBRARY) $(TOP_SETUP) \
 	  flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
 $(TOP)/6_final.odb: $(TOP)/stamps/final
 	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/final.tcl,6_final,$(TOP_CHECKS))

@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/lib/kit.tcl
 source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/setup.tcl
 source $::env(FLOW_ROOT)/flow/lib/stage.tcl
 source $::env(FLOW_ROOT)/flow/lib/checks.tcl
-open_stage 5_route
+open_stage 5_2_eco
 
 # NET NAMES
 # A net named like an instance makes the SPEF's node names ambiguous, and its load went

@@ -9,6 +9,12 @@ import tempfile
 import time
 
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+# Flop and latch outputs switch 20 ps after the clock. With no delay at all, a
+# register whose clock passes fewer buffers than the next one's updates within
+# the same time step, and the top's deeper trees then lost bits between the top's
+# registers, the lockup latches and the partitions' chains.
+OUTPUT_DELAY_NS = 0.02
+
 KIT_FILES = [
     "asap7sc7p5t_AO_RVT_TT_201020.v",
     "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -226,7 +232,10 @@ def write_kit_models(folder, path):
         body = match.group(0)
         delayed = re.findall(r"\bdelayed_(\w+)\b", body.split("// Function")[0])
         copies = "".join(f"\tassign delayed_{pin} = {pin};\n" for pin in dict.fromkeys(delayed))
-        return re.sub(r"^\s*// Timing\n.*?^\s*endspecify\n", copies, body, flags=re.S | re.M)
+        body = re.sub(r"^\s*// Timing\n.*?^\s*endspecify\n", copies, body, flags=re.S | re.M)
+        if cell_kind(re.match(r"module\s+(\w+)", body).group(1)) in ("flop", "other_flop", "latch"):
+            body = re.sub(r"^(\s*)buf \((Q|QN), ", rf"\1buf #{OUTPUT_DELAY_NS} (\2, ", body, flags=re.M)
+        return body
 
     with open(path, "w") as out:
         for file_name in KIT_FILES:

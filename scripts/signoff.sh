@@ -48,7 +48,7 @@ step "SLVT share, ingress_cluster" slvt_cluster env DESIGN=build/ingress_cluster
 step "four-state simulation" four_state scripts/four_state.sh
 step "scan shift, ingress_pipe" scan_shift_pipe python3 scripts/scan_shift.py build/ingress_pipe/6_final.v
 step "scan shift, ingress_cluster" scan_shift_cluster \
-  python3 scripts/scan_shift.py build/ingress_cluster/6_final.v build/ingress_pipe/6_final.v
+  python3 scripts/scan_shift.py --timeout 12600 build/ingress_cluster/6_final.v build/ingress_pipe/6_final.v
 
 step "flat timing, both corners" flat_timing env FLAT_STRICT=1 scripts/flat_timing.sh ss ff
 step "SRAM input hold buffers, ingress_pipe" sram_hold env ODB=build/ingress_pipe/6_final.odb \

@@ -27,8 +27,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# The partitions' scan inputs are tied low in the synthesized netlist and take the chains
+# after stitching. With scan_en low a partition reads them nowhere, as its own equivalence
+# run shows, so the top compares them held low.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "pipeline[*].u_pipe/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement, through the partitions' own chains"
@@ -45,13 +48,12 @@ from = ["core_rst_n", "pt_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the pins, each into a two-flop synchronizer on its own clock"
 
-# In shift every flop is a scan flop, synchronizers included, so the raw reset
-# reaches only the unselected data input of the first stage.
+# The partition ties its reserved read-data bits low, so its timing view gives them no
+# arc and the top sees them as unclocked inputs of the ring's read register.
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "pt_rst_n"]
-modes = ["shift"]
-reason = "shift mode selects the scan input of every synchronizer stage"
+scheme = "static"
+from = ["pipeline[*].u_pipe.cfg_rdata[16]", "pipeline[*].u_pipe.cfg_rdata[17]", "pipeline[*].u_pipe.cfg_rdata[18]", "pipeline[*].u_pipe.cfg_rdata[19]", "pipeline[*].u_pipe.cfg_rdata[20]", "pipeline[*].u_pipe.cfg_rdata[21]", "pipeline[*].u_pipe.cfg_rdata[22]", "pipeline[*].u_pipe.cfg_rdata[23]", "pipeline[*].u_pipe.cfg_rdata[24]", "pipeline[*].u_pipe.cfg_rdata[25]", "pipeline[*].u_pipe.cfg_rdata[26]", "pipeline[*].u_pipe.cfg_rdata[27]", "pipeline[*].u_pipe.cfg_rdata[28]", "pipeline[*].u_pipe.cfg_rdata[29]", "pipeline[*].u_pipe.cfg_rdata[30]", "pipeline[*].u_pipe.cfg_rdata[31]"]
+reason = "reserved bits of each partition's read data, tied low inside the partition"
 
 [[crossing]]
 scheme = "static"

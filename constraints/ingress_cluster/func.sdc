@@ -22,4 +22,5 @@ set_case_analysis 0 [get_ports scan_en]
 # test_mode = 0 leaves every clock gate to its functional enable.
 set_case_analysis 0 [get_ports test_mode]
 
+set shift_mode 0
 source [file join [file dirname [info script]] ports.tcl]

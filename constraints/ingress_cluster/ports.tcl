@@ -12,6 +12,16 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set pt_outside [at_mean_arrival pt_clk]
 
+# The specification times the ring and pass-through inputs at the pins in func mode
+# only. Shift times them from the mean clock arrival, as every other port.
+if {$shift_mode} {
+  set ring_outside $core_outside
+  set pass_outside $pt_outside
+} else {
+  set ring_outside {-clock core_clk}
+  set pass_outside {-clock pt_clk}
+}
+
 # PARSER, SOUTH
 set_input_delay {*}$core_outside -max 380 [get_ports {in_valid* in_data*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {in_valid* in_data*}]
@@ -31,14 +41,14 @@ set_input_delay {*}$core_outside -min 0 [get_ports out_ready*]
 # CONFIGURATION RING, WEST IN AND EAST OUT
 # Timed at the pins. The neighbour launches with core_clk as it is at our west
 # pin and captures ring_out_* with core_clk_out as it leaves the east pin.
-set_input_delay -clock core_clk -max 400 [get_ports ring_in_*]
-set_input_delay -clock core_clk -min 0 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -max 400 [get_ports ring_in_*]
+set_input_delay {*}$ring_outside -min 0 [get_ports ring_in_*]
 set_output_delay -clock core_clk_out -max 400 [get_ports ring_out_*]
 set_output_delay -clock core_clk_out -min 0 [get_ports ring_out_*]
 
 # PASS-THROUGH, WEST IN AND EAST OUT
-set_input_delay -clock pt_clk -max 410 [get_ports pt_in_data*]
-set_input_delay -clock pt_clk -min 0 [get_ports pt_in_data*]
+set_input_delay {*}$pass_outside -max 410 [get_ports pt_in_data*]
+set_input_delay {*}$pass_outside -min 0 [get_ports pt_in_data*]
 set_output_delay -clock pt_clk_out -max 410 [get_ports pt_out_data*]
 set_output_delay -clock pt_clk_out -min 0 [get_ports pt_out_data*]
 

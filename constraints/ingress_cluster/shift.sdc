@@ -22,4 +22,5 @@ set_case_analysis 1 [get_ports scan_en]
 # test_mode = 1 opens every clock gate through its test pin.
 set_case_analysis 1 [get_ports test_mode]
 
+set shift_mode 1
 source [file join [file dirname [info script]] ports.tcl]

@@ -331,8 +331,10 @@ proc stitch_top_scan_chains {core_clock pt_clock} {
       error "chain $chain ends on the synchronizer first stage [[lindex $element 1] getName]"
     }
 
-    # The port's own net was tied low in the RTL. It takes the chain's last element, through
-    # a buffer where that element already drives a port.
+    # The port's own net was tied low in the RTL, through a port buffer. It takes the chain's
+    # last element, through a buffer where that element already drives a port, and the old
+    # net goes with its buffer and tie cell. Left in place, the old net kept the port's name
+    # in write_verilog, a second driver of the port (run record R09).
     if {[llength [$previous getBTerms]]} {
       set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
       lassign [[lindex $element 1] getLocation] x y
@@ -343,8 +345,12 @@ proc stitch_top_scan_chains {core_clock pt_clock} {
       [$buffer findITerm Y] connect $previous
     }
     set port [$block findBTerm "$scan_out_port\[$chain\]"]
+    set stale [$port getNet]
     $port disconnect
     $port connect $previous
+    if {$stale ne "NULL"} {
+      remove_tie_off $stale
+    }
     puts $report "  to $scan_out_port\[$chain\]"
     lappend lengths $flops
   }
