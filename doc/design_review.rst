@@ -241,8 +241,12 @@ holds for six.
        violations.
      - high
      - Open. The placement density is down to 0.40, which spreads the logic
-       but costs about 150 ps of setup. The floorplan needs east-west
-       capacity across the macro row, for example a gap at the queue
-       manager or the link pair moved out of the row.
+       but costs about 150 ps of setup. Trials at global route (run record
+       R10) found the cause at the channels' ends, which every net between
+       two facing macros must leave through. A 30 um link channel and
+       partial blockages over the channels, at a density of 0.60, cleared
+       the link channel's overflow and improved setup at global route from
+       -950 to -645 ps, with 181 edges still over elsewhere. It is not in
+       the flow yet.
      - Overflow map of the partition's global route, and the detailed
        router's violation count.

@@ -98,3 +98,23 @@ ps. Area is placed cell area without macros.
      - 0 (R05)
      - 10,023 after the first iteration (7 threads)
      - 7,190 (own cells; partitions as macros)
+   * - R09
+     - both levels
+     - b087183 (partition of R07; top of R08 with the ECO and final stages)
+     - top ECO stage and final; full ``signoff run`` of both levels; flat timing at SS and FF; scan-shift simulation of both final netlists
+     - partition -1,015.2; top -423.2 (core_clk, ``signoff run``); flat -1,040.7 at SS
+     - partition -1,254,000; top -136,500 (core_clk, ``signoff run``)
+     - partition -204.0; top -669.6 (``signoff run``)
+     - not rerun
+     - partition 800 routing markers, 39 shorts; top 7,141 routing markers, 855 shorts
+     - partition 9,530.6, 52.7%; top unchanged less 36 cells
+   * - R10
+     - ingress_pipe, 340 x 126 um, trials
+     - f94ac1d with the trial changes beside R10
+     - placed at density 0.60, clock tree, global route (three floorplans)
+     - best -67 placed, -276 after the tree, -566 to -861 at global route
+     - -616,475 at global route (trial 3)
+     - -57.5 to +5.5 after the tree
+     - 181 (trial 3, none in the link channel) to 432
+     - not run
+     - about 52.2 to 52.7%

@@ -20,6 +20,7 @@ name = "ingress_pipe"
 lef = "build/ingress_pipe/abstract/ingress_pipe.lef"
 gds = "build/ingress_pipe/6_final.gds"
 lib = { slow = "build/ingress_pipe/abstract/ingress_pipe.ss.lib", fast = "build/ingress_pipe/abstract/ingress_pipe.ff.lib", typical = "build/ingress_pipe/abstract/ingress_pipe.tt.lib" }
+report = "build/signoff/ingress_pipe/report.json"
 
 [[macro]]
 name = "fakeram_256x128"
