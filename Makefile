@@ -43,7 +43,7 @@ PICTURE := timeout 600 xvfb-run -a openroad -no_init -no_splash -gui -threads $(
 
 .DELETE_ON_ERROR:
 .PHONY: all pipe top place signoff ci ci-flow early model bench clean-pipe clean-top FORCE \
-  pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract pipe-cts pipe-grt pipe-route pipe-eco pipe-final pipe-gds \
+  pipe-synth pipe-floorplan pipe-gplace pipe-place pipe-abstract pipe-early-abstract pipe-cts pipe-grt pipe-route pipe-eco pipe-final pipe-gds \
   top-synth top-floorplan top-gplace top-place top-cts top-grt top-route top-eco top-final top-gds
 
 all: place
@@ -135,10 +135,25 @@ $(PIPE)/reports/place.png: $(PIPE)/3_place.odb flow/scripts/picture.tcl
 	@command -v xvfb-run > /dev/null || { echo "xvfb-run is missing: apt-get install xvfb"; exit 1; }
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(PIPE_CHECKS))
 
-# The top reads the routed partition as a macro: one LEF, and one Liberty view per corner
-# from the extracted parasitics, each written in a session of its own. CI's early views
-# come from the placed partition (PIPE_VIEWS=3_place).
+# The top reads the partition as a macro: one LEF, and one Liberty view per corner, each
+# written in a session of its own. Two sets are written. The top is implemented up to its
+# detailed route against the early views (abstract_early, from PIPE_EARLY, the partition's
+# global route), so that both levels route side by side; its ECO and final stages, the GDS
+# and sign-off read the views of the routed partition (abstract, from PIPE_VIEWS, with the
+# extracted parasitics). The LEF is the same in both. CI's views both come from the placed
+# partition (PIPE_VIEWS=3_place PIPE_EARLY=3_place).
 PIPE_VIEWS ?= 6_final
+PIPE_EARLY ?= 5_1_grt
+EARLY := $(PIPE)/abstract_early
+pipe-early-abstract: $(EARLY)/ingress_pipe.lef
+$(PIPE)/stamps/abstract_early: FORCE | $(PIPE)/$(PIPE_EARLY).odb
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/$(PIPE_EARLY).odb flow/abstract.tcl flow/lib/taps.tcl $(LIBRARY) \
+	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
+$(EARLY)/ingress_pipe.lef: $(PIPE)/stamps/abstract_early
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ss FLOW_VIEWS=$(PIPE_EARLY) FLOW_VIEW_DIR=abstract_early TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_early_ss,$(PIPE_CHECKS))
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ff FLOW_VIEWS=$(PIPE_EARLY) FLOW_VIEW_DIR=abstract_early TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_early_ff,$(PIPE_CHECKS))
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=tt FLOW_VIEWS=$(PIPE_EARLY) FLOW_VIEW_DIR=abstract_early TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_early_tt,$(PIPE_CHECKS))
+
 $(PIPE)/stamps/abstract: FORCE | $(PIPE)/$(PIPE_VIEWS).odb
 	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/$(PIPE_VIEWS).odb flow/abstract.tcl flow/lib/taps.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
@@ -160,51 +175,54 @@ top-eco: $(TOP)/5_2_eco.odb
 top-final: $(TOP)/6_final.odb
 top-gds: $(TOP)/6_final.gds $(TOP)/reports/final.png
 
-$(TOP)/stamps/synth: FORCE | $(PIPE)/abstract/ingress_pipe.lef
-	@$(call STAMP,$(TOP_SYNTH_CHECKS)) $(TOP_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(TOP_SETUP) $(PIPE)/abstract/ingress_pipe.ss.lib
+$(TOP)/stamps/synth: FORCE | $(EARLY)/ingress_pipe.lef
+	@$(call STAMP,$(TOP_SYNTH_CHECKS)) $(TOP_RTL) flow/synth.tcl flow/scripts/abc.script $(LIBRARY) $(TOP_SETUP) $(EARLY)/ingress_pipe.ss.lib
 $(TOP)/1_synth.v: $(TOP)/stamps/synth
-	$(call run,ingress_cluster,$(TOP_SDC),$(TOP_RTL),$(YOSYS) flow/synth.tcl,1_synth,$(TOP_SYNTH_CHECKS))
+	$(call run,ingress_cluster,$(TOP_SDC),$(TOP_RTL),FLOW_VIEW_DIR=abstract_early $(YOSYS) flow/synth.tcl,1_synth,$(TOP_SYNTH_CHECKS))
 
 $(TOP)/stamps/floorplan: FORCE | $(TOP)/1_synth.v
 	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/1_synth.v flow/floorplan.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/floorplan.tcl \
-	  $(PIPE)/abstract/ingress_pipe.lef
+	  $(EARLY)/ingress_pipe.lef
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
-	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/floorplan.tcl,2_floorplan,$(TOP_CHECKS))
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/floorplan.tcl,2_floorplan,$(TOP_CHECKS))
 
 $(TOP)/stamps/gplace: FORCE | $(TOP)/2_floorplan.odb
 	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/2_floorplan.odb flow/global_place.tcl flow/scripts/scan.tcl flow/scripts/scan_top.tcl $(LIBRARY) $(TOP_SETUP) \
-	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
+	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(EARLY)/ingress_pipe.*.lib
 $(TOP)/3_1_gplace.odb: $(TOP)/stamps/gplace
-	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/global_place.tcl,3_1_gplace,$(TOP_CHECKS))
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/global_place.tcl,3_1_gplace,$(TOP_CHECKS))
 
 $(TOP)/stamps/place: FORCE | $(TOP)/3_1_gplace.odb
 	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/3_1_gplace.odb flow/place.tcl $(LIBRARY) $(TOP_SETUP) \
-	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
+	  flow/ingress_cluster/clock.tcl $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(EARLY)/ingress_pipe.*.lib
 $(TOP)/3_place.odb: $(TOP)/stamps/place
-	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/place.tcl,3_place,$(TOP_CHECKS))
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/place.tcl,3_place,$(TOP_CHECKS))
 
-TOP_VIEWS := $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib
+TOP_EARLY_VIEWS := $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(EARLY)/ingress_pipe.*.lib
+TOP_VIEWS := $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib $(PIPE)/abstract/ingress_pipe.lef
 
 $(TOP)/stamps/cts: FORCE | $(TOP)/3_place.odb
 	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/3_place.odb flow/cts.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl \
-	  flow/ingress_cluster/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl $(PIPE)/abstract/ingress_pipe.ss.latency $(TOP_VIEWS)
+	  flow/ingress_cluster/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl $(EARLY)/ingress_pipe.ss.latency $(TOP_EARLY_VIEWS)
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
-	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/cts.tcl,4_cts,$(TOP_CHECKS))
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/cts.tcl,4_cts,$(TOP_CHECKS))
 
 $(TOP)/stamps/grt: FORCE | $(TOP)/4_cts.odb
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/4_cts.odb flow/global_route.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/4_cts.odb flow/global_route.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl $(TOP_EARLY_VIEWS)
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
-	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/global_route.tcl,5_1_grt,$(TOP_CHECKS))
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/global_route.tcl,5_1_grt,$(TOP_CHECKS))
 
 $(TOP)/stamps/route: FORCE | $(TOP)/5_1_grt.odb
 	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_1_grt.odb flow/detail_route.tcl $(LIBRARY) $(TOP_SETUP)
 $(TOP)/5_route.odb: $(TOP)/stamps/route
-	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
 
-$(TOP)/stamps/eco: FORCE | $(TOP)/5_route.odb
+$(TOP)/stamps/eco: FORCE | $(TOP)/5_route.odb $(PIPE)/abstract/ingress_pipe.lef
 	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/eco.tcl flow/ingress_cluster/eco.tcl $(LIBRARY) $(TOP_SETUP) \
 	  flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
+	@cmp -s $(EARLY)/ingress_pipe.lef $(PIPE)/abstract/ingress_pipe.lef || { echo "the partition's LEF differs \
+	  between its early views, which the top was placed and routed against, and its final views"; exit 1; }
 	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/eco.tcl,5_2_eco,$(TOP_CHECKS))
 
 $(TOP)/stamps/final: FORCE | $(TOP)/5_2_eco.odb

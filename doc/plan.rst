@@ -440,7 +440,10 @@ clock trees and routing, with the testbench covering 99.04% of its lines and
 report, a design review finding or a failing test, and CI runs the coverage
 check with the bench. The changes that the first pass called for and that
 are not in the frozen RTL are listed as open in the design review (R16 to
-R19).
+R19). Three changes followed the freeze, each for a sign-off report or a
+review finding (run record R11): assertions armed once a reset has been
+seen, read data registered on its 16 used bits, and the pending registers
+on the tail's gated clock (design review R17).
 
 Reduced outline
 ---------------

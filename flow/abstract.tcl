@@ -23,13 +23,13 @@ if {$::clock_tree_built} {
   set port_arrival [clock_arrival_at [sta::get_port_pin [get_ports core_clk]] core_clk $corner]
   set latency [expr {[mean_clock_arrival core_clk $corner] - $port_arrival}]
 }
-file mkdir $out/abstract
-set channel [open $out/abstract/$design.$corner.latency w]
+set views $out/[view_dir]
+file mkdir $views
+set channel [open $views/$design.$corner.latency w]
 puts $channel [format "core_clk %.1f" $latency]
 close $channel
 
-file mkdir $out/abstract
-write_timing_model -library_name ${design}_$corner $out/abstract/$design.$corner.lib
+write_timing_model -library_name ${design}_$corner $views/$design.$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/abstract/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }

@@ -15,7 +15,8 @@ foreach macro $macros {
   lappend box_libs [kit_macro_liberty $macro]
 }
 foreach box $black_boxes {
-  lappend box_libs $::env(FLOW_BUILD)/$box/abstract/$box.ss.lib
+  set views [expr {[info exists ::env(FLOW_VIEW_DIR)] ? $::env(FLOW_VIEW_DIR) : "abstract"}]
+  lappend box_libs $::env(FLOW_BUILD)/$box/$views/$box.ss.lib
 }
 read_liberty -overwrite -setattr liberty_cell -lib {*}$cell_libs {*}$box_libs
 
@@ -47,6 +48,16 @@ read_slang {*}$slang_args {*}[dict get $sources files]
 # Registers take their values from resets: the kit's flops have no initial state
 setattr -unset init
 hierarchy -check -top $design
+
+# REGISTER ARRAYS
+# Small arrays such as the per-queue counts are mapped to flops here, one word per element,
+# so that each flop is named by element and bit (count[1][3]). Left to the generic
+# synthesis, they were widened to two 160-bit words and one read port was retimed into an
+# address register, and the flops no longer matched their RTL registers. The SRAMs are
+# macros behind wrappers and are not inferred.
+yosys proc
+memory_collect
+memory_map
 
 # GENERIC SYNTHESIS
 # Adders take Yosys's own Kogge-Stone map, not the kit's full-adder cells.

@@ -118,3 +118,13 @@ ps. Area is placed cell area without macros.
      - 181 (trial 3, none in the link channel) to 432
      - not run
      - about 52.2 to 52.7%
+   * - R11
+     - ingress_pipe, 340 x 126 um
+     - the commit that adds R11 (three RTL changes, synthesis, floorplan)
+     - synthesis, floorplan to global route, two placement settings and a control
+     - -807.0 at global route (run A)
+     - -800,915 at global route (run A)
+     - -134.5 at global route (run A, FF)
+     - 1,551 (run A) and 3,434 (run B)
+     - not run
+     - 51,715 cells synthesized; 50.5% placed (run A)

@@ -45,12 +45,12 @@ step "signoff function, ingress_pipe" verdict build/ci/function_pipe.log \
 # FLOW THROUGH PLACEMENT
 # The partition is placed in full (global and detailed), because the floorplan
 # check judges halos on legal positions and the top reads its abstract.
-step "flow ingress_pipe through placement and abstract" make pipe-place pipe-abstract PIPE_VIEWS=3_place THREADS="$threads"
+step "flow ingress_pipe through placement and abstract" make pipe-place pipe-abstract pipe-early-abstract PIPE_VIEWS=3_place PIPE_EARLY=3_place THREADS="$threads"
 step "floorplan and scan targets, ingress_pipe" env ODB=build/ingress_pipe/3_place.odb \
   SETTINGS=flow/ingress_pipe/setup.tcl SCAN_REQUIRED=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 step "SLVT share, ingress_pipe" env DESIGN=build/ingress_pipe/3_place.odb \
   openroad -no_init -no_splash -exit scripts/check_slvt.tcl
-step "synthesis ingress_cluster" make top-synth PIPE_VIEWS=3_place THREADS="$threads"
+step "synthesis ingress_cluster" make top-synth PIPE_VIEWS=3_place PIPE_EARLY=3_place THREADS="$threads"
 
 # EARLY SIGN-OFF
 step "signoff early, ingress_pipe" verdict build/ci/early_pipe.log \

@@ -358,7 +358,8 @@ grow_groups 24
 # POWER GRID
 # Rails and M5 straps feed the top's own cells in the strip, margins and channels. M6 and M7
 # straps run over everything, with the supply pins on M7, and the partitions' M5 pins join
-# the M6 straps. V6 cuts go at a pitch of 0.078 um to keep the deck's spacing between them.
+# the M6 straps. The M6-M7 vias are the kit's wide power vias, bars of 0.288 by 0.032 um, set
+# at pitches of 0.34 and 0.08 um so that the deck's V6 width and spacing hold (run record R11).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -372,7 +373,7 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name partitions -macro -cells {ingress_pipe} \
   -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}

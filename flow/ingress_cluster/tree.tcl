@@ -131,7 +131,7 @@ foreach pin $partition_pins {
 # TOP REGISTERS AGAINST THE PARTITIONS
 # The partitions' registers see the pin arrival plus their own tree, which the partition's
 # views record. The top's register tree is delayed at its root by the difference.
-set channel [open $::env(FLOW_BUILD)/ingress_pipe/abstract/ingress_pipe.ss.latency]
+set channel [open $::env(FLOW_BUILD)/ingress_pipe/[view_dir]/ingress_pipe.ss.latency]
 set inner [dict get [read $channel] core_clk]
 close $channel
 set pin_arrival [clock_arrival_at [sta_pin [lindex $partition_pins 0]] core_clk ss]

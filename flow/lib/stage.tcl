@@ -4,6 +4,15 @@ set reports $out/reports
 file mkdir $reports
 set_thread_count $::env(FLOW_THREADS)
 
+# Folder of the hardened blocks' views under each block's build folder: abstract holds the
+# views of the routed block, abstract_early those that the top is implemented against
+proc view_dir {} {
+  if {[info exists ::env(FLOW_VIEW_DIR)]} {
+    return $::env(FLOW_VIEW_DIR)
+  }
+  return abstract
+}
+
 proc read_physical_views {} {
   global kit_tech_lef macros black_boxes
   read_lef $kit_tech_lef
@@ -14,7 +23,7 @@ proc read_physical_views {} {
     read_lef [kit_macro_lef $macro]
   }
   foreach box $black_boxes {
-    read_lef $::env(FLOW_BUILD)/$box/abstract/$box.lef
+    read_lef $::env(FLOW_BUILD)/$box/[view_dir]/$box.lef
   }
 }
 
@@ -32,7 +41,7 @@ proc read_corners {{corners {}}} {
       read_liberty -corner $corner [kit_macro_liberty $macro]
     }
     foreach box $black_boxes {
-      read_liberty -corner $corner $::env(FLOW_BUILD)/$box/abstract/$box.$corner.lib
+      read_liberty -corner $corner $::env(FLOW_BUILD)/$box/[view_dir]/$box.$corner.lib
     }
   }
 }

@@ -48,7 +48,6 @@ module pipe_buffer (
   logic [45:0]  pending_word [QUEUES];
   logic [31:0]  head_clock;
   logic [31:0]  tail_clock;
-  logic [31:0]  pending_clock;
 
   // FREE LISTS
   logic [1:0]        allocate;
@@ -459,6 +458,16 @@ module pipe_buffer (
     end
   end
 
+  // Assertions are armed once a reset has been seen. The reset flops start at random in a
+  // gate-level simulation, and until the reset has acted the state is undefined (run record
+  // R11). Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // PER-QUEUE STATE
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
     logic        enqueue_here;
@@ -497,13 +506,6 @@ module pipe_buffer (
       .gated_clk(tail_clock[queue])
     );
 
-    clock_gate u_pending_gate (
-      .clk(clk),
-      .enable(fill_here),
-      .test_mode(test_mode),
-      .gated_clk(pending_clock[queue])
-    );
-
     always_ff @(posedge head_clock[queue]) begin
       head_q <= new_head_here ? new_addr : link_next;
     end
@@ -513,10 +515,16 @@ module pipe_buffer (
       tail_word_q <= stage_word;
     end
 
-    always_ff @(posedge pending_clock[queue]) begin
-      pending_addr_q <= enqueue_tail;
-      pending_next_q <= new_addr;
-      pending_word_q <= enqueue_tail_word;
+    // The pending word shares the tail's gated clock, which opens on every enqueue of the
+    // queue, and loads on a fill, which only an enqueue makes (a_fill_in_enqueue). The
+    // fill decision comes late in the cycle: as a clock-gate enable it lost the depth of
+    // the tree under the gate (design review R17).
+    always_ff @(posedge tail_clock[queue]) begin
+      if (fill_here) begin
+        pending_addr_q <= enqueue_tail;
+        pending_next_q <= new_addr;
+        pending_word_q <= enqueue_tail_word;
+      end
     end
 
     assign head[queue] = head_q;
@@ -552,11 +560,13 @@ module pipe_buffer (
     // cycle is seen one cycle later, which keeps the enqueue out of the choice
     assign available[queue] = has_cells[queue] & ~(single[queue] & request_valid & request_hot[queue]);
 
-    a_pending_kept: assert property (@(posedge clk) disable iff (!rst_n)
+    a_fill_in_enqueue: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !fill_here || enqueue_here);
+    a_pending_kept: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !fill_here || !pending_valid[queue] || drained_here);
-    a_pending_once: assert property (@(posedge clk) disable iff (!rst_n)
+    a_pending_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !(drained_here && cleared_here));
-    a_pending_live: assert property (@(posedge clk) disable iff (!rst_n)
+    a_pending_live: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !pending_valid[queue] || (has_cells[queue] && !single[queue]));
   end
 
@@ -807,23 +817,23 @@ module pipe_buffer (
   assign read_side = s3_side_q;
 
   // CHECKS
-  a_issue_has_cell: assert property (@(posedge clk) disable iff (!rst_n)
+  a_issue_has_cell: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !issue || dequeue_count != 10'd0);
-  a_bypass_order: assert property (@(posedge clk) disable iff (!rst_n)
+  a_bypass_order: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(issue && only_cell) || !request_pending_valid);
-  a_data_banks_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_data_banks_apart: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(allocate[0] && release_valid[0]) && !(allocate[1] && release_valid[1]));
-  a_link_one_access: assert property (@(posedge clk) disable iff (!rst_n)
+  a_link_one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(read_link[0] && link_we[0]) && !(read_link[1] && link_we[1])
     && !(direct_write[0] && spill_write[0]) && !(direct_write[0] && drain_write[0]) && !(spill_write[0] && drain_write[0])
     && !(direct_write[1] && spill_write[1]) && !(direct_write[1] && drain_write[1]) && !(spill_write[1] && drain_write[1]));
-  a_spill_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_spill_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !spill_fill || !spill_valid_q || spill_drained || spill_hit);
-  a_one_bypass: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_bypass: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(pending_hit && spill_hit) && !(spill_drained && spill_hit));
-  a_steal_drains: assert property (@(posedge clk) disable iff (!rst_n)
+  a_steal_drains: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !steal || (drained && drain_hot == stage_hot));
-  a_capture_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_capture_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !s2_valid_q || !s3_valid_q || read_taken);
 
 endmodule

@@ -37,6 +37,7 @@ module pipe_config (
   localparam logic [6:0] BUFFER_FREE = 7'h15;
   localparam logic [6:0] QUEUE_COUNT_BASE = 7'h20;
 
+  logic [15:0] read_data_q;
   logic        request_valid_q;
   logic        request_write_q;
   logic [6:0]  request_addr_q;
@@ -142,12 +143,16 @@ module pipe_config (
     end
   end
 
+  // No register is wider than 16 bits, so only the low half of the read data is
+  // registered. With all 32 bits registered, synthesis made the high half constant, which
+  // matches the RTL only once reset has acted (run record R11).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cfg_rdata <= 32'd0;
+      read_data_q <= 16'd0;
     end else if (read_now) begin
-      cfg_rdata <= read_value;
+      read_data_q <= read_value[15:0];
     end
   end
+  assign cfg_rdata = {16'd0, read_data_q};
 
 endmodule

@@ -197,9 +197,18 @@ module pipe_egress (
   end
 
   // CHECKS
-  a_send_owned: assert property (@(posedge clk) disable iff (!rst_n) !out_valid || slot_owned);
-  a_send_after_ready: assert property (@(posedge clk) disable iff (!rst_n) !out_valid || $past(out_ready));
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are armed once a reset has been seen. The reset flops start at random in a
+  // gate-level simulation, and until the reset has acted the state is undefined (run record
+  // R11). Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  a_send_owned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !out_valid || slot_owned);
+  a_send_after_ready: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !out_valid || $past(out_ready));
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(read_valid && !read_taken) || (fill_q == 2'(DEPTH) && output_valid_q && !send));
 
 endmodule

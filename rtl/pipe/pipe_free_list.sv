@@ -102,8 +102,17 @@ module pipe_free_list (
   end
 
   // CHECKS
-  a_allocate_reserved: assert property (@(posedge clk) disable iff (!rst_n) !allocate || next_valid);
-  a_no_double_free: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are armed once a reset has been seen. The reset flops start at random in a
+  // gate-level simulation, and until the reset has acted the state is undefined (run record
+  // R11). Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  a_allocate_reserved: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !allocate || next_valid);
+  a_no_double_free: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !release_valid || (!free_map[release_index] && !(next_valid && next_free == release_index)));
 
 endmodule

@@ -445,12 +445,21 @@ module pipe_scheduler (
   assign request_side = {1'b1, request_window_q ? ~current_tag_q : current_tag_q};
 
   // CHECKS
-  a_epoch_aligned: assert property (@(posedge clk) disable iff (!rst_n) !arb_epoch || phase_q == 5'd0);
-  a_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n) outstanding_q <= 3'(HORIZON));
-  a_budget_left: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are armed once a reset has been seen. The reset flops start at random in a
+  // gate-level simulation, and until the reset has acted the state is undefined (run record
+  // R11). Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  a_epoch_aligned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !arb_epoch || phase_q == 5'd0);
+  a_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) outstanding_q <= 3'(HORIZON));
+  a_budget_left: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !issue || ((request_window_q ? read_next_q[issue_priority] : read_current_q[issue_priority]) != 5'd0));
-  a_carried_known: assert property (@(posedge clk) disable iff (!rst_n)
+  a_carried_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(send && !send_side[1]) || carried_q[send_priority] != 3'd0);
-  a_grant_fits: assert property (@(posedge clk) disable iff (!rst_n) !total_load || sum_total <= 8'd20);
+  a_grant_fits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !total_load || sum_total <= 8'd20);
 
 endmodule

@@ -245,9 +245,18 @@ module arbiter_fill
   end
 
   // ASSERTIONS
+  // Assertions are armed once a reset has been seen. The reset flops start at random in a
+  // gate-level simulation, and until the reset has acted the state is undefined (run record
+  // R11). Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   // Every spare slot finds a pipeline
-  a_leftovers_placed: assert property (@(posedge clk) disable iff (!rst_n)
+  a_leftovers_placed: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(leftover_step && (|fill_priority)) || ($countones(eligible_q) > int'(spare_q)));
 
 endmodule

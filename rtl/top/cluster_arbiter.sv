@@ -495,7 +495,16 @@ module cluster_arbiter
   endfunction
 
   // At most 20 cells a pipeline, SLOTS in all, LANES owners in any slot
-  a_grants_fit: assert property (@(posedge clk) disable iff (!rst_n)
+  // Assertions are armed once a reset has been seen. The reset flops start at random in a
+  // gate-level simulation, and until the reset has acted the state is undefined (run record
+  // R11). Only assertions read this flag, so synthesis drops it.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+  a_grants_fit: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !history_valid || grants_fit(grant_out));
 
 endmodule

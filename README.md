@@ -41,6 +41,17 @@ flow of commit b087183, with the configuration corrections that R09
 describes. The bench, coverage and mutant figures come from the same
 sign-off runs.
 
+**The layout and sign-off figures above are not of this commit.** This
+commit changes the RTL in three places (assertions armed after a reset,
+16-bit read data, the pending registers on the tail's gated clock), the
+synthesis (small arrays mapped to flops by element) and the partition's
+floorplan (R10's trial 3), with the reasons in run record R11. Its RTL
+passes the bench, coverage and mutants. Its partition has been taken only
+to global route (R11), where it overflows at 1,551 edges, so neither level
+of this commit has a routed database, a GDS or a sign-off run, and the RTL
+freeze of `rtl-freeze-1` is followed by these three changes, each with a
+report as its reason.
+
 ## Targets and results
 
 | target | specification | measured | run |
@@ -55,8 +66,8 @@ sign-off runs.
 | top outline | about 3:1 | 1,064.6 x 338.9 um, 3.14:1 | R03 |
 | SLVT share | at most 28% | 9.1% (partition, routed), 3.3% (top, final) | R07, R09 |
 | plain channels | at most 12 um | widest 0.02 um (partition) | R02 |
-| coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches (top); 99.7% and 97.6% (partition) | `signoff run`, R09 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (top); 26 of 30, 20 of 20 (partition) | `signoff run`, R09 |
+| coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches (top); 99.7% and 97.6% (partition); this commit's RTL: 99.07% and 97.03% (top) | `signoff run`, R09, R11 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (top); 26 of 30, 20 of 20 (partition); this commit's RTL: 28 of 30, 19 of 20 (top) | `signoff run`, R09, R11 |
 | port-register window | 47.6 ps either side of the mean | 183.4 ps (SS) and 179.8 ps (FF) from the mean, flat timing on the routed data | R09 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | ring met at SS and FF (setup 66.6 and 207.9 ps, hold 122.6 and 58.5 ps); pass-through met at SS (setup 90.0 ps, hold 3.0 ps), hold missed at FF by 8.3 ps on two bits | R09 |
 | SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (688 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 54.7 ps at FF | R07 |
@@ -107,11 +118,14 @@ Open:
   the channel's ends), and 39 shorts. Trials at global route (R10) cleared
   the link channel with a 30 um link channel and partial blockages over
   the channels at a density of 0.60, and improved setup there from -950 to
-  -645 ps; 181 edges still overflow elsewhere, and the change is not in the
-  flow yet.
+  -645 ps; 181 edges still overflowed elsewhere. That floorplan is in the
+  flow since R11, where this commit's RTL overflows at 1,551 edges, most of
+  them over slice 2's bank 1 and the back of slice 3's bank 0, a cause not
+  yet found; detailed routing has not been started on it.
 - Partition timing (R07, R09): setup at SS is missed by 1,015 ps, worst at
-  the buffer's `pending_gate` clock gates (design review R17), whose enable
-  compare must move a cycle earlier; the placement density of 0.40 that
+  the buffer's `pending_gate` clock gates (design review R17), which R11
+  replaced by the tail's gated clock with a data enable (at R11's global
+  route the worst path is the read data's SECDED check); the placement density of 0.40 that
   routing needed costs about 150 ps of it. Hold is missed by up to 247 ps,
   mostly on scan paths, and by up to 54.7 ps at the SRAM inputs. Slew is
   over its limit at about 3,200 pins, and clock-pin slew reaches 532 ps
@@ -126,15 +140,20 @@ Open:
   pins are over the slew limit. The top's tree was balanced to the
   partition's clock tree stage views (R05), not to the routed partition's
   626 ps at SS.
-- Gate-level simulation fails at both levels at time 0: the RTL's
-  assertions are disabled by the synchronized reset, whose flops start at
-  random, so an assertion samples state that reset has not cleared. Each
-  assertion must wait until a reset has been seen (R09).
-- The partition's `rtl` check: Yosys maps the arrays `count` and
-  `occupancy` as memories into flops whose names the check pairs with the
-  wrong words, and `cfg_rdata[31:16]` are registers in the RTL but constants
-  in the netlist (R09). This and the assertions wait for the next synthesis,
-  which rebuilds both levels.
+- Gate-level simulation fails at both levels at time 0 (R09): the RTL's
+  assertions were disabled by the synchronized reset, whose flops start at
+  random, so an assertion sampled state that reset had not cleared. Since
+  R11 each assertion waits until a reset has been seen; not yet run on a
+  final netlist.
+- The partition's `rtl` check (R09): Yosys mapped the arrays `count` and
+  `occupancy` as memories into flops whose names the check paired with the
+  wrong words, and `cfg_rdata[31:16]` were registers in the RTL but
+  constants in the netlist. Both are changed in R11 (flops named by
+  element, 16-bit read data); not yet run on a final database.
+- The top is now implemented against early views of the partition (from
+  its global route) and finished against its final views (R11), and its
+  M6-M7 power vias have a new cut pitch for the V6 markers of R09; neither
+  has run yet.
 - The H-tree's routing rule on M6 and M7 is not applied.
 - Design review R15 (two held-over cells at a window start) is not a bench
   run yet; the partition's spill word is not in the buffer model; mutants
