@@ -246,9 +246,9 @@ holds for six.
        two facing macros must leave through. A 30 um link channel and
        partial blockages over the channels, at a density of 0.60, cleared
        the link channel's overflow and improved setup at global route from
-       -950 to -645 ps, with 181 edges still over elsewhere. That
-       floorplan is in the flow since run record R11, where the RTL's
-       changes raised the overflow to 1,551 edges, most over slice 2's
-       bank 1 and the back of slice 3's bank 0; the cause there is open.
+       -950 to -645 ps, with 181 edges still over elsewhere. With the
+       RTL of run record R11 that floorplan overflowed at 1,551 edges and
+       the density of 0.40 at 410, so the flow keeps the latter; the
+       remaining overflow is open.
      - Overflow map of the partition's global route, and the detailed
        router's violation count.

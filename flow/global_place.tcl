@@ -33,15 +33,9 @@ if {$place_timing_driven} {
   global_placement -density $place_density
 }
 
-# Regions and partial blockages guide global placement only. The detailed placer finds no
-# legal site for the cells of a region (DPL-0017), and it takes a partial blockage for a
-# full one and empties it, so both go once the cells are in place.
+# Regions guide global placement only. The detailed placer finds no legal site for the
+# cells of a region (DPL-0017), so the regions go once their cells are in them.
 set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100.0} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 foreach group [$block getGroups] {
   foreach inst [$group getInsts] {
     $group removeInst $inst

@@ -4,7 +4,7 @@ R11: RTL changes after the first sign-off, and the partition again to global rou
 This pass started on a new machine with an empty build folder: none of the
 databases of R07 to R10 was left, and the sign-off runs of R09 cannot be
 repeated without rebuilding both levels. It made the RTL changes that R09
-called for, the synthesis change and the floorplan of R10, and took the
+called for and the synthesis change of R10, tried R10's floorplan, and took the
 partition from synthesis to global route at 8 threads, twice (two
 placement settings) and a third time with the floorplan of R07 as a
 control. No run went past global route, so no figure of R09 is replaced:
@@ -63,11 +63,11 @@ a 3-entry array; the RTL's read pointer wraps at 2 and never reads it.
 Flow changes
 ------------
 
-- The partition's floorplan of R10's trial 3: a 30 um link channel and
-  partial placement blockages of 25% (link channel) and 70% (data
-  channels) at a density of 0.60. The floorplan check passes on its
-  placement (utilization 50.5% against 51%, channels 18.00 and 30.04 um)
-  and the SLVT share is 16.6%.
+- The partition's floorplan of R10's trial 3 (a 30 um link channel and
+  partial placement blockages of 25% and 70% at a density of 0.60) was
+  tried in runs A and B and then left out again, after run C (below).
+  The floorplan check passes on the placements of both A (utilization
+  50.5%) and C (50.7%); the SLVT share of A's placement is 16.6%.
 - The top is implemented up to its detailed route against early views of
   the partition, written from the partition's global route into
   ``abstract_early``, so that both levels can route side by side; its
@@ -108,9 +108,9 @@ overflow from the global router's final congestion report.
      - 3,434 (2,157 / 69 / 1,102 / 106)
    * - C
      - R07: link channel 18 um, no blockages, density 0.40
-     - see below
-     - see below
-     - see below
+     - -165.7 / -287.1 / -747.3
+     - +5.5 / -173.0
+     - 410 (48 / 31 / 209 / 122)
 
 The global router's words for run A:
 
@@ -133,7 +133,17 @@ over slice 2's bank 1 (236.7 to 253.4 um) and the abutting back of slice
 of the macro row and over the macros themselves (348, some at edges of
 zero capacity). This is the place where trial 3 of R10 had most of its
 181 edges, grown eightfold with this RTL. Run B, with softer placement,
-doubles the same hot spot. The setup figure at global route is set by the
+doubles the same hot spot. Run C, the control, puts R07's floorplan under this RTL: it overflows at
+410 edges (550 in R07 with the old RTL), less than a third of run A's,
+with a better setup figure at global route (-747.3 ps against -807.0)
+and hold at FF within 2 ps of run A's. R10's trials had ranked trial 3
+above R07's floorplan on the old RTL; with this RTL the order is
+reversed, so the flow goes back to R07's floorplan (link channel 18 um,
+no blockages, density 0.40), whose placement also passes the floorplan
+check (utilization 50.7%). Run C's database is the one kept for the next
+stage. R10's changes stay in the patch beside that record.
+
+The setup figure at global route is set by the
 SECDED check of the read data (``u_buffer.s2_bank_q`` to
 ``read_syndrome[4]``, -807.0 ps), no longer by the ``pending_gate``
 enables. The cause of the hot spot was not found in this pass: the
@@ -142,11 +152,11 @@ placement picture and the nets that cross there were not read.
 Open
 ----
 
-- Neither floorplan routes globally with this RTL. Detailed routing was
-  not started.
+- No floorplan routes globally without overflow with this RTL: 410 edges
+  remain with R07's floorplan, most of them on M4 and M5. Detailed
+  routing was not started.
 - Nothing of this commit has reached a final database, so the
   ``gatesim``, ``rtl`` and ``drc`` changes above are unmeasured, and
   every sign-off figure in the README is still that of R09.
-- The build stamps of run A were written partly before a change to the
-  flow's library (a new procedure for the view folder), so its synthesis
-  and floorplan are redone on the next ``make``.
+- The hot spot of runs A and B over slice 2's bank 1 and slice 3's bank 0
+  is not explained, and run C's 410 edges were not located in full.

@@ -120,11 +120,11 @@ ps. Area is placed cell area without macros.
      - about 52.2 to 52.7%
    * - R11
      - ingress_pipe, 340 x 126 um
-     - the commit that adds R11 (three RTL changes, synthesis, floorplan)
-     - synthesis, floorplan to global route, two placement settings and a control
-     - -807.0 at global route (run A)
-     - -800,915 at global route (run A)
-     - -134.5 at global route (run A, FF)
-     - 1,551 (run A) and 3,434 (run B)
+     - the commits that add R11 (three RTL changes, synthesis)
+     - synthesis, floorplan to global route: R10's trial 3 (A), a softer variant (B), R07's floorplan (C, kept)
+     - -807.0 (A), -747.3 (C) at global route
+     - -800,915 (A), -1,692,542 (C) at global route
+     - -134.5 (A), -173.0 (C) at global route, FF
+     - 1,551 (A), 3,434 (B), 410 (C)
      - not run
-     - 51,715 cells synthesized; 50.5% placed (run A)
+     - 51,715 cells synthesized; 50.5% (A), 50.7% (C) placed

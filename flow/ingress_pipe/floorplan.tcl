@@ -34,30 +34,15 @@ foreach pair $pair_order {
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
-
-# West to east origins of bank 0 and bank 1 of each pair, and the row's width
-proc row_layout {pair_order pair_macros channels} {
-  global kit_site_width
-  set x 0.0
-  set origins {}
-  foreach pair $pair_order channel $channels {
-    set width [ord::dbu_to_microns [[[dict get $pair_macros $pair 0] getMaster] getWidth]]
-    set bank1_x [snap_up [expr {$x + $width + $channel}] $kit_site_width]
-    lappend origins [list $x $bank1_x]
-    set x [snap_up [expr {$bank1_x + $width}] $kit_site_width]
-  }
-  return [list $origins $x]
-}
-
-# The link channel is wider than the data channels: every net of the link macros' pins and
-# of the logic between them leaves it through its two ends, and at the width of a data
-# channel those ends overflowed at global route (design review R19).
-set channels {}
+set x 0.0
+set pair_x {}
 foreach pair $pair_order {
-  lappend channels [expr {$pair eq "link" ? $link_channel_width : $channel_width}]
+  set width [ord::dbu_to_microns [[[dict get $pair_macros $pair 0] getMaster] getWidth]]
+  set bank1_x [snap_up [expr {$x + $width + $channel_width}] $kit_site_width]
+  lappend pair_x [list $x $bank1_x]
+  set x [snap_up [expr {$bank1_x + $width}] $kit_site_width]
 }
-lassign [row_layout $pair_order $pair_macros $channels] pair_x row_width
-set row_start [expr {round(($die_width - $row_width) / 2.0 / $kit_site_width) * $kit_site_width}]
+set row_start [expr {round(($die_width - $x) / 2.0 / $kit_site_width) * $kit_site_width}]
 set macro_grid 2.16
 foreach pair $pair_order origins $pair_x {
   foreach bank {0 1} orientation {MY R0} {   ;# MY is DEF's FN
@@ -69,21 +54,13 @@ foreach pair $pair_order origins $pair_x {
     $inst setPlacementStatus FIRM
   }
 }
-
-# CHANNEL DENSITY
-# At the platform's density the placer filled every logic channel as densely as the open
-# bands, with logic that belongs to neither bank of the pair, and the channels' ends
-# overflowed at global route (design review R19). Partial blockages keep each channel to
-# the logic of its own pair, and the link channel, whose every net leaves through its ends,
-# to less than the data channels. The global placer fills a channel to about the blockage's
-# density times its own target, and the blockages are removed once it has run.
+set pair_left {}
+set pair_right {}
 foreach pair $pair_order {
   set bank0 [dict get $pair_macros $pair 0]
   set bank1 [dict get $pair_macros $pair 1]
-  set density [expr {$pair eq "link" ? $link_channel_density : $channel_density}]
-  create_blockage -region [list [ord::dbu_to_microns [[$bank0 getBBox] xMax]] \
-    [ord::dbu_to_microns [[$bank0 getBBox] yMin]] [ord::dbu_to_microns [[$bank1 getBBox] xMin]] \
-    [ord::dbu_to_microns [[$bank1 getBBox] yMax]]] -max_density $density
+  lappend pair_left [ord::dbu_to_microns [[$bank0 getBBox] xMin]]
+  lappend pair_right [ord::dbu_to_microns [[$bank1 getBBox] xMax]]
 }
 
 # TAPS
@@ -94,17 +71,11 @@ tapcell -distance 25 -tapcell_master [kit_cell TAPCELL] -endcap_master [kit_cell
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # PINS
-# The south pins are fixed from the first floorplan, whose row had every channel at the
-# data channel's width, so the pin rows keep that row's pair edges.
 source $::env(FLOW_ROOT)/flow/lib/pins.tcl
-lassign [row_layout $pair_order $pair_macros [lrepeat [llength $pair_order] $channel_width]] pin_x pin_row_width
-set pin_row_start [expr {round(($die_width - $pin_row_width) / 2.0 / $kit_site_width) * $kit_site_width}]
-set data_width [ord::dbu_to_microns [[[dict get $pair_macros 0 0] getMaster] getWidth]]
-set link_width [ord::dbu_to_microns [[[dict get $pair_macros link 1] getMaster] getWidth]]
-set west_end [expr {$pin_row_start + [lindex $pin_x 0 0]}]
-set link_left [expr {$pin_row_start + [lindex $pin_x 2 0]}]
-set link_right [expr {$pin_row_start + [lindex $pin_x 2 1] + $link_width}]
-set east_end [expr {$pin_row_start + [lindex $pin_x end 1] + $data_width}]
+set link_left [lindex $pair_left 2]
+set link_right [lindex $pair_right 2]
+set west_end [lindex $pair_left 0]
+set east_end [lindex $pair_right end]
 
 # Cells enter on the south edge over the data slices that store them. PFC leaves from the
 # queue manager beside the link pair.

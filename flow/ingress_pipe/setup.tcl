@@ -9,9 +9,6 @@ set die_width 340.416                     ;# 788 x 0.432 um, wider for six pipel
 set die_height 126.090                    ;# 467 rows
 set core_margin 0.540                     ;# 10 sites, 2 rows
 set channel_width 18.0                    ;# logic channel between facing banks
-set link_channel_width 30.0               ;# between the link macros, design review R19
-set channel_density 70                    ;# partial blockage over a data channel at global placement, percent
-set link_channel_density 25               ;# the same over the link channel
 set macro_halo 1.0
 set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
 set clock_routing_layers M4-M5            ;# clock nets on the wider layers, run record R07
@@ -27,7 +24,7 @@ set data_macro_pattern {bank\W*([01]).*slice\W*([0-3])}
 set link_macro_pattern {bank\W*([01])}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.40                   ;# four routing layers: the platform's 0.60 packed the middle past M2-M5, run record R07
 set place_timing_driven 1
 set scan_chains 8
 set scan_enable_port scan_en

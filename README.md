@@ -44,10 +44,10 @@ sign-off runs.
 **The layout and sign-off figures above are not of this commit.** This
 commit changes the RTL in three places (assertions armed after a reset,
 16-bit read data, the pending registers on the tail's gated clock), the
-synthesis (small arrays mapped to flops by element) and the partition's
-floorplan (R10's trial 3), with the reasons in run record R11. Its RTL
-passes the bench, coverage and mutants. Its partition has been taken only
-to global route (R11), where it overflows at 1,551 edges, so neither level
+synthesis (small arrays mapped to flops by element) and the flow of the
+top, with the reasons in run record R11. Its RTL passes the bench,
+coverage and mutants. Its partition has been taken only to global route
+(R11), where it overflows at 410 edges, so neither level
 of this commit has a routed database, a GDS or a sign-off run, and the RTL
 freeze of `rtl-freeze-1` is followed by these three changes, each with a
 report as its reason.
@@ -118,10 +118,9 @@ Open:
   the channel's ends), and 39 shorts. Trials at global route (R10) cleared
   the link channel with a 30 um link channel and partial blockages over
   the channels at a density of 0.60, and improved setup there from -950 to
-  -645 ps; 181 edges still overflowed elsewhere. That floorplan is in the
-  flow since R11, where this commit's RTL overflows at 1,551 edges, most of
-  them over slice 2's bank 1 and the back of slice 3's bank 0, a cause not
-  yet found; detailed routing has not been started on it.
+  -645 ps; 181 edges still overflowed elsewhere. With this commit's RTL
+  (R11) that floorplan overflowed at 1,551 edges and R07's at 410, so the
+  flow keeps R07's; detailed routing has not been started on either.
 - Partition timing (R07, R09): setup at SS is missed by 1,015 ps, worst at
   the buffer's `pending_gate` clock gates (design review R17), which R11
   replaced by the tail's gated clock with a data enable (at R11's global
