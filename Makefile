@@ -136,31 +136,32 @@ $(PIPE)/reports/place.png: $(PIPE)/3_place.odb flow/scripts/picture.tcl
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(PICTURE) flow/scripts/picture.tcl,picture,$(PIPE_CHECKS))
 
 # The top reads the partition as a macro: one LEF, and one Liberty view per corner, each
-# written in a session of its own. Two sets are written. The top is implemented up to its
-# detailed route against the early views (abstract_early, from PIPE_EARLY, the partition's
-# global route), so that both levels route side by side; its ECO and final stages, the GDS
+# written in a session of its own; the three sessions run side by side. Two sets are
+# written. The top is implemented up to its detailed route against the early views
+# (abstract_early, from PIPE_EARLY, the partition after its clock tree), so that the top
+# starts while the partition is routed; its ECO and final stages, the GDS
 # and sign-off read the views of the routed partition (abstract, from PIPE_VIEWS, with the
 # extracted parasitics). The LEF is the same in both. CI's views both come from the placed
 # partition (PIPE_VIEWS=3_place PIPE_EARLY=3_place).
 PIPE_VIEWS ?= 6_final
-PIPE_EARLY ?= 5_1_grt
+PIPE_EARLY ?= 4_cts
 EARLY := $(PIPE)/abstract_early
 pipe-early-abstract: $(EARLY)/ingress_pipe.lef
 $(PIPE)/stamps/abstract_early: FORCE | $(PIPE)/$(PIPE_EARLY).odb
 	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/$(PIPE_EARLY).odb flow/abstract.tcl flow/lib/taps.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(EARLY)/ingress_pipe.lef: $(PIPE)/stamps/abstract_early
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ss FLOW_VIEWS=$(PIPE_EARLY) FLOW_VIEW_DIR=abstract_early TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_early_ss,$(PIPE_CHECKS))
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ff FLOW_VIEWS=$(PIPE_EARLY) FLOW_VIEW_DIR=abstract_early TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_early_ff,$(PIPE_CHECKS))
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=tt FLOW_VIEWS=$(PIPE_EARLY) FLOW_VIEW_DIR=abstract_early TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_early_tt,$(PIPE_CHECKS))
+	@fail=0; pids=; for c in ss ff tt; do \
+	  ( $(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=$$c FLOW_VIEWS=$(PIPE_EARLY) FLOW_VIEW_DIR=abstract_early TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_early_$$c,$(PIPE_CHECKS)) ) & \
+	  pids="$$pids $$!"; done; for p in $$pids; do wait $$p || fail=1; done; exit $$fail
 
 $(PIPE)/stamps/abstract: FORCE | $(PIPE)/$(PIPE_VIEWS).odb
 	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/$(PIPE_VIEWS).odb flow/abstract.tcl flow/lib/taps.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/abstract/ingress_pipe.lef: $(PIPE)/stamps/abstract
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ss FLOW_VIEWS=$(PIPE_VIEWS) TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ss,$(PIPE_CHECKS))
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=ff FLOW_VIEWS=$(PIPE_VIEWS) TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_ff,$(PIPE_CHECKS))
-	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=tt FLOW_VIEWS=$(PIPE_VIEWS) TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_tt,$(PIPE_CHECKS))
+	@fail=0; pids=; for c in ss ff tt; do \
+	  ( $(call run,ingress_pipe,$(PIPE_SDC),,FLOW_CORNER=$$c FLOW_VIEWS=$(PIPE_VIEWS) TIMING_VIEW=1 $(OPENROAD) flow/abstract.tcl,abstract_$$c,$(PIPE_CHECKS)) ) & \
+	  pids="$$pids $$!"; done; for p in $$pids; do wait $$p || fail=1; done; exit $$fail
 
 # INGRESS_CLUSTER
 top: top-gds
