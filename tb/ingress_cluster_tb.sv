@@ -970,7 +970,9 @@ module ingress_cluster_tb;
           fail($sformatf("ring word that entered in cycle %0d did not leave %0d cycles later", expectation.entry_cycle, RING_LATENCY));
       end else
         check_ring_word(expectation, ring_out_data);
-    end else if (ring_out_valid)
+    end else if (ring_out_valid && !core_in_reset)
+      // In a core reset, ring_out_valid is free for its first four cycles (six at power-on,
+      // where flops start at random in gate-level runs) and monitor_reset judges it after them
       fail($sformatf("ring word %h left with no word entering %0d cycles earlier", ring_out_data, RING_LATENCY));
   endtask
 
