@@ -217,8 +217,11 @@ holds for six.
        pointers (-205 ps).
      - high
      - Gates with more than 32 registers are split by the flow. The ingress
-       gates no longer wait for ``in_valid``. The pending enables are open:
-       their compare must move a cycle earlier.
+       gates no longer wait for ``in_valid``. The pending gates are gone
+       (run record R11): the pending words share the tail's gated clock and
+       load on a fill. In the routed partition of run record R12 the worst
+       setup path runs from the ingress's ``inject_index`` register into
+       an SRAM's write data (-821.5 ps at SS), not through a clock gate.
      - Setup at SS in the partition's timing.
    * - R18
      - Found at the partition's clock tree (run record R04). The plan taps
@@ -248,7 +251,10 @@ holds for six.
        the link channel's overflow and improved setup at global route from
        -950 to -645 ps, with 181 edges still over elsewhere. With the
        RTL of run record R11 that floorplan overflowed at 1,551 edges and
-       the density of 0.40 at 410, so the flow keeps the latter; the
-       remaining overflow is open.
+       the density of 0.40 at 410, so the flow keeps the latter. Its
+       detailed route (run record R12) left 3,291 violations after five
+       iterations, 2,552 of them within 20 um of the south edge, in the
+       ingress band where the input bus enters and where the remaining
+       overflow lies; the link channel has 86. Open.
      - Overflow map of the partition's global route, and the detailed
        router's violation count.

@@ -128,3 +128,23 @@ ps. Area is placed cell area without macros.
      - 1,551 (A), 3,434 (B), 410 (C)
      - not run
      - 51,715 cells synthesized; 50.5% (A), 50.7% (C) placed
+   * - R12
+     - ingress_pipe, 340 x 126 um
+     - 201cd56 (RTL, synthesis and floorplan of R11, run C)
+     - synthesis to GDS and final views; full ``signoff run`` twice (the second after the bench's ring monitor was corrected)
+     - -821.5 (final, extracted; ``signoff run``)
+     - -1,945,225 (final)
+     - -148.9 (``signoff run``)
+     - 410 at global route
+     - 3,291 router violations after five iterations; 4,373 routing markers, 1,112 shorts; 287 DRC markers in 91 of 455 windows
+     - 9,920.1, 53.6%
+   * - R12
+     - ingress_cluster, 1,064.6 x 338.9 um
+     - 201cd56, early views from the partition's clock tree, ECO and final stages on its final views
+     - synthesis to GDS; ``signoff run`` of every check but ``drc``; flat timing; scan-shift simulation
+     - -644.8 (final, flow's report)
+     - -950,315 (final)
+     - -616.9 (final, flow's report)
+     - 0 at global route
+     - 10,574 router violations after one iteration
+     - 7,193.6 at global route (44,324 cells)

@@ -19,15 +19,15 @@ ingress_cluster,wire_length_um,1.9706e+06
 ingress_pipe,bench_grant_loop_cycles,18
 ingress_pipe,bench_pipelines,6
 ingress_pipe,bench_write_gbps,2688
-ingress_pipe,cell_area_um2,9530.64
+ingress_pipe,cell_area_um2,9920.09
 ingress_pipe,core_area_um2,42420.4
 ingress_pipe,die_area_um2,42923.1
 ingress_pipe,excepted_endpoints,0
 ingress_pipe,exceptions,4
-ingress_pipe,hold_slack_ns,-0.247378
+ingress_pipe,hold_slack_ns,-0.148873
 ingress_pipe,period_ns,0.952
-ingress_pipe,power_mw,111.41
-ingress_pipe,setup_slack_ns,-1.01523
-ingress_pipe,synth_cells,47580
-ingress_pipe,timed_endpoints,47944
-ingress_pipe,wire_length_um,735489
+ingress_pipe,power_mw,112.063
+ingress_pipe,setup_slack_ns,-0.821466
+ingress_pipe,synth_cells,51715
+ingress_pipe,timed_endpoints,47934
+ingress_pipe,wire_length_um,821757

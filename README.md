@@ -10,69 +10,59 @@ max-min fair share inside a priority and an aging guarantee. The top,
 `ingress_cluster`, also serves a 64-bit configuration ring and carries a
 neighbour's 576-bit read bus on its own clock.
 
-![ingress_pipe routed, filled and extracted](runs/r07_ingress_pipe_final.png)
+![ingress_pipe routed, filled and extracted](runs/r12_ingress_pipe_final.png)
 
-![ingress_cluster after one detailed-route iteration](runs/r08_ingress_cluster_route.png)
+![ingress_cluster routed (one detailed-route iteration), filled and extracted](runs/r12_ingress_cluster_final.png)
 
-The design is **not signed off**. Both levels are routed, filled, extracted
-and streamed to GDS, and both have had their full `signoff run` (run record
-R09). The partition's ended open, with every miss listed in
-`signoff/pending`. The top's ended FAIL: its misses were listed while it
-ran, after it had read the list, and two of its failures were faults of the
-configuration, corrected since (the shift-mode port delays and the
-partition report that `levels` reads). A second run of every check but
-`drc`, with those corrections, ended with all its misses open and listed,
-and with a new power figure that counts each partition at its own run's
-power. All of the top's misses now stand in `signoff/pending`. The partition's router left 814
-violations, most of them in the channel between the two link macros
-(design review R19), and the partition misses setup at SS by about 1 ns and
-hold by about 250 ps. The top has a route of one detailed-route iteration
-(R08, 10,023 violations) and misses hold by up to 951 ps on its west
-inputs, which are timed at the pins against the whole insertion delay
-(design review R16). Flat timing across the hierarchy has run at both
-corners, and the scan-shift simulation on both final netlists. The RTL is
-frozen at tag `rtl-freeze-1`.
+The design is **not signed off**. Both levels of this commit's RTL are
+routed, filled, extracted and streamed to GDS (run record R12). The
+partition's full `signoff run` ends open, with every miss listed in
+`signoff/pending`: it misses setup at SS by 821 ps and hold by 149 ps,
+and its router left 3,291 violations after five iterations, most of them
+in the ingress band along the south edge, where the global route still
+overflows (design review R19). The top has a route of one detailed-route
+iteration (10,574 violations). A run of every check of its `signoff run`
+but `drc` was stopped by the machine's memory limit after 19 checks, all
+of them passed or open with their misses listed; the other 14 checks were
+started again in a run of their own, whose results are not in this commit. The top's DRC deck,
+about three hours on the whole top, has not run on this commit. The top misses hold by up to
+886 ps on its west inputs, which are timed at the pins against the whole
+insertion delay (design review R16), and setup by 616 ps on the
+partitions' `in_ready`, since its tree was balanced to the partition's
+early clock latency (407.6 ps at SS) and the routed partition's is 651.9
+ps. Flat timing across the hierarchy has run at both corners, the four-state
+simulation passes, and so does the partition's scan-shift simulation;
+the top's had not ended when this commit was made. The RTL is frozen at tag `rtl-freeze-1`, followed by three
+changes, each with a report as its reason (R11).
 
-Layout figures of the partition come from the flow of commit 60f9b13 (run
-record R07), with the final stage of commit 1a31232; those of the top from
-R08 and the ECO and final stages of commit b087183. Sign-off, flat timing
-and scan-shift figures of both levels are from R09, on the databases and
-flow of commit b087183, with the configuration corrections that R09
-describes. The bench, coverage and mutant figures come from the same
-sign-off runs.
-
-**The layout and sign-off figures above are not of this commit.** This
-commit changes the RTL in three places (assertions armed after a reset,
-16-bit read data, the pending registers on the tail's gated clock), the
-synthesis (small arrays mapped to flops by element) and the flow of the
-top, with the reasons in run record R11. Its RTL passes the bench,
-coverage and mutants. Its partition has been taken only to global route
-(R11), where it overflows at 410 edges, so neither level
-of this commit has a routed database, a GDS or a sign-off run, and the RTL
-freeze of `rtl-freeze-1` is followed by these three changes, each with a
-report as its reason.
+The layout, sign-off, flat-timing and scan-shift figures are from R12:
+both levels built by `make` at 8 threads on an empty build folder from the
+RTL and flow of commit 201cd56, and judged with the bench of commit
+caa413f (its ring monitor corrected for the reset window; the RTL is
+unchanged since commit 9622cde). The bench, coverage and mutant figures
+come from the same sign-off runs.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -1,015.2 ps; top -423.2 ps on the partition's views (`signoff run`); flat across the hierarchy -1,040.7 ps | R09 |
-| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -315.9 ps (flat timing, routed and extracted) | R09 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -247.4 ps at SS and -204.0 ps at FF; top -951.4 ps at SS and -669.6 ps at FF on its west inputs, timed at the pins (design review R16) (`signoff run`) | R09 |
-| write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload |
-| demand to grant loop | at most 18 cycles | 18 | bench test=workload |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -821.5 ps (`signoff run`); top -559.4 ps at its registers and -616.3 ps at the `in_ready` outputs on the partition's views (`signoff run`); flat across the hierarchy -849.5 ps | R12 |
+| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -268.2 ps (flat timing, routed and extracted) | R12 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -140.2 ps at SS and -148.9 ps at FF; top -886.5 ps at SS and -631.3 ps at FF on its west inputs, timed at the pins (design review R16) (`signoff run`) | R12 |
+| write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload, R12 |
+| demand to grant loop | at most 18 cycles | 18 | bench test=workload, R12 |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
-| partition utilization | 50% | 52.7% routed, with 10,541 hold buffers; the floorplan check's bound of 51% is missed | R07 |
+| partition utilization | 50% | 53.6% routed, with 9,554 hold buffers; the floorplan check's bound of 51% is missed | R12 |
 | top outline | about 3:1 | 1,064.6 x 338.9 um, 3.14:1 | R03 |
-| SLVT share | at most 28% | 9.1% (partition, routed), 3.3% (top, final) | R07, R09 |
-| plain channels | at most 12 um | widest 0.02 um (partition) | R02 |
-| coverage | 90% of lines and branches | 99.04% of lines, 96.89% of branches (top); 99.7% and 97.6% (partition); this commit's RTL: 99.07% and 97.03% (top) | `signoff run`, R09, R11 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 (top); 26 of 30, 20 of 20 (partition); this commit's RTL: 28 of 30, 19 of 20 (top) | `signoff run`, R09, R11 |
-| port-register window | 47.6 ps either side of the mean | 183.4 ps (SS) and 179.8 ps (FF) from the mean, flat timing on the routed data | R09 |
-| forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | ring met at SS and FF (setup 66.6 and 207.9 ps, hold 122.6 and 58.5 ps); pass-through met at SS (setup 90.0 ps, hold 3.0 ps), hold missed at FF by 8.3 ps on two bits | R09 |
-| SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (688 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 54.7 ps at FF | R07 |
-| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | partition: 800 routing markers (768 in the link channel), 39 shorts, two M4.S.1 markers in the 91 windows run, no antenna violation, drop 0.82%; top: 7,141 routing markers and 855 shorts after one router iteration, VDD shorted to VSS, 1,204 DRC markers in the 728 of 3,638 windows run, drop 6.3% (VDD) and 16.3% (VSS) with that short | R09 |
-| power | none set; recorded | partition 111.4 mW at TT on the workload test, 83.7 mW of it in the SRAMs; cluster 722.3 mW at TT, each partition counted at its own run's 111.4 mW | R07, R09 |
+| SLVT share | at most 28% | 13.5% (partition, routed), 3.4% (top, routed) | R12 |
+| plain channels | at most 12 um | widest 0.02 um (partition) | R12 |
+| coverage | 90% of lines and branches | 99.07% of lines, 97.03% of branches (top); 99.71% and 97.70% (partition) | `signoff run`, R12 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (partition); the top's mutant check is in the run whose results are not in this commit | `signoff run`, R12 |
+| port-register window | 47.6 ps either side of the mean | 186.2 ps (SS) and 182.6 ps (FF) from the mean, flat timing on the routed data | R12 |
+| forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | flat timing: ring met at SS (setup 144.5 ps, hold 44.8 ps), pass-through met at SS (setup 91.2 ps, hold 29.2 ps); at FF the pass-through meets (setup 200.6 ps, hold 9.5 ps) and the ring misses hold by 9.0 ps on `ring_out_valid`, as in the top's own run | R12 |
+| SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (674 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 80.2 ps at FF | R12 |
+| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | partition: 4,373 routing markers and 1,112 shorts (3,291 router violations), 328 LVS shorts, 287 DRC markers in the 91 of 455 windows run, no antenna rules in the kit, drop 1.07% (VDD) and 0.91% (VSS); top: not judged in the runs of this commit (R09's route of the same kind: 7,141 routing markers, 855 shorts) | R12, R09 |
+| power | none set; recorded | partition 112.1 mW at TT on the workload test, 83.7 mW of it in the SRAMs; the cluster's figure is in the top's run whose results are not in this commit | R12 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | not built | |
 
 ## What is closed and what is open
@@ -90,10 +80,18 @@ Closed:
   partition's clock gates split to 32 registers, its SRAM clock pins tapped
   ahead of their registers, its clock nets on M4 and M5, and views for the
   top from any stage (R04, R06, R07, R09).
-- Both levels routed, filled, extracted and streamed to GDS, with the
-  partition's views for the top written from its final database one corner
-  a session, and the full `signoff run` of each level, whose misses all
-  stand in `signoff/pending` (R09).
+- Both levels of this commit routed, filled, extracted and streamed to GDS
+  by `make` from an empty build folder, with the partition's views for the
+  top written from its final database one corner a session, and the
+  partition's full `signoff run`, whose misses all stand in
+  `signoff/pending` (R12).
+- Gate-level simulation of the partition (R12): every bench run passes on
+  its synthesized and final netlists from three random starts and from all
+  ones, after R11's assertion change and this commit's correction of the
+  bench's ring monitor in reset (the interface's section Resets).
+- The `rtl` check at both levels (R12): with the small arrays mapped to
+  flops by element and 16-bit read data (R11), the final netlists match
+  the RTL.
 - The top's placement fixes (reset drivers per column, registered
   `cluster_id` strap, pass-through stages at their pins), its 18 scan chains
   through the partitions with lockup latches, and its H-tree with the six
@@ -103,64 +101,53 @@ Closed:
   timing across the hierarchy with the port-register skew and the forwarded
   clocks (`scripts/flat_timing.sh`), the SRAM input hold-buffer count
   (`scripts/sram_hold.tcl`), and the floorplan, scan and SLVT checks. Each was
-  seen to fail on a bad input. Flat timing has run at both corners and the
-  scan-shift simulation on both final netlists (R09).
+  seen to fail on a bad input. On this commit (R12): four-state simulation
+  passes; flat timing has run at both corners; the scan-shift simulation
+  passes on the partition's final netlist; the top's had not ended.
 
 Open:
-- The top's detailed route (R08): one iteration left 10,023 violations;
-  the second would take about two hours more. Sign-off counts 7,141 routing
-  markers, 6,346 of them in the strip between the partition rows, and 855
-  shorts, among them VDD to VSS, which also spoils the drop analysis (6.3%
-  and 16.3%). 1,204 DRC markers in the 728 of 3,638 windows run_OPEN
-- The partition's layout (R07): 800 routing markers, 768 of them in the
-  channel between the link macros, where the global route overflows
-  (design review R19: every net between two facing macros leaves through
-  the channel's ends), and 39 shorts. Trials at global route (R10) cleared
-  the link channel with a 30 um link channel and partial blockages over
-  the channels at a density of 0.60, and improved setup there from -950 to
-  -645 ps; 181 edges still overflowed elsewhere. With this commit's RTL
-  (R11) that floorplan overflowed at 1,551 edges and R07's at 410, so the
-  flow keeps R07's; detailed routing has not been started on either.
-- Partition timing (R07, R09): setup at SS is missed by 1,015 ps, worst at
-  the buffer's `pending_gate` clock gates (design review R17), which R11
-  replaced by the tail's gated clock with a data enable (at R11's global
-  route the worst path is the read data's SECDED check); the placement density of 0.40 that
-  routing needed costs about 150 ps of it. Hold is missed by up to 247 ps,
-  mostly on scan paths, and by up to 54.7 ps at the SRAM inputs. Slew is
-  over its limit at about 3,200 pins, and clock-pin slew reaches 532 ps
-  where one pending-store gate clocks registers 150 um apart. Timing repair
-  is left to an ECO on the routed database.
-- Top timing and clock structure (R08, R09): the west inputs are timed at
-  the pins against an insertion delay of about 1.2 ns at SS (design review
-  R16), so hold misses by up to 951 ps; setup misses by 423 ps from the
-  partitions' demand outputs into the arbiter and by 384 ps on `in_ready`.
-  The partitions' port registers stand 183.4 ps from the mean (design review
-  DR6), the pass-through bus misses hold at FF by 8.3 ps (DR8), and 130
-  pins are over the slew limit. The top's tree was balanced to the
-  partition's clock tree stage views (R05), not to the routed partition's
-  626 ps at SS.
-- Gate-level simulation fails at both levels at time 0 (R09): the RTL's
-  assertions were disabled by the synchronized reset, whose flops start at
-  random, so an assertion sampled state that reset had not cleared. Since
-  R11 each assertion waits until a reset has been seen; not yet run on a
-  final netlist.
-- The partition's `rtl` check (R09): Yosys mapped the arrays `count` and
-  `occupancy` as memories into flops whose names the check paired with the
-  wrong words, and `cfg_rdata[31:16]` were registers in the RTL but
-  constants in the netlist. Both are changed in R11 (flops named by
-  element, 16-bit read data); not yet run on a final database.
-- The top is now implemented against early views of the partition (from
-  its global route) and finished against its final views (R11), and its
-  M6-M7 power vias have a new cut pitch for the V6 markers of R09; neither
-  has run yet.
+- The top's full `signoff run`: every check but `drc` has run on this
+  commit's top (R12); the DRC deck, about three hours on the whole top,
+  has not, so the top has no whole sign-off run of this commit, and its
+  `levels` check reads the partition's run as open.
+- The top's detailed route: one iteration (1 h 41 min at 8 threads) left
+  10,574 violations. Its routing, LVS and drop checks are in the run
+  whose results are not in this commit; R09's route of the same kind had
+  7,141 routing markers and 855 shorts, VDD to VSS among them.
+- The partition's layout (R12): 3,291 router violations after five
+  iterations, 2,552 of them within 20 um of the south edge in the ingress
+  band, where the 544-bit input bus enters and where the global route
+  still overflows (410 edges, design review R19); sign-off counts 4,373
+  routing markers, 1,112 shorts, 328 LVS shorts and 287 DRC markers in the
+  91 windows run. Detailed routing was started with that overflow so that
+  both levels reached GDS and sign-off in one pass.
+- Partition timing (R12): setup at SS is missed by 821 ps (6,904
+  endpoints), worst from the ingress's `inject_index` register into an
+  SRAM's write data; hold by 149 ps, mostly on scan paths, and by up to
+  80.2 ps at the SRAM inputs; 2,693 pins over the slew limit, up to 1.12
+  ns, since slew is repaired on placement parasitics only; clock-pin slew
+  up to 582 ps; port registers 148.6 ps from the mean. No timing repair has
+  been made on the routed database.
+- Top timing and clock structure (R12): the west inputs are timed at the
+  pins against an insertion delay of about 1.2 ns at SS (design review
+  R16), so hold misses by up to 886 ps. The top is implemented against the
+  partition's views from its clock tree stage, whose latency (407.6 ps at
+  SS) is 244 ps under the routed partition's (651.9 ps), so the
+  partitions' outputs arrive late against the top's registers: setup
+  misses by 616 ps on `in_ready` and 559 ps into the arbiter. The
+  partitions' port registers stand 186.2 ps from the mean (design review
+  DR6). Views from the partition's global route, or a latency written from
+  the routed partition, would bring the two closer.
+- Gate-level simulation at the top: in the run whose results are not in
+  this commit (R09's failure at time 0 is cleared at the partition).
 - The H-tree's routing rule on M6 and M7 is not applied.
 - Design review R15 (two held-over cells at a window start) is not a bench
   run yet; the partition's spill word is not in the buffer model; mutants
   survive at both levels (listed in the sign-off reports).
 - The top's own logic is about 9,000 cells at synthesis against the plan's
   3,000, and 44,300 cells after its tree, most of them buffers.
-- `make ci` took 47 minutes on 4 threads on a clean clone, over the 20
-  minutes aimed at.
+- `make ci` took 45 minutes on 4 threads on a clean clone beside the
+  builds of R12, over the 20 minutes aimed at.
 
 ## Building and testing
 
@@ -184,7 +171,10 @@ Stages save `1_synth.v`, `2_floorplan.odb`, `3_1_gplace.odb`, `3_place.odb`,
 `4_cts.odb`, `5_1_grt.odb`, `5_route.odb`, `5_2_eco.odb` (the block's own ECO, from `flow/<block>/eco.tcl`) and `6_final.odb` (with
 `6_final.v`, `6_final.spef`, `6_final.def` and `6_final.gds`) under
 `build/<block>/`, and a stage is redone when the hash of its inputs changes.
-`PIPE_VIEWS=4_cts` lets the top start from the partition's clock tree stage.
+The top is placed, clocked and routed against early views of the partition
+(`PIPE_EARLY`, by default its clock tree stage) and finished against the views of
+the routed partition (`PIPE_VIEWS`, by default `6_final`); each set's three corners
+are written in sessions of their own, side by side.
 Set `THREADS` to pin the thread count (8 by default); results repeat exactly
 at a fixed count.
 
