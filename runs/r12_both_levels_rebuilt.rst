@@ -282,7 +282,27 @@ out-of-memory killer stopped it (``Out of memory: Killed process 24971
 ``rtl`` passes at the top as well. The remaining checks were started again
 in a run of their own at 23:01, when the flat timing runs had ended:
 
-Its results are not in the commit that adds this record.
+When the commit that adds this record was made, two of its checks had
+ended:
+
+- ``power`` passes (4 of 4 items), each partition counted at its own
+  run's 112.1 mW.
+- ``gatesim`` is open, 8 of 16 items: every test passes on the top's final
+  netlist from three random starts and from all ones, and on the
+  synthesized netlist from all ones and two of the random starts; from
+  the third, every test stops at the first clock edge:
+
+  ::
+
+     [1000] %Error: pipe_scheduler.sv:457: Assertion failed in ingress_cluster_tb.dut.u_pipeline[1].u_pipe.u_scheduler.a_epoch_aligned: 'assert' failed.
+
+  The assertion is disabled until its module has seen a reset (R11). A
+  random start of the top's reset synchronizer can give the partitions a
+  reset of one cycle before the real reset arrives, which would arm the
+  assertion while the arbiter that drives ``arb_epoch`` is unreset. This
+  is a suspicion from reading the RTL; the waveform was not read.
+
+The other twelve checks of that run had not ended.
 
 The top's ``drc`` check, about three hours on the whole top (R09), has not
 run on this commit.
@@ -344,7 +364,8 @@ Open
 
 - The top's ``signoff run``: 19 checks ran on this commit's top before
   the machine's memory stopped the run; the other 14 ran again on their
-  own, and their results are not in the commit that adds this record. The
+  own, and only ``gatesim`` (open) and ``power`` (pass) of them had ended
+  when the commit that adds this record was made. The
   top's ``drc`` check (about three hours) has not run on this commit.
 - The partition's route: 3,291 router violations in the ingress band
   along the south edge, where the global route overflows; the band's

@@ -24,7 +24,8 @@ overflows (design review R19). The top has a route of one detailed-route
 iteration (10,574 violations). A run of every check of its `signoff run`
 but `drc` was stopped by the machine's memory limit after 19 checks, all
 of them passed or open with their misses listed; the other 14 checks were
-started again in a run of their own, whose results are not in this commit. The top's DRC deck,
+started again in a run of their own, of which `gatesim` (open) and `power`
+(pass) had ended when this commit was made. The top's DRC deck,
 about three hours on the whole top, has not run on this commit. The top misses hold by up to
 886 ps on its west inputs, which are timed at the pins against the whole
 insertion delay (design review R16), and setup by 616 ps on the
@@ -138,8 +139,11 @@ Open:
   partitions' port registers stand 186.2 ps from the mean (design review
   DR6). Views from the partition's global route, or a latency written from
   the routed partition, would bring the two closer.
-- Gate-level simulation at the top: in the run whose results are not in
-  this commit (R09's failure at time 0 is cleared at the partition).
+- Gate-level simulation at the top (R12): every test passes on the final
+  netlist from every start, but on the synthesized netlist every test fails
+  from the third random start at the first clock edge, on the partition's
+  assertion `a_epoch_aligned`; the cause is not settled (a one-cycle reset
+  from the reset synchronizer's random start is suspected).
 - The H-tree's routing rule on M6 and M7 is not applied.
 - Design review R15 (two held-over cells at a window start) is not a bench
   run yet; the partition's spill word is not in the buffer model; mutants
