@@ -282,7 +282,7 @@ out-of-memory killer stopped it (``Out of memory: Killed process 24971
 ``rtl`` passes at the top as well. The remaining checks were started again
 in a run of their own at 23:01, when the flat timing runs had ended:
 
-When the commit that adds this record was made, two of its checks had
+When the commit that adds this record was made, three of its checks had
 ended:
 
 - ``power`` passes (4 of 4 items), each partition counted at its own
@@ -302,7 +302,10 @@ ended:
   assertion while the arbiter that drives ``arb_epoch`` is unreset. This
   is a suspicion from reading the RTL; the waveform was not read.
 
-The other twelve checks of that run had not ended.
+- ``mutants`` passes (both items, all mutants and those in control
+  logic), with the corrected bench.
+
+The other eleven checks of that run had not ended.
 
 The top's ``drc`` check, about three hours on the whole top (R09), has not
 run on this commit.
@@ -364,7 +367,7 @@ Open
 
 - The top's ``signoff run``: 19 checks ran on this commit's top before
   the machine's memory stopped the run; the other 14 ran again on their
-  own, and only ``gatesim`` (open) and ``power`` (pass) of them had ended
+  own, and only ``gatesim`` (open), ``power`` and ``mutants`` (pass) of them had ended
   when the commit that adds this record was made. The
   top's ``drc`` check (about three hours) has not run on this commit.
 - The partition's route: 3,291 router violations in the ingress band

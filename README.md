@@ -24,8 +24,8 @@ overflows (design review R19). The top has a route of one detailed-route
 iteration (10,574 violations). A run of every check of its `signoff run`
 but `drc` was stopped by the machine's memory limit after 19 checks, all
 of them passed or open with their misses listed; the other 14 checks were
-started again in a run of their own, of which `gatesim` (open) and `power`
-(pass) had ended when this commit was made. The top's DRC deck,
+started again in a run of their own, of which `gatesim` (open), `power` and
+`mutants` (both pass) had ended when this commit was made. The top's DRC deck,
 about three hours on the whole top, has not run on this commit. The top misses hold by up to
 886 ps on its west inputs, which are timed at the pins against the whole
 insertion delay (design review R16), and setup by 616 ps on the
@@ -58,7 +58,7 @@ come from the same sign-off runs.
 | SLVT share | at most 28% | 13.5% (partition, routed), 3.4% (top, routed) | R12 |
 | plain channels | at most 12 um | widest 0.02 um (partition) | R12 |
 | coverage | 90% of lines and branches | 99.07% of lines, 97.03% of branches (top); 99.71% and 97.70% (partition) | `signoff run`, R12 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (partition); the top's mutant check is in the run whose results are not in this commit | `signoff run`, R12 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (partition); the top's check passes (both items) with the corrected bench | `signoff run`, R12 |
 | port-register window | 47.6 ps either side of the mean | 186.2 ps (SS) and 182.6 ps (FF) from the mean, flat timing on the routed data | R12 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | flat timing: ring met at SS (setup 144.5 ps, hold 44.8 ps), pass-through met at SS (setup 91.2 ps, hold 29.2 ps); at FF the pass-through meets (setup 200.6 ps, hold 9.5 ps) and the ring misses hold by 9.0 ps on `ring_out_valid`, as in the top's own run | R12 |
 | SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (674 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 80.2 ps at FF | R12 |
