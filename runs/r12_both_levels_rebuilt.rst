@@ -303,7 +303,11 @@ ended:
   is a suspicion from reading the RTL; the waveform was not read.
 
 - ``mutants`` passes (both items, all mutants and those in control
-  logic), with the corrected bench.
+  logic), with the corrected bench. Its survivors over all modules are
+  mutants 10 (an arbiter phase bit inverted in the forced-cell logic), 23
+  (a scheduler carry test stuck at 1) and 24 (a queue manager XOFF
+  pending bit stuck at 0); R11 listed 10, 23 and 105. Each still needs a
+  better test.
 
 The other eleven checks of that run had not ended.
 
