@@ -138,13 +138,13 @@ $(PIPE)/reports/place.png: $(PIPE)/3_place.odb flow/scripts/picture.tcl
 # The top reads the partition as a macro: one LEF, and one Liberty view per corner, each
 # written in a session of its own; the three sessions run side by side. Two sets are
 # written. The top is implemented up to its detailed route against the early views
-# (abstract_early, from PIPE_EARLY, the partition after its clock tree), so that the top
+# (abstract_early, from PIPE_EARLY, the partition after its global route), so that the top
 # starts while the partition is routed; its ECO and final stages, the GDS
 # and sign-off read the views of the routed partition (abstract, from PIPE_VIEWS, with the
 # extracted parasitics). The LEF is the same in both. CI's views both come from the placed
 # partition (PIPE_VIEWS=3_place PIPE_EARLY=3_place).
 PIPE_VIEWS ?= 6_final
-PIPE_EARLY ?= 4_cts
+PIPE_EARLY ?= 5_1_grt
 EARLY := $(PIPE)/abstract_early
 pipe-early-abstract: $(EARLY)/ingress_pipe.lef
 $(PIPE)/stamps/abstract_early: FORCE | $(PIPE)/$(PIPE_EARLY).odb

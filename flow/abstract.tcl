@@ -9,8 +9,12 @@ source $::env(FLOW_ROOT)/flow/lib/taps.tcl
 set corner $::env(FLOW_CORNER)
 set stage $::env(FLOW_VIEWS)
 open_stage $stage [list $corner]
+# Views from the global route take its parasitics: the placement estimate put the routed
+# partition's clock latency 244 ps short at SS, the global route 21 ps over (run record R13)
 if {$stage eq "6_final"} {
   read_spef $out/6_final.spef
+} elseif {$stage eq "5_1_grt"} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -176,7 +176,7 @@ Stages save `1_synth.v`, `2_floorplan.odb`, `3_1_gplace.odb`, `3_place.odb`,
 `6_final.v`, `6_final.spef`, `6_final.def` and `6_final.gds`) under
 `build/<block>/`, and a stage is redone when the hash of its inputs changes.
 The top is placed, clocked and routed against early views of the partition
-(`PIPE_EARLY`, by default its clock tree stage) and finished against the views of
+(`PIPE_EARLY`, by default its global route, with the global route's parasitics) and finished against the views of
 the routed partition (`PIPE_VIEWS`, by default `6_final`); each set's three corners
 are written in sessions of their own, side by side.
 Set `THREADS` to pin the thread count (8 by default); results repeat exactly
