@@ -443,7 +443,9 @@ are not in the frozen RTL are listed as open in the design review (R16 to
 R19). Three changes followed the freeze, each for a sign-off report or a
 review finding (run record R11): assertions armed once a reset has been
 seen, read data registered on its 16 used bits, and the pending registers
-on the tail's gated clock (design review R17).
+on the tail's gated clock (design review R17). A fourth, for a failing
+gate-level test (run record R13), arms the scheduler's assertions only
+after two reset cycles in a row. It changes assertion code only.
 
 Reduced outline
 ---------------

@@ -447,10 +447,15 @@ module pipe_scheduler (
   // CHECKS
   // Assertions are armed once a reset has been seen. The reset flops start at random in a
   // gate-level simulation, and until the reset has acted the state is undefined (run record
-  // R11). Only assertions read this flag, so synthesis drops it.
+  // R11). Only assertions read this flag, so synthesis drops it. One cycle of reset can be
+  // the random start of the partition's own reset flop while the top's arbiter is still
+  // unreset, so the flag waits for two cycles in a row, which the top's reset flop must have
+  // driven (run record R13).
   logic reset_seen = 1'b0;
+  logic reset_before = 1'b0;
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
       reset_seen <= 1'b1;
     end
   end
