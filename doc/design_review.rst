@@ -206,7 +206,8 @@ holds for six.
      - high
      - Open. The first west stages need a clock that leaves the pin early and
        travels east with the data, and the H-tree's insertion delay must
-       come down.
+       come down. A top balanced to the routed partition's latency misses
+       this hold by 417 ps more at SS (run record R13).
      - Hold at FF in the top's timing and in flat timing.
    * - R17
      - Found at the partition's clock tree (run record R04). A clock gate is
