@@ -148,3 +148,23 @@ ps. Area is placed cell area without macros.
      - 0 at global route
      - 10,574 router violations after one iteration
      - 7,193.6 at global route (44,324 cells)
+   * - R13
+     - ingress_cluster, 1,064.6 x 338.9 um
+     - R12's databases; every check of ``signoff run`` in groups
+     - sign-off of R12's top (no change to the layout)
+     - -559.4 (``signoff run``)
+     - -165,700 at the registers (``signoff run``)
+     - -631.3 (``signoff run``)
+     - 0 at global route
+     - 7,715 routing markers; 1,506 DRC markers in 728 of 3,638 windows
+     - 7,193.6 at global route (44,324 cells)
+   * - R13
+     - ingress_cluster, 1,064.6 x 338.9 um, trial
+     - 18da3a6 on R12's partition, early views from its global route
+     - synthesis to global route; timed against the final views
+     - -588.3 (global route, final views)
+     - -129,091 (same)
+     - -1,065.4 (same)
+     - 0 at global route
+     - not run
+     - 7,198.5 at global route (44,367 cells)
