@@ -14,56 +14,65 @@ neighbour's 576-bit read bus on its own clock.
 
 ![ingress_cluster routed (one detailed-route iteration), filled and extracted](runs/r12_ingress_cluster_final.png)
 
-The design is **not signed off**. Both levels of this commit's RTL are
-routed, filled, extracted and streamed to GDS (run record R12). The
-partition's full `signoff run` ends open, with every miss listed in
-`signoff/pending`: it misses setup at SS by 821 ps and hold by 149 ps,
-and its router left 3,291 violations after five iterations, most of them
-in the ingress band along the south edge, where the global route still
-overflows (design review R19). The top has a route of one detailed-route
-iteration (10,574 violations). A run of every check of its `signoff run`
-but `drc` was stopped by the machine's memory limit after 19 checks, all
-of them passed or open with their misses listed; the other 14 checks were
-started again in a run of their own, of which `gatesim` (open), `power` and
-`mutants` (both pass) had ended when this commit was made. The top's DRC deck,
-about three hours on the whole top, has not run on this commit. The top misses hold by up to
-886 ps on its west inputs, which are timed at the pins against the whole
-insertion delay (design review R16), and setup by 616 ps on the
-partitions' `in_ready`, since its tree was balanced to the partition's
-early clock latency (407.6 ps at SS) and the routed partition's is 651.9
-ps. Flat timing across the hierarchy has run at both corners, the four-state
-simulation passes, and so does the partition's scan-shift simulation;
-the top's had not ended when this commit was made. The RTL is frozen at tag `rtl-freeze-1`, followed by three
-changes, each with a report as its reason (R11).
+The design is **not signed off**. Both levels are routed, filled,
+extracted and streamed to GDS (run record R12), and every check of
+`signoff run` has run on both (R13). The partition's full run ends open,
+with every miss listed in `signoff/pending`. A whole run of the top does
+not fit in the machine's 47 GB of memory, so its checks ran in groups
+with `--only`. Every miss of those groups is listed as well, and the
+missing single verdict is a pending row whose reason starts with `tool:`.
 
-The layout, sign-off, flat-timing and scan-shift figures are from R12:
-both levels built by `make` at 8 threads on an empty build folder from the
-RTL and flow of commit 201cd56, and judged with the bench of commit
-caa413f (its ring monitor corrected for the reset window; the RTL is
-unchanged since commit 9622cde). The bench, coverage and mutant figures
-come from the same sign-off runs.
+The main misses are timing and routing. The partition misses setup at SS
+by 821 ps and hold by 149 ps, and its router left 3,291 violations, most
+of them in the ingress band along the south edge, where the global route
+overflows. The
+top has one detailed-route iteration (7,715 routing markers, 836 LVS
+shorts with VDD to VSS among them, 1,506 DRC markers in the 728 windows
+the deck ran on). It misses hold by up to 886 ps on its west inputs, which are timed at the pins against the whole
+insertion delay (design review R16). It misses setup by 616 ps on the
+partitions' `in_ready`, because its tree was balanced to the partition's
+clock latency from the placement estimate, 244 ps under the routed one.
+The flow now writes the top's early views from the partition's global
+route, within 21 ps of the routed latency (R13). Flat timing, the
+four-state simulation and the scan-shift simulations of both levels have
+run, and both scan-shift simulations pass.
+
+The RTL is frozen at tag `rtl-freeze-1`. Four changes followed it, each
+with a report or a failing test as its reason (R11, R13). The last one
+changes assertion code only, so R12's netlists still match the RTL, and
+the partition's `rtl` check passes on them.
+
+The layout and flat-timing figures and the partition's scan-shift figure
+come from R12: both levels were built by `make` at 8 threads from an empty
+build folder, from the RTL and flow of commit 201cd56. The sign-off
+figures and the top's scan-shift figure come from the runs of R13 on those
+databases, with the RTL and bench of commit 41bfb27. The flow change of
+commit 18da3a6 (early views) has been taken to the top's global route
+only, in a trial. `make` on this commit rebuilds both levels.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -821.5 ps (`signoff run`); top -559.4 ps at its registers and -616.3 ps at the `in_ready` outputs on the partition's views (`signoff run`); flat across the hierarchy -849.5 ps | R12 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition -821.5 ps (`signoff run`); top -559.4 ps at its registers and -616.3 ps at the `in_ready` outputs on the partition's views (`signoff run`); flat across the hierarchy -849.5 ps | R13, R12 |
 | pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | -268.2 ps (flat timing, routed and extracted) | R12 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -140.2 ps at SS and -148.9 ps at FF; top -886.5 ps at SS and -631.3 ps at FF on its west inputs, timed at the pins (design review R16) (`signoff run`) | R12 |
-| write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload, R12 |
-| demand to grant loop | at most 18 cycles | 18 | bench test=workload, R12 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition -140.2 ps at SS and -148.9 ps at FF; top -886.5 ps at SS and -631.3 ps at FF on its west inputs, timed at the pins (design review R16) (`signoff run`) | R13 |
+| write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload, R13 |
+| demand to grant loop | at most 18 cycles | 18 | bench test=workload, R13 |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
 | partition utilization | 50% | 53.6% routed, with 9,554 hold buffers; the floorplan check's bound of 51% is missed | R12 |
 | top outline | about 3:1 | 1,064.6 x 338.9 um, 3.14:1 | R03 |
 | SLVT share | at most 28% | 13.5% (partition, routed), 3.4% (top, routed) | R12 |
 | plain channels | at most 12 um | widest 0.02 um (partition) | R12 |
-| coverage | 90% of lines and branches | 99.07% of lines, 97.03% of branches (top); 99.71% and 97.70% (partition) | `signoff run`, R12 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (partition); the top's check passes (both items) with the corrected bench | `signoff run`, R12 |
-| port-register window | 47.6 ps either side of the mean | 186.2 ps (SS) and 182.6 ps (FF) from the mean, flat timing on the routed data | R12 |
-| forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | flat timing: ring met at SS (setup 144.5 ps, hold 44.8 ps), pass-through met at SS (setup 91.2 ps, hold 29.2 ps); at FF the pass-through meets (setup 200.6 ps, hold 9.5 ps) and the ring misses hold by 9.0 ps on `ring_out_valid`, as in the top's own run | R12 |
+| coverage | 90% of lines and branches | 99.71% of lines, 97.70% of branches (partition); 99.07% of lines, 97.03% of branches (top) | `signoff run`, R13 |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (partition); the top's check passes (both items) | `signoff run`, R13 |
+| gate-level simulation | every test from three random starts and from all ones, synthesized and final netlists | passes at both levels | `signoff run`, R13 |
+| port-register window | 47.6 ps either side of the mean | partition 153.0 ps (`signoff run`); top's own port registers 55.4 ps at SS (`signoff run`); all six partitions' port registers against one mean 186.2 ps (SS) and 182.6 ps (FF), flat timing | R13, R12 |
+| forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | flat timing: ring met at SS (setup 144.5 ps, hold 44.8 ps), pass-through met at SS (setup 91.2 ps, hold 29.2 ps); at FF the pass-through meets (setup 200.6 ps, hold 9.5 ps) and the ring misses hold by 9.0 ps on `ring_out_valid`, as in the top's own run | R12, R13 |
 | SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (674 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 80.2 ps at FF | R12 |
-| routing, antenna, DRC, LVS, IR drop | no violation; 1.5% drop at each level | partition: 4,373 routing markers and 1,112 shorts (3,291 router violations), 328 LVS shorts, 287 DRC markers in the 91 of 455 windows run, no antenna rules in the kit, drop 1.07% (VDD) and 0.91% (VSS); top: not judged in the runs of this commit (R09's route of the same kind: 7,141 routing markers, 855 shorts) | R12, R09 |
-| power | none set; recorded | partition 112.1 mW at TT on the workload test, 83.7 mW of it in the SRAMs; the cluster's figure is in the top's run whose results are not in this commit | R12 |
+| routing, antenna, DRC, LVS | no violation | partition: 4,373 routing markers and 1,112 shorts (3,291 router violations), 328 LVS shorts, 287 DRC markers in the 91 of 455 windows run; top: 7,715 routing markers (2,288 shorts), 836 LVS shorts with VDD to VSS among them, 1,506 DRC markers in the 728 of 3,638 windows run; the kit has no antenna rules | R13 |
+| IR drop | 1.5% at each level | partition 1.07% (VDD) and 0.91% (VSS); top 8.6% (VDD) and 40.2% (VSS), with the router's VDD-to-VSS short in the grid | R13 |
+| power | none set; recorded | partition 112.1 mW at TT on the workload test, 83.7 mW of it in the SRAMs; the top's `power` check passes, with each partition counted at that figure | R13 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | not built | |
 
 ## What is closed and what is open
@@ -73,26 +82,26 @@ Closed:
   table (DR1 to DR9 from the plan, R10 to R19 found since), and the model
   check of the buffer protocol (`make model`).
 - Full-size RTL of both levels, frozen at `rtl-freeze-1` with coverage of
-  99.04% of lines and 96.89% of branches at the freeze.
+  99.04% of lines and 96.89% of branches at the freeze, and four changes
+  since, each with its reason (R11, R13).
 - The self-checking testbench (eight runs, all passing) and the mutant check.
 - Constraints by mode (`func`, `shift`) at both levels.
 - The flow's stages through clock tree, global and detailed routing, a
   scripted ECO stage on the routed database, extraction and GDS, with the
   partition's clock gates split to 32 registers, its SRAM clock pins tapped
   ahead of their registers, its clock nets on M4 and M5, and views for the
-  top from any stage (R04, R06, R07, R09).
-- Both levels of this commit routed, filled, extracted and streamed to GDS
-  by `make` from an empty build folder, with the partition's views for the
-  top written from its final database one corner a session, and the
-  partition's full `signoff run`, whose misses all stand in
-  `signoff/pending` (R12).
-- Gate-level simulation of the partition (R12): every bench run passes on
-  its synthesized and final netlists from three random starts and from all
-  ones, after R11's assertion change and this commit's correction of the
-  bench's ring monitor in reset (the interface's section Resets).
-- The `rtl` check at both levels (R12): with the small arrays mapped to
-  flops by element and 16-bit read data (R11), the final netlists match
-  the RTL.
+  top from any stage (R04, R06, R07, R09). The top's early views come from
+  the partition's global route, with the global route's parasitics (R13).
+- Both levels routed, filled, extracted and streamed to GDS by `make` from
+  an empty build folder (R12), and every check of `signoff run` on both
+  (R13). The partition's full run ends `SIGNOFF OPEN`. The top's checks ran
+  in groups. Every miss of both levels stands in `signoff/pending`.
+- Gate-level simulation at both levels (R13): every test passes on the
+  synthesized and final netlists from three random starts and from all
+  ones. At the top this needed the scheduler's assertions to arm after two
+  reset cycles, not one (R13).
+- The `rtl` check at both levels (R12, R13): the final netlists match the
+  RTL, R12's partition netlist also against the changed RTL of R13.
 - The top's placement fixes (reset drivers per column, registered
   `cluster_id` strap, pass-through stages at their pins), its 18 scan chains
   through the partitions with lockup latches, and its H-tree with the six
@@ -102,56 +111,57 @@ Closed:
   timing across the hierarchy with the port-register skew and the forwarded
   clocks (`scripts/flat_timing.sh`), the SRAM input hold-buffer count
   (`scripts/sram_hold.tcl`), and the floorplan, scan and SLVT checks. Each was
-  seen to fail on a bad input. On this commit (R12): four-state simulation
-  passes; flat timing has run at both corners; the scan-shift simulation
-  passes on the partition's final netlist; the top's had not ended.
+  seen to fail on a bad input. On R12's databases the four-state simulation
+  passes, flat timing has run at both corners, and the scan-shift
+  simulation passes on both levels' final netlists (the top's 18 chains of
+  68,699 flops in 93 minutes, R13).
 
 Open:
-- The top's full `signoff run`: every check but `drc` has run on this
-  commit's top (R12); the DRC deck, about three hours on the whole top,
-  has not, so the top has no whole sign-off run of this commit, and its
-  `levels` check reads the partition's run as open.
+- A single `signoff run` of the top does not fit in the machine's 47 GB.
+  Its checks ran in groups with `--only` (R13), so the top has no single
+  run verdict. This is the pending row `top_signoff_run`, marked `tool:`.
+  The top's `levels` check reads the partition's run as open.
 - The top's detailed route: one iteration (1 h 41 min at 8 threads) left
-  10,574 violations. Its routing, LVS and drop checks are in the run
-  whose results are not in this commit; R09's route of the same kind had
-  7,141 routing markers and 855 shorts, VDD to VSS among them.
+  10,574 violations. Sign-off counts 7,715 routing markers, 6,362 of them
+  in and beside the strip between the partition rows, 836 LVS shorts with
+  VDD to VSS among them, and 1,506 DRC markers in 17 rules in the 728 of 3,638 windows the deck ran on. The static drop is 8.6% on VDD
+  and 40.2% on VSS against 1.5%. The worst VSS drop lies along the south
+  edge, and its cause has not been read.
 - The partition's layout (R12): 3,291 router violations after five
   iterations, 2,552 of them within 20 um of the south edge in the ingress
   band, where the 544-bit input bus enters and where the global route
-  still overflows (410 edges, design review R19); sign-off counts 4,373
+  still overflows (410 edges, design review R19). Sign-off counts 4,373
   routing markers, 1,112 shorts, 328 LVS shorts and 287 DRC markers in the
   91 windows run. Detailed routing was started with that overflow so that
-  both levels reached GDS and sign-off in one pass.
-- Partition timing (R12): setup at SS is missed by 821 ps (6,904
+  both levels reached GDS and sign-off in one pass. The routed nets detour
+  through these bands to 2 to 2.4 times their placement estimate (R13),
+  which costs both the data paths and the clock.
+- Partition timing (R12, R13): setup at SS is missed by 821 ps (6,904
   endpoints), worst from the ingress's `inject_index` register into an
   SRAM's write data; hold by 149 ps, mostly on scan paths, and by up to
   80.2 ps at the SRAM inputs; 2,693 pins over the slew limit, up to 1.12
   ns, since slew is repaired on placement parasitics only; clock-pin slew
-  up to 582 ps; port registers 148.6 ps from the mean. No timing repair has
+  up to 582 ps; port registers 153.0 ps from the mean. No timing repair has
   been made on the routed database.
-- Top timing and clock structure (R12): the west inputs are timed at the
-  pins against an insertion delay of about 1.2 ns at SS (design review
-  R16), so hold misses by up to 886 ps. The top is implemented against the
-  partition's views from its clock tree stage, whose latency (407.6 ps at
-  SS) is 244 ps under the routed partition's (651.9 ps), so the
-  partitions' outputs arrive late against the top's registers: setup
-  misses by 616 ps on `in_ready` and 559 ps into the arbiter. The
-  partitions' port registers stand 186.2 ps from the mean (design review
-  DR6). Views from the partition's global route, or a latency written from
-  the routed partition, would bring the two closer.
-- Gate-level simulation at the top (R12): every test passes on the final
-  netlist from every start, but on the synthesized netlist every test fails
-  from the third random start at the first clock edge, on the partition's
-  assertion `a_epoch_aligned`; the cause is not settled (a one-cycle reset
-  from the reset synchronizer's random start is suspected).
+- Top timing and clock structure: the west inputs are timed at the pins
+  against an insertion delay of about 1.2 ns at SS (design review R16), so
+  hold misses by up to 886 ps. R12's top was balanced to the partition's
+  latency from its clock tree stage, 244 ps under the routed one, so setup
+  misses by 616 ps on `in_ready` and 559 ps into the arbiter. A trial top
+  balanced to views from the partition's global route cut the total
+  negative slack at global route four to five times, but its worst hold on
+  the west inputs grew by 417 ps (R13). R16 needs the clock change it
+  names. The partitions' port registers stand 186.2 ps from the mean in
+  flat timing (design review DR6).
 - The H-tree's routing rule on M6 and M7 is not applied.
 - Design review R15 (two held-over cells at a window start) is not a bench
-  run yet; the partition's spill word is not in the buffer model; mutants
-  survive at both levels (listed in the sign-off reports).
+  run yet. The partition's spill word is not in the buffer model. Mutants
+  survive at both levels (listed in the sign-off reports). The assertion
+  arming of R11 stands unaudited in five other modules (R13).
 - The top's own logic is about 9,000 cells at synthesis against the plan's
   3,000, and 44,300 cells after its tree, most of them buffers.
-- `make ci` took 45 minutes on 4 threads on a clean clone beside the
-  builds of R12, over the 20 minutes aimed at.
+- `make ci` took about 55 minutes on 4 threads on a clean clone of commit 323fdc3, beside sign-off runs, over the
+  20 minutes aimed at.
 
 ## Building and testing
 
