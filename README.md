@@ -160,7 +160,7 @@ Open:
   arming of R11 stands unaudited in five other modules (R13).
 - The top's own logic is about 9,000 cells at synthesis against the plan's
   3,000, and 44,300 cells after its tree, most of them buffers.
-- `make ci` took about 55 minutes on 4 threads on a clean clone of commit 323fdc3, beside sign-off runs, over the
+- `make ci` took about 51 minutes on 4 threads on a clean clone of commit 323fdc3, beside sign-off runs, over the
   20 minutes aimed at.
 
 ## Building and testing
