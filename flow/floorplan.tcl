@@ -21,6 +21,7 @@ source $::env(FLOW_ROOT)/flow/$::env(FLOW_BLOCK)/floorplan.tcl
 # CHECKS
 check_macros
 check_supplies
+check_rail_vias $rail_via_gap
 check_unplaced_pins
 
 save_stage 2_floorplan

@@ -375,6 +375,6 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name partitions -macro -cells {ingress_pipe} \
-  -halo [list $partition_halo $partition_halo $partition_halo $partition_halo]
+  -halo [list $partition_grid_halo $partition_grid_halo $partition_grid_halo $partition_grid_halo]
 add_pdn_connect -grid partitions -layers {M5 M6}
 pdngen

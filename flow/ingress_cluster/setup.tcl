@@ -20,6 +20,12 @@ set strip_height 69.39
 set partition_pattern {pipeline\W*([0-9]+)}
 set partition_halo 1.0
 set macro_halo $partition_halo            ;# the same keep-out, under the name the floorplan check reads
+# The grid's keep-out around each partition. At the cell keep-out of 1.0 um the M5 straps
+# stopped 0.096 um short of the rail next to each partition row, so four rails of 1,064 um
+# had up to 162 um between vias and the cells on them saw drops of up to 281 mV (run record
+# R14). At 0.9 um the straps reach those rails.
+set partition_grid_halo 0.9
+set rail_via_gap 16.2                     ;# um between a rail's vias at most: three M5 strap pitches
 set routing_layers M2-M7
 set route_adjustment 0.25                 ;# the platform's global-route capacity cut
 set clock_spacing_rule 1                  ;# the tree builder's double spacing on clock nets

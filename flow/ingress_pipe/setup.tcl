@@ -10,6 +10,7 @@ set die_height 126.090                    ;# 467 rows
 set core_margin 0.540                     ;# 10 sites, 2 rows
 set channel_width 18.0                    ;# logic channel between facing banks
 set macro_halo 1.0
+set rail_via_gap 16.2                     ;# um between a rail's vias at most: three M5 strap pitches
 set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
 set clock_routing_layers M4-M5            ;# clock nets on the wider layers, run record R07
 set route_adjustment 0.10                 ;# global-route capacity cut, see run record R04

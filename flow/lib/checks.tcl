@@ -88,6 +88,72 @@ proc check_supplies {} {
   }
 }
 
+# Every follow-pin rail on M2 leaves through vias no further apart than max_gap um, counted
+# from its ends too. check_power_grid passes a rail that one via joins to the grid: at the
+# top, four rails of 1,064 um next to the partition rows had vias only in the channels,
+# up to 162 um apart, and cells on them dropped by up to 281 mV (run record R14).
+proc check_rail_vias {max_gap} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $max_gap]
+  set problems {}
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    set rails {}
+    set vias [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL" || $via eq ""} {
+            set via [$box getBlockVia]
+          }
+          if {[[$via getBottomLayer] getName] eq "M2"} {
+            dict lappend vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+          }
+        } elseif {[[$box getTechLayer] getName] eq "M2" && [$box getDX] > [$box getDY]} {
+          lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach rail $rails {
+      lassign $rail x0 y0 x1 y1
+      incr count
+      set centre [expr {($y0 + $y1) / 2}]
+      set stops [list $x0 $x1]
+      if {[dict exists $vias $centre]} {
+        foreach x [dict get $vias $centre] {
+          if {$x >= $x0 && $x <= $x1} {
+            lappend stops $x
+          }
+        }
+      }
+      if {[llength $stops] == 2} {
+        lappend problems [format "%s rail at y = %.3f um, x = %.3f to %.3f um, has no via" [$net getName] \
+          [ord::dbu_to_microns $centre] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+        continue
+      }
+      set stops [lsort -integer $stops]
+      set gap 0
+      for {set i 1} {$i < [llength $stops]} {incr i} {
+        set gap [expr {max($gap, [lindex $stops $i] - [lindex $stops [expr {$i - 1}]])}]
+      }
+      if {$gap > $limit} {
+        lappend problems [format "%s rail at y = %.3f um, x = %.3f to %.3f um, has %.1f um between vias" [$net getName] \
+          [ord::dbu_to_microns $centre] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $gap]]
+      }
+    }
+  }
+  if {!$count} {
+    lappend problems "no follow-pin rail on M2"
+  }
+  if {![fail_with "rails with vias too far apart" $problems]} {
+    puts "Rails: $count rails on M2 with vias at most $max_gap um apart"
+  }
+}
+
 proc check_unplaced_pins {} {
   set problems {}
   foreach bterm [[ord::get_db_block] getBTerms] {
