@@ -193,6 +193,8 @@ module ingress_cluster_tb;
   int grant_reads = PIPELINES;                   // LAST_GRANT reads per epoch, from phase 9
 
   int window_shortfall [8][PIPELINES];
+  int idle_carry [PIPELINES];                    // cells that may still be held over from the latest window with slots
+  bit idle_before [PIPELINES];                   // no slot in the previous window
   int shortfall_window [8] = '{default: -1};
   int slots_lost_ready = 0;
   int most_lost_ready = 0;
@@ -271,6 +273,7 @@ module ingress_cluster_tb;
   int pfc_log_queue [$];
   int pfc_log_cycle [$];
   int pfc_log_quanta [$];
+  int pfc_log_occupancy [$];                     // port count of the queue as its message left
 
   // PASS-THROUGH STATE
   int pt_cycle = 0;
@@ -396,6 +399,10 @@ module ingress_cluster_tb;
     window_number = -1;
     foreach (shortfall_window[n])
       shortfall_window[n] = -1;
+    foreach (idle_carry[i]) begin
+      idle_carry[i] = 0;
+      idle_before[i] = 1'b0;
+    end
     grant_checks.delete();
     foreach (ecc_arm_kind[i])
       ecc_arm_kind[i] = 0;
@@ -824,6 +831,7 @@ module ingress_cluster_tb;
       pfc_log_queue.push_back(queue);
       pfc_log_cycle.push_back(cycle);
       pfc_log_quanta.push_back(quanta);
+      pfc_log_occupancy.push_back(queue_occupancy[i][queue]);
       if (quanta != 0) begin
         if (quanta != shadow_quanta[i])
           fail($sformatf("pipeline %0d XOFF for queue %0d carries %0d quanta, PAUSE_QUANTA is %0d", i, queue, quanta, shadow_quanta[i]));
@@ -1184,6 +1192,9 @@ module ingress_cluster_tb;
         carry_limit = SEND_OFFSET + 2;
       if (shortfall_window[(window + 7) % 8] == window - 1 && window_shortfall[(window + 7) % 8][i] > 0)
         carry_limit++;
+      // held-over cells wait through windows in which the pipeline owns no slot
+      if (idle_before[i] && idle_carry[i] > carry_limit)
+        carry_limit = idle_carry[i];
 
       // order of the grant behind the held-over cells
       carried = -1;
@@ -1205,6 +1216,12 @@ module ingress_cluster_tb;
       planned = observed.size() - carried;
       shortfall = total - planned;
       window_shortfall[window % 8][i] = (shortfall > 0) ? shortfall : 0;
+      if (total != 0) begin
+        idle_carry[i] = carry_limit - carried + window_shortfall[window % 8][i];
+        if (idle_carry[i] > SEND_OFFSET + 3)
+          idle_carry[i] = SEND_OFFSET + 3;
+      end
+      idle_before[i] = (total == 0);
 
       if (dips == 0 && shortfall > carried) begin
         slots_lost_ready += shortfall - carried;
@@ -1558,6 +1575,21 @@ module ingress_cluster_tb;
     return 1'b0;
   endfunction
 
+  task automatic wait_offers_taken();
+    bit waiting;
+    do begin
+      step();
+      waiting = any_offer();
+      foreach (explicit_cells[i])
+        if (explicit_cells[i].size() != 0)
+          waiting = 1'b1;
+    end while (waiting);
+  endtask
+
+  function automatic int deep_queue(int round, int index, int pipeline);
+    return (5 * (pipeline + PIPELINES * round) + index) % QUEUES;
+  endfunction
+
   task automatic drain(int limit = 3000);
     int waited;
     stop_traffic();
@@ -1833,6 +1865,31 @@ module ingress_cluster_tb;
       drain();
     end
 
+    // Five queues of each pipeline hold 96 to 100 cells behind a stopped write port, read through QUEUE_COUNT.
+    // Two rounds reach every queue number in some pipeline. Aging is off, because cells forced out of a starved
+    // queue while the port is stopped would stay held over through long runs of windows without slots.
+    set_age_limit('0);
+    ring_wait();
+    for (int round = 0; round < 2; round++) begin
+      out_ready_base = '0;
+      for (int n = 0; n < 100; n++)
+        for (int k = 0; k < 5; k++)
+          for (int i = 0; i < PIPELINES; i++)
+            if (n < 96 + k)
+              send_cell(i, deep_queue(round, k, i) / 4, deep_queue(round, k, i) % 4);
+      wait_offers_taken();
+      step(4);
+      for (int i = 0; i < PIPELINES; i++) begin
+        for (int k = 0; k < 5; k++)
+          ring_read(i, 32 + deep_queue(round, k, i));
+        ring_read(i, 21);
+      end
+      ring_wait();
+      drain();
+    end
+    set_age_limit(uniform_limit(16));
+    ring_wait();
+
     // full buffers behind a stopped write port, then reads and writes together at the limit, no loss
     out_ready_base = '0;
     weights = '{1, 1, 1, 1, 1, 1, 1, 1};
@@ -1971,10 +2028,7 @@ module ingress_cluster_tb;
     weights = '{1, 1, 1, 1, 0, 0, 0, 0};
     set_traffic(2, 30, weights);
     set_traffic(4, 30, weights);
-    pfc_log_cycle.delete();
-    pfc_log_pipeline.delete();
-    pfc_log_queue.delete();
-    pfc_log_quanta.delete();
+    clear_pfc_log();
     crossing = -1;
     for (int n = 0; n < 20; n++)
       send_cell(1, 3, 2);
@@ -2046,10 +2100,7 @@ module ingress_cluster_tb;
     while (queue_occupancy[0][31] < 6)
       step();
     crossing = cycle;
-    pfc_log_cycle.delete();
-    pfc_log_pipeline.delete();
-    pfc_log_queue.delete();
-    pfc_log_quanta.delete();
+    clear_pfc_log();
     step(40);
     if (!pfc_seen(0, 31, 16'hFFFF))
       fail($sformatf("no XOFF within 40 cycles of the occupancy reaching XOFF_THRESHOLD in cycle %0d", crossing));
@@ -2078,84 +2129,27 @@ module ingress_cluster_tb;
     pfc_every_queue();
   endtask
 
-  // Low thresholds pause every queue of every pipeline behind a stopped write port. Each must send its XOFF
-  // within 40 cycles, refresh it while paused and send an XON as it drains.
+  // Low thresholds pause every queue of every pipeline behind a stopped write port, twice. Each must send its
+  // XOFF within 40 cycles, refresh it while paused and send an XON as it drains, and no earlier.
   task automatic pfc_every_queue();
-    int crossing [PIPELINES][QUEUES];
-    int first_xoff [PIPELINES][QUEUES];
-    int refreshes [PIPELINES][QUEUES];
-    int xon [PIPELINES][QUEUES];
-    int release_cycle;
-    int pipeline;
-    int queue;
-    int missing;
-
     for (int i = 0; i < PIPELINES; i++) begin
       for (int p = 0; p < PRIORITIES; p++) begin
         ring_write(i, p, 3);
         ring_write(i, 8 + p, 1);
+        ring_read(i, p);
+        ring_read(i, 8 + p);
       end
       ring_write(i, 17, 64);
     end
+    ring_wait(1200);
+    pause_every_queue(8, 64, 1'b1);
+
+    // The pause timers now stand a round or two past their latest XOFF. With the refresh far off, the XOFF of
+    // the second pause can only come from the threshold crossing.
+    for (int i = 0; i < PIPELINES; i++)
+      ring_write(i, 17, 1024);
     ring_wait();
-    foreach (crossing[i, q]) begin
-      crossing[i][q] = -1;
-      first_xoff[i][q] = -1;
-      refreshes[i][q] = 0;
-      xon[i][q] = -1;
-    end
-    pfc_log_cycle.delete();
-    pfc_log_pipeline.delete();
-    pfc_log_queue.delete();
-    pfc_log_quanta.delete();
-
-    out_ready_base = '0;
-    for (int n = 0; n < 8; n++)
-      for (int q = 0; q < QUEUES; q++)
-        for (int i = 0; i < PIPELINES; i++)
-          send_cell(i, q / 4, (q + n + i) % 4);
-    while (explicit_cells[0].size() != 0 || explicit_cells[PIPELINES - 1].size() != 0 || any_offer()) begin
-      step();
-      foreach (crossing[i, q])
-        if (crossing[i][q] < 0 && queue_occupancy[i][q] >= 3)
-          crossing[i][q] = cycle;
-    end
-    read_queue_counts();
-    ring_wait(800);
-    release_cycle = cycle;
-    out_ready_base = '1;
-    while (tracker.outstanding() != 0 && cycle < release_cycle + 1500)
-      step();
-    step(60);
-
-    foreach (pfc_log_cycle[n]) begin
-      pipeline = pfc_log_pipeline[n];
-      queue = pfc_log_queue[n];
-      if (pfc_log_quanta[n] == 0)
-        xon[pipeline][queue] = pfc_log_cycle[n];
-      else if (first_xoff[pipeline][queue] < 0)
-        first_xoff[pipeline][queue] = pfc_log_cycle[n];
-      else if (pfc_log_cycle[n] < release_cycle)
-        refreshes[pipeline][queue]++;
-    end
-    missing = 0;
-    foreach (crossing[i, q]) begin
-      if (crossing[i][q] < 0 || first_xoff[i][q] < crossing[i][q] || first_xoff[i][q] > crossing[i][q] + 40) begin
-        missing++;
-        fail($sformatf("pipeline %0d queue %0d reached XOFF_THRESHOLD in cycle %0d, first XOFF in cycle %0d", i, q,
-                       crossing[i][q], first_xoff[i][q]));
-      end
-      if (crossing[i][q] >= 0 && refreshes[i][q] < (release_cycle - crossing[i][q]) / 64 - 2) begin
-        missing++;
-        fail($sformatf("pipeline %0d queue %0d sent %0d refreshes in %0d paused cycles at PAUSE_REFRESH 64", i, q,
-                       refreshes[i][q], release_cycle - crossing[i][q]));
-      end
-      if (xon[i][q] < release_cycle) begin
-        missing++;
-        fail($sformatf("pipeline %0d queue %0d sent no XON after the write port restarted", i, q));
-      end
-    end
-    $display("INFO every queue paused and released: %0d of %0d queues missed a message", missing, PIPELINES * QUEUES);
+    pause_every_queue(12, 1024, 1'b0);
 
     // reset values
     for (int i = 0; i < PIPELINES; i++) begin
@@ -2168,6 +2162,89 @@ module ingress_cluster_tb;
     ring_wait();
     drain();
   endtask
+
+  // XOFF_THRESHOLD 3 and XON_THRESHOLD 1 in every queue
+  task automatic pause_every_queue(int cells, int refresh, bit read_counts);
+    int crossing [PIPELINES][QUEUES];
+    int first_xoff [PIPELINES][QUEUES];
+    int refreshes [PIPELINES][QUEUES];
+    int xon [PIPELINES][QUEUES];
+    int release_cycle;
+    int pipeline;
+    int queue;
+    int missing;
+
+    foreach (crossing[i, q]) begin
+      crossing[i][q] = -1;
+      first_xoff[i][q] = -1;
+      refreshes[i][q] = 0;
+      xon[i][q] = -1;
+    end
+    clear_pfc_log();
+
+    out_ready_base = '0;
+    for (int n = 0; n < cells; n++)
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = 0; i < PIPELINES; i++)
+          send_cell(i, q / 4, (q + n + i) % 4);
+    while (explicit_cells[0].size() != 0 || explicit_cells[PIPELINES - 1].size() != 0 || any_offer()) begin
+      step();
+      foreach (crossing[i, q])
+        if (crossing[i][q] < 0 && queue_occupancy[i][q] >= 3)
+          crossing[i][q] = cycle;
+    end
+    if (read_counts) begin
+      read_queue_counts();
+      ring_wait(800);
+    end
+    release_cycle = cycle;
+    out_ready_base = '1;
+    while (tracker.outstanding() != 0 && cycle < release_cycle + 1500)
+      step();
+    step(60);
+
+    // No cell arrives while the queues drain, so an XON finds its queue at or below XON_THRESHOLD.
+    foreach (pfc_log_cycle[n]) begin
+      pipeline = pfc_log_pipeline[n];
+      queue = pfc_log_queue[n];
+      if (pfc_log_quanta[n] == 0) begin
+        if (xon[pipeline][queue] < 0 && pfc_log_occupancy[n] > 1)
+          fail($sformatf("pipeline %0d queue %0d sent its XON with %0d cells, XON_THRESHOLD is 1", pipeline, queue,
+                         pfc_log_occupancy[n]));
+        xon[pipeline][queue] = pfc_log_cycle[n];
+      end else if (first_xoff[pipeline][queue] < 0)
+        first_xoff[pipeline][queue] = pfc_log_cycle[n];
+      else if (pfc_log_cycle[n] < release_cycle)
+        refreshes[pipeline][queue]++;
+    end
+    missing = 0;
+    foreach (crossing[i, q]) begin
+      if (crossing[i][q] < 0 || first_xoff[i][q] < crossing[i][q] || first_xoff[i][q] > crossing[i][q] + 40) begin
+        missing++;
+        fail($sformatf("pipeline %0d queue %0d reached XOFF_THRESHOLD in cycle %0d, first XOFF in cycle %0d", i, q,
+                       crossing[i][q], first_xoff[i][q]));
+      end
+      if (crossing[i][q] >= 0 && refreshes[i][q] < (release_cycle - crossing[i][q]) / refresh - 2) begin
+        missing++;
+        fail($sformatf("pipeline %0d queue %0d sent %0d refreshes in %0d paused cycles at PAUSE_REFRESH %0d", i, q,
+                       refreshes[i][q], release_cycle - crossing[i][q], refresh));
+      end
+      if (xon[i][q] < release_cycle) begin
+        missing++;
+        fail($sformatf("pipeline %0d queue %0d sent no XON after the write port restarted", i, q));
+      end
+    end
+    $display("INFO every queue paused and released with %0d cells: %0d of %0d queues missed a message", cells, missing,
+             PIPELINES * QUEUES);
+  endtask
+
+  function automatic void clear_pfc_log();
+    pfc_log_cycle.delete();
+    pfc_log_pipeline.delete();
+    pfc_log_queue.delete();
+    pfc_log_quanta.delete();
+    pfc_log_occupancy.delete();
+  endfunction
 
   function automatic bit pfc_seen(int pipeline, int queue, int quanta);
     foreach (pfc_log_cycle[n])
