@@ -113,9 +113,10 @@ $(PIPE)/5_route.odb: $(PIPE)/stamps/route
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(PIPE_CHECKS))
 
 $(PIPE)/stamps/eco: FORCE | $(PIPE)/5_route.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_route.odb flow/eco.tcl flow/ingress_pipe/eco.tcl $(LIBRARY) $(PIPE_SETUP) \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/eco.tcl flow/ingress_pipe/eco.tcl $(LIBRARY) $(PIPE_SETUP) \
 	  flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/5_2_eco.odb: $(PIPE)/stamps/eco
+	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,5_2_extract,$(PIPE_CHECKS))
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/eco.tcl,5_2_eco,$(PIPE_CHECKS))
 
 $(PIPE)/stamps/final: FORCE | $(PIPE)/5_2_eco.odb

@@ -17,6 +17,12 @@ set route_adjustment 0.10                 ;# global-route capacity cut, see run 
 set clock_spacing_rule 0                  ;# clock nets at plain spacing, see run record R04
 set grt_repair_design 0                   ;# no repair on global-route parasitics, run record R07
 set route_iterations 4                    ;# last router iteration (from 0), run records R06 and R07
+set eco_setup 1                           ;# timing ECO on the routed database, run record R14
+set eco_setup_sequence sizeup,swap,buffer
+set eco_setup_endpoints_pct 2              ;# the worst 2% of the failing endpoints
+set eco_setup_passes 10                    ;# repair passes for each of them
+set eco_hold 0                            ;# hold repair waits until its run time on the routed block is known
+set eco_route_iterations 15               ;# the router's last iteration in the ECO (from 0)
 set pin_layer_horizontal M4               ;# west and east edges
 set pin_layer_vertical M5                 ;# south and north edges
 
