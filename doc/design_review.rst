@@ -259,3 +259,15 @@ holds for six.
        overflow lies; the link channel has 86. Open.
      - Overflow map of the partition's global route, and the detailed
        router's violation count.
+   * - R20
+     - Found by the mutant check (run record R14). A fault that holds bit 1
+       of ``pfc_port`` at 1 whenever no PFC message is sent changes no
+       message, since every message loads the right port. The Interface
+       gives ``pfc_port`` no value between messages, so a MAC that samples
+       it without ``pfc_valid`` can see any port there.
+     - low
+     - Open. Either the Interface says that ``pfc_port``, ``pfc_class`` and
+       ``pfc_quanta`` hold the last message's values, and the bench checks
+       them in every cycle, or it says they are undefined while
+       ``pfc_valid`` is low.
+     - The mutant check (partition survivor 19).

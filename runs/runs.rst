@@ -168,3 +168,23 @@ ps. Area is placed cell area without macros.
      - 0 at global route
      - not run
      - 7,198.5 at global route (44,367 cells)
+   * - R14
+     - ingress_cluster, 1,064.6 x 338.9 um
+     - R12's databases; a whole ``signoff run``, with a 40 GB swap file
+     - sign-off of R12's top (no change to the layout): ``SIGNOFF OPEN``
+     - -559.4 (``signoff run``)
+     - -165,700 at the registers (``signoff run``)
+     - -631.3 (``signoff run``)
+     - 0 at global route
+     - 7,715 routing markers; 1,506 DRC markers in 728 of 3,638 windows
+     - 7,193.6 at global route (44,324 cells)
+   * - R14
+     - ingress_pipe, 340.4 x 126.1 um, trial
+     - the ECO stage of this record on a copy of R12's ``5_route.odb``
+     - routed database repaired and legalized; the router's ECO pass stopped on DRT-1231
+     - -343.4 (routed wires, placement estimates for the changed nets)
+     - -715,350 (same)
+     - -148.8 (not repaired)
+     - not run
+     - not reached
+     - +474 cells, 2,531 resized

@@ -15,12 +15,11 @@ neighbour's 576-bit read bus on its own clock.
 ![ingress_cluster routed (one detailed-route iteration), filled and extracted](runs/r12_ingress_cluster_final.png)
 
 The design is **not signed off**. Both levels are routed, filled,
-extracted and streamed to GDS (run record R12), and every check of
-`signoff run` has run on both (R13). The partition's full run ends open,
-with every miss listed in `signoff/pending`. A whole run of the top does
-not fit in the machine's 47 GB of memory, so its checks ran in groups
-with `--only`. Every miss of those groups is listed as well, and the
-missing single verdict is a pending row whose reason starts with `tool:`.
+extracted and streamed to GDS (run record R12), and a whole `signoff run`
+of each ends `SIGNOFF OPEN`: the partition's in R13, the top's in R14.
+Every miss of both runs is listed in `signoff/pending`. The top's run
+needs more memory than the machine's 47 GB of RAM (its process peaks at
+41.2 GB beside the tools it starts), so it ran with a 40 GB swap file.
 
 The main misses are timing and routing. The partition misses setup at SS
 by 821 ps and hold by 149 ps, and its router left 3,291 violations, most
@@ -45,10 +44,15 @@ the partition's `rtl` check passes on them.
 The layout and flat-timing figures and the partition's scan-shift figure
 come from R12: both levels were built by `make` at 8 threads from an empty
 build folder, from the RTL and flow of commit 201cd56. The sign-off
-figures and the top's scan-shift figure come from the runs of R13 on those
-databases, with the RTL and bench of commit 41bfb27. The flow change of
-commit 18da3a6 (early views) has been taken to the top's global route
-only, in a trial. `make` on this commit rebuilds both levels.
+figures come from the runs on those databases: the partition's whole run
+and the top's scan-shift simulation from R13, the top's whole run from R14,
+both with the RTL and bench of commit 41bfb27. The bench of commit 6a64e37
+has run the bench and mutant checks of both levels and `make ci`, not the
+whole runs. The flow changes since 201cd56 have been tried on parts of the
+flow only: the early views of commit 18da3a6 on the top's global route
+(R13), the top's grid of R14 on R12's floorplan database, and the
+partition's timing ECO of R14 in scratch builds. `make` on this commit
+rebuilds both levels.
 
 ## Targets and results
 
@@ -65,13 +69,13 @@ only, in a trial. `make` on this commit rebuilds both levels.
 | SLVT share | at most 28% | 13.5% (partition, routed), 3.4% (top, routed) | R12 |
 | plain channels | at most 12 um | widest 0.02 um (partition) | R12 |
 | coverage | 90% of lines and branches | 99.71% of lines, 97.70% of branches (partition); 99.07% of lines, 97.03% of branches (top) | `signoff run`, R13 |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 20 of 20 (partition); the top's check passes (both items) | `signoff run`, R13 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (partition); 28 of 30, 19 of 20 (top) | `signoff run --only design,bench,mutants` on commit 6a64e37, R14 |
 | gate-level simulation | every test from three random starts and from all ones, synthesized and final netlists | passes at both levels | `signoff run`, R13 |
 | port-register window | 47.6 ps either side of the mean | partition 153.0 ps (`signoff run`); top's own port registers 55.4 ps at SS (`signoff run`); all six partitions' port registers against one mean 186.2 ps (SS) and 182.6 ps (FF), flat timing | R13, R12 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` met against `core_clk_out`, `pt_clk_out` | flat timing: ring met at SS (setup 144.5 ps, hold 44.8 ps), pass-through met at SS (setup 91.2 ps, hold 29.2 ps); at FF the pass-through meets (setup 200.6 ps, hold 9.5 ps) and the ring misses hold by 9.0 ps on `ring_out_valid`, as in the top's own run | R12, R13 |
 | SRAM inputs without hold buffers | no hold buffer at the SRAM inputs | no hold cell (674 plain buffers) on the routed partition, but hold at the SRAM inputs missed by up to 80.2 ps at FF | R12 |
 | routing, antenna, DRC, LVS | no violation | partition: 4,373 routing markers and 1,112 shorts (3,291 router violations), 328 LVS shorts, 287 DRC markers in the 91 of 455 windows run; top: 7,715 routing markers (2,288 shorts), 836 LVS shorts with VDD to VSS among them, 1,506 DRC markers in the 728 of 3,638 windows run; the kit has no antenna rules | R13 |
-| IR drop | 1.5% at each level | partition 1.07% (VDD) and 0.91% (VSS); top 8.6% (VDD) and 40.2% (VSS), with the router's VDD-to-VSS short in the grid | R13 |
+| IR drop | 1.5% at each level | partition 1.07% (VDD) and 0.91% (VSS); top 8.6% (VDD) and 40.2% (VSS), nearly all on four rails beside the partition rows that the grid left with up to 162 um between vias; the flow's grid is fixed, the top not rebuilt | R13, R14 |
 | power | none set; recorded | partition 112.1 mW at TT on the workload test, 83.7 mW of it in the SRAMs; the top's `power` check passes, with each partition counted at that figure | R13 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | not built | |
 
@@ -79,7 +83,7 @@ only, in a trial. `make` on this commit rebuilds both levels.
 
 Closed:
 - The specification (the plan and the interface, in `doc/`), the design review
-  table (DR1 to DR9 from the plan, R10 to R19 found since), and the model
+  table (DR1 to DR9 from the plan, R10 to R20 found since), and the model
   check of the buffer protocol (`make model`).
 - Full-size RTL of both levels, frozen at `rtl-freeze-1` with coverage of
   99.04% of lines and 96.89% of branches at the freeze, and four changes
@@ -87,15 +91,16 @@ Closed:
 - The self-checking testbench (eight runs, all passing) and the mutant check.
 - Constraints by mode (`func`, `shift`) at both levels.
 - The flow's stages through clock tree, global and detailed routing, a
-  scripted ECO stage on the routed database, extraction and GDS, with the
+  scripted ECO stage on the routed database (its timing repair tried in
+  R14, its route not yet finished), extraction and GDS, with the
   partition's clock gates split to 32 registers, its SRAM clock pins tapped
   ahead of their registers, its clock nets on M4 and M5, and views for the
   top from any stage (R04, R06, R07, R09). The top's early views come from
   the partition's global route, with the global route's parasitics (R13).
 - Both levels routed, filled, extracted and streamed to GDS by `make` from
-  an empty build folder (R12), and every check of `signoff run` on both
-  (R13). The partition's full run ends `SIGNOFF OPEN`. The top's checks ran
-  in groups. Every miss of both levels stands in `signoff/pending`.
+  an empty build folder (R12), and a whole `signoff run` of each: the
+  partition's ends `SIGNOFF OPEN` (R13), and so does the top's (R14), with
+  21 checks passed. Every miss of both levels stands in `signoff/pending`.
 - Gate-level simulation at both levels (R13): every test passes on the
   synthesized and final netlists from three random starts and from all
   ones. At the top this needed the scheduler's assertions to arm after two
@@ -117,16 +122,18 @@ Closed:
   68,699 flops in 93 minutes, R13).
 
 Open:
-- A single `signoff run` of the top does not fit in the machine's 47 GB.
-  Its checks ran in groups with `--only` (R13), so the top has no single
-  run verdict. This is the pending row `top_signoff_run`, marked `tool:`.
-  The top's `levels` check reads the partition's run as open.
+- The top's `levels` check reads the partition's run as open.
 - The top's detailed route: one iteration (1 h 41 min at 8 threads) left
   10,574 violations. Sign-off counts 7,715 routing markers, 6,362 of them
   in and beside the strip between the partition rows, 836 LVS shorts with
-  VDD to VSS among them, and 1,506 DRC markers in 17 rules in the 728 of 3,638 windows the deck ran on. The static drop is 8.6% on VDD
-  and 40.2% on VSS against 1.5%. The worst VSS drop lies along the south
-  edge, and its cause has not been read.
+  VDD to VSS among them, and 1,506 DRC markers in 17 rules in the 728 of
+  3,638 windows the deck ran on (R14).
+- The top's static drop is 8.6% on VDD and 40.2% on VSS against 1.5%
+  (R14). Nearly every terminal over the limit sits on one of the four
+  follow-pin rails beside the partition rows, whose vias the M5 straps
+  missed by 0.096 um. The flow now keeps the grid 0.9 um from the
+  partitions, and its floorplan stage fails on a rail with vias more than
+  16.2 um apart. The top has not been rebuilt with that grid.
 - The partition's layout (R12): 3,291 router violations after five
   iterations, 2,552 of them within 20 um of the south edge in the ingress
   band, where the 544-bit input bus enters and where the global route
@@ -142,7 +149,14 @@ Open:
   80.2 ps at the SRAM inputs; 2,693 pins over the slew limit, up to 1.12
   ns, since slew is repaired on placement parasitics only; clock-pin slew
   up to 582 ps; port registers 153.0 ps from the mean. No timing repair has
-  been made on the routed database.
+  been made on a routed database yet. The ECO stage now repairs on the
+  routed wires: in a trial on R12's routed partition it took setup at SS
+  from -821.5 to -343.4 ps and the slew violations from 2,694 to 640
+  before routing, but the detailed router then stopped on two pins left
+  without access points (DRT-1231), so no routed ECO database exists
+  (R14). The stage now removes the wires of such pins' nets and routes
+  again; that retry has not been seen to finish. Hold repair is not in the
+  stage yet.
 - Top timing and clock structure: the west inputs are timed at the pins
   against an insertion delay of about 1.2 ns at SS (design review R16), so
   hold misses by up to 886 ps. R12's top was balanced to the partition's
@@ -155,13 +169,21 @@ Open:
   flat timing (design review DR6).
 - The H-tree's routing rule on M6 and M7 is not applied.
 - Design review R15 (two held-over cells at a window start) is not a bench
-  run yet. The partition's spill word is not in the buffer model. Mutants
-  survive at both levels (listed in the sign-off reports). The assertion
-  arming of R11 stands unaudited in five other modules (R13).
+  run yet. The partition's spill word is not in the buffer model. The
+  assertion arming of R11 stands unaudited in five other modules (R13).
+- Four mutants survive (R14). Three change no output that the
+  specification defines: `pfc_port` between PFC messages, for which the
+  interface gives no value (partition 19, design review R20), a priority-0 forced cell that
+  the arbitration rules never produce (top 10), and a guard on a
+  decrement that never runs at zero (top 23). The fourth (top 105, the
+  tail-bank compare of one queue's pending read) can corrupt a spill word,
+  but only in a bank state that the ports can't steer, and the bench never
+  reaches it on that queue.
 - The top's own logic is about 9,000 cells at synthesis against the plan's
   3,000, and 44,300 cells after its tree, most of them buffers.
-- `make ci` took about 51 minutes on 4 threads on a clean clone of commit 323fdc3, beside sign-off runs, over the
-  20 minutes aimed at.
+- `make ci` took about 56 minutes on 4 threads on a clean clone of commit
+  6a64e37 (8 passed, 0 failed), beside ECO trials, over the 20 minutes
+  aimed at.
 
 ## Building and testing
 
@@ -198,6 +220,12 @@ OpenROAD and OpenSTA, the flow scripts and ASAP7 platform in `$FLOW_HOME`,
 Verilator, Icarus Verilog, KLayout, Xvfb (pictures), and `rumur` for
 `make model`. `scripts/install.sh` installs the Debian packages and stops
 when a machine tool is missing.
+
+A whole `signoff run` of the top holds every check's data in one process,
+which reached 41.2 GB beside the tools it starts (R14). On a machine with
+47 GB of RAM it needs swap: we add a 40 GB swap file (`fallocate`,
+`mkswap`, `swapon`) under `/var/cache` before `make signoff`. The
+partition's run and `make ci` need no swap.
 
 ## Repository
 
