@@ -244,4 +244,8 @@ min at a peak of 26.9 GB, so its repairs were lost and no routed ECO
 database exists. A second trial with ``repair_design`` alone stopped on
 the same pin. The stage now reads the router's log, removes the wires of
 the nets on the pins that it names and runs the router again, at most
-three times.
+three times. On the trial with ``repair_design`` alone, the first attempt
+stopped on the same two pins, and the second passed them and reached 80%
+of its first iteration (3,817 violations, 29.8 GB). The route had not
+finished when this record was written, so the retry is not known to end
+in a routed database.

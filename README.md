@@ -155,7 +155,8 @@ Open:
   before routing, but the detailed router then stopped on two pins left
   without access points (DRT-1231), so no routed ECO database exists
   (R14). The stage now removes the wires of such pins' nets and routes
-  again; that retry has not been seen to finish. Hold repair is not in the
+  again. In a trial that retry passed the two pins, but its route had not
+  finished when these figures were written. Hold repair is not in the
   stage yet.
 - Top timing and clock structure: the west inputs are timed at the pins
   against an insertion delay of about 1.2 ns at SS (design review R16), so
