@@ -96,7 +96,7 @@ $(PIPE)/3_place.odb: $(PIPE)/stamps/place
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/place.tcl,3_place,$(PIPE_CHECKS))
 
 $(PIPE)/stamps/cts: FORCE | $(PIPE)/3_place.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_place.odb flow/cts.tcl $(LIBRARY) \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_place.odb flow/cts.tcl flow/scripts/scan_order.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl flow/ingress_pipe/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/4_cts.odb: $(PIPE)/stamps/cts
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/cts.tcl,4_cts,$(PIPE_CHECKS))

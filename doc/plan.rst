@@ -434,8 +434,9 @@ Layers and threshold voltage
 RTL freeze
 ----------
 
-The RTL is frozen at the tag ``rtl-freeze-1``, after the first pass through
-clock trees and routing, with the testbench covering 99.04% of its lines and
+The RTL is frozen at the tag ``rtl-freeze-1`` on commit dd4f8c9 (``git tag
+rtl-freeze-1 dd4f8c9`` makes the tag again in a clone without it), after the
+first pass through clock trees and routing, with the testbench covering 99.04% of its lines and
 96.89% of its branches. From there an RTL change needs a reason from a
 report, a design review finding or a failing test, and CI runs the coverage
 check with the bench. The changes that the first pass called for and that

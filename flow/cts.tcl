@@ -20,6 +20,26 @@ repair_clock_nets
 repair_design
 detailed_placement
 
+# Block steps that read slack on the repaired nets, such as gates moved along the tree
+if {[llength [info procs tree_after_repair]]} {
+  estimate_parasitics -placement
+  tree_after_repair
+}
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# Once every clock pin has its final tree net, since the order reads their arrivals, and
+# ahead of hold repair, which then sees the new links; the new links are repaired for slew
+# and capacitance (run record R15)
+if {[info exists scan_reorder] && $scan_reorder} {
+  source $::env(FLOW_ROOT)/flow/scripts/scan_order.tcl
+  estimate_parasitics -placement
+  restitch_scan_by_clock $scan_chains $scan_in_port $scan_out_port core_clk ff \
+    $scan_order_window $scan_order_weight $scan_order_lead
+  estimate_parasitics -placement
+  repair_design
+  detailed_placement
+}
+
 # TIMING REPAIR
 # Hold only, with a margin for the flat analysis, which reads a block's hold a few ps worse
 # than the block alone. Setup repair waits for the global route: here each of its moves
@@ -28,11 +48,17 @@ detailed_placement
 # Most hold misses are scan paths between flops on different branches. A few were left at
 # -90 ps while 5,500 buffers went in, so the repair may stop on its buffer limit (RSZ-0060)
 # and the stage goes on with what it reached.
+# The kit's delay cells (HB1xp67 to HB4xp67), which the kit list bars with every *xp* cell,
+# are free here: one HB4xp67 gives about as much delay as three BUFx2 at about half their
+# area, and each cell fewer is a net fewer for the router (run record R15).
 set hold_margin 10
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
 estimate_parasitics -placement
 if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -verbose} message]} {
   puts "WARNING: hold repair stopped: $message"
 }
+set_dont_use $delay_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -31,8 +31,12 @@ if {$eco_setup} {
     -max_passes $eco_setup_passes -verbose
   eco_report "after setup repair"
 }
+# Hold with the kit's delay cells freed, as in the tree stage
 if {$eco_hold} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
   repair_timing -hold -verbose
+  set_dont_use $delay_cells
   eco_report "after hold repair"
 }
 

@@ -21,7 +21,7 @@ set eco_setup 1                           ;# timing ECO on the routed database, 
 set eco_setup_sequence sizeup,swap,buffer
 set eco_setup_endpoints_pct 2              ;# the worst 2% of the failing endpoints
 set eco_setup_passes 10                    ;# repair passes for each of them
-set eco_hold 0                            ;# hold repair waits until its run time on the routed block is known
+set eco_hold 1                            ;# hold repair on the routed wires, with the kit's delay cells, run record R15
 set eco_route_iterations 15               ;# the router's last iteration in the ECO (from 0)
 set pin_layer_horizontal M4               ;# west and east edges
 set pin_layer_vertical M5                 ;# south and north edges
@@ -37,3 +37,7 @@ set scan_chains 8
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_reorder 1                         ;# chains ordered again by clock arrival once the tree is built, run record R15
+set scan_order_window 32
+set scan_order_weight 1.0                  ;# um for each ps of lateness
+set scan_order_lead 0.0

@@ -55,55 +55,42 @@ foreach pin $sram_pins {
 # The gate keeps its registers, so function is unchanged.
 set gate_lag_limit 20.0
 set gate_enable_margin 10.0
-set mean [mean_clock_arrival core_clk ss]
-set register_taps [clock_tree_nets $clock_net core_clk ss]
-set moves {}
+
+# INPUT REGISTERS AHEAD
+# The registers behind the ingress gates take in_data from the pins, with only an input
+# buffer between, against an input delay of 0 ps from the mean arrival at the fast corner.
+# Clocked at the mean or after it, the 544 inputs took 2,069 hold buffers, most of them in
+# the south band where the router fails (run record R15). Their gates move so that their
+# registers arrive input_register_lead ps ahead of the mean at SS, within the port window
+# of design review DR6.
+set input_register_gates {u_ingress.u_skid_gate.* u_ingress.u_stage_gate.*}
+set input_register_lead 35.0
+set input_gates {}
+set other_gates {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set total 0.0
-  set count 0
-  foreach tap [clock_tree_nets [[$gate findITerm GCLK] getNet] core_clk ss] {
-    foreach term [[lindex $tap 0] getITerms] {
-      set master [[$term getInst] getMaster]
-      if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"
-          && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
-        set total [expr {$total + [clock_arrival_at [sta_pin $term] core_clk ss]}]
-        incr count
-      }
+  set input_gate 0
+  foreach pattern $input_register_gates {
+    if {[string match $pattern [$gate getName]]} {
+      set input_gate 1
     }
   }
-  if {$count == 0} {
-    continue
+  if {$input_gate} {
+    lappend input_gates $gate
+  } else {
+    lappend other_gates $gate
   }
-  set lag [expr {$total / $count - $mean}]
-  if {$lag <= $gate_lag_limit} {
-    continue
-  }
-  set enable [get_property [get_pins [$gate getName]/ENA] slack_max]
-  set shift [expr {min($lag, $enable - $gate_enable_margin)}]
-  if {$shift <= $gate_lag_limit} {
-    puts [format "Gate kept: %s, registers %.1f ps after the mean, enable slack %.1f ps" \
-      [$gate getName] $lag $enable]
-    continue
-  }
-  set clock_pin [$gate findITerm CLK]
-  set arrival [clock_arrival_at [sta_pin $clock_pin] core_clk ss]
-  puts [format "Gate moved: %s, registers %.1f ps after the mean, enable slack %.1f ps, clock %.1f ps earlier" \
-    [$gate getName] $lag $enable $shift]
-  lappend moves [list $clock_pin [expr {$arrival - $shift}]]
 }
-foreach move $moves {
-  lassign $move clock_pin target
-  set taps {}
-  foreach tap $register_taps {
-    if {[lindex $tap 3] < $target + 10.0} {
-      lappend taps $tap
-    }
-  }
-  $clock_pin disconnect
-  tap_clock_pins [list $clock_pin] $taps $target
+set moved [advance_gates $clock_net $other_gates 0.0 $gate_lag_limit $gate_enable_margin]
+puts "Late gated branches: $moved gates moved to earlier tree nets"
+
+# The ingress gates' enables come through nets that repair_design buffers: before it their
+# slack read about -640 ps and after it +23 to +66 ps, so these gates move once the tree's
+# repair has run (flow/cts.tcl calls this procedure then)
+proc tree_after_repair {} {
+  global clock_net input_gates input_register_lead gate_enable_margin
+  set moved [advance_gates $clock_net $input_gates $input_register_lead 5.0 $gate_enable_margin]
+  puts "Input registers ahead: $moved of [llength $input_gates] ingress gates moved to earlier tree nets"
 }
-estimate_parasitics -placement
-puts "Late gated branches: [llength $moves] gates moved to earlier tree nets"

@@ -95,3 +95,60 @@ proc insert_delay_chain {pin count master x y name} {
   $pin connect $previous
   return $count
 }
+
+# Moves each gate whose registers arrive later than lead ps before the mean at SS to an
+# earlier net of the tree, by as much as that lag and as its enable's setup slack, less a
+# margin, allows; a gate that would move by least ps or less stays. The gate keeps its
+# registers, so function is unchanged. Returns the number of gates moved.
+proc advance_gates {clock_net gates lead least margin} {
+  set mean [mean_clock_arrival core_clk ss]
+  set register_taps [clock_tree_nets $clock_net core_clk ss]
+  set moves {}
+  foreach gate $gates {
+    set total 0.0
+    set count 0
+    foreach tap [clock_tree_nets [[$gate findITerm GCLK] getNet] core_clk ss] {
+      foreach term [[lindex $tap 0] getITerms] {
+        set master [[$term getInst] getMaster]
+        if {[$term isInputSignal] && [[$term getMTerm] getName] eq "CLK"
+            && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+          set total [expr {$total + [clock_arrival_at [sta_pin $term] core_clk ss]}]
+          incr count
+        }
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set lag [expr {$total / $count - $mean}]
+    set wanted [expr {$lag + $lead}]
+    if {$wanted <= $least} {
+      continue
+    }
+    set enable [get_property [get_pins [$gate getName]/ENA] slack_max]
+    set shift [expr {min($wanted, $enable - $margin)}]
+    if {$shift <= $least} {
+      puts [format "Gate kept: %s, registers %.1f ps after the mean, enable slack %.1f ps" \
+        [$gate getName] $lag $enable]
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    set arrival [clock_arrival_at [sta_pin $clock_pin] core_clk ss]
+    puts [format "Gate moved: %s, registers %.1f ps after the mean, enable slack %.1f ps, clock %.1f ps earlier" \
+      [$gate getName] $lag $enable $shift]
+    lappend moves [list $clock_pin [expr {$arrival - $shift}]]
+  }
+  foreach move $moves {
+    lassign $move clock_pin target
+    set taps {}
+    foreach tap $register_taps {
+      if {[lindex $tap 3] < $target + 10.0} {
+        lappend taps $tap
+      }
+    }
+    $clock_pin disconnect
+    tap_clock_pins [list $clock_pin] $taps $target
+  }
+  estimate_parasitics -placement
+  return [llength $moves]
+}
