@@ -188,3 +188,63 @@ ps. Area is placed cell area without macros.
      - not run
      - not reached
      - +474 cells, 2,531 resized
+   * - R15
+     - ingress_pipe, 340.4 x 126.1 um, control
+     - this netlist (RTL of 41bfb27) with the tree stage of 2ae39af
+     - global route
+     - -851.5
+     - -1,796,984
+     - -318.2
+     - 1,348
+     - not run
+     - 10,018.9, 53.8% (66,855 cells, 10,116 hold buffers)
+   * - R15
+     - ingress_pipe, 340.4 x 126.1 um, trial
+     - scan order leaf by leaf, on R12's placement
+     - global route
+     - not read
+     - not read
+     - not read
+     - 40,237
+     - not run
+     - 3,054 hold buffers; links 4.1 times longer; rejected
+   * - R15
+     - ingress_pipe, 340.4 x 126.1 um
+     - 4239228: scan order by clock arrival, ingress registers ahead, delay cells for hold
+     - global route
+     - -742.2
+     - -1,691,136
+     - -289.6
+     - 1,434
+     - not run
+     - 9,893.6, 53.5% (62,737 cells, 5,983 hold cells)
+   * - R15
+     - ingress_pipe, 340.4 x 126.1 um, trial
+     - the ECO stage of 2ae39af on a copy of R12's ``5_route.odb``
+     - router's second ECO iteration at 90% (28,046 violations); stopped
+     - -343.4 (before the route)
+     - -715,350 (same)
+     - -148.8 (not repaired)
+     - not run
+     - not reached
+     - +474 cells, 2,531 resized
+   * - R15
+     - ingress_pipe, 340.4 x 126.1 um, trial
+     - 4239228 with routability-driven global placement (not committed)
+     - global route
+     - -650.9
+     - -1,853,822
+     - -268.1
+     - 2,316
+     - not run
+     - 5,628 hold cells; rejected for its overflow
+   * - R15
+     - ingress_pipe, 340.4 x 126.1 um, trial
+     - the ECO stage of 4239228 (with hold repair) on a copy of R12's ``5_route.odb``
+     - repaired and legalized; stopped as the router started
+     - -343.3 (routed wires, estimates for the changed nets)
+     - -726,824 (same)
+     - -113.0 (44 endpoints)
+     - not run
+     - not reached
+     - +4,307 cells (3,833 hold), 2,531 resized

@@ -36,7 +36,8 @@ route, within 21 ps of the routed latency (R13). Flat timing, the
 four-state simulation and the scan-shift simulations of both levels have
 run, and both scan-shift simulations pass.
 
-The RTL is frozen at tag `rtl-freeze-1`. Four changes followed it, each
+The RTL is frozen at tag `rtl-freeze-1`, on commit dd4f8c9 (a clone
+without the tag gets it again with `git tag rtl-freeze-1 dd4f8c9`). Four changes followed it, each
 with a report or a failing test as its reason (R11, R13). The last one
 changes assertion code only, so R12's netlists still match the RTL, and
 the partition's `rtl` check passes on them.
@@ -51,7 +52,10 @@ has run the bench and mutant checks of both levels and `make ci`, not the
 whole runs. The flow changes since 201cd56 have been tried on parts of the
 flow only: the early views of commit 18da3a6 on the top's global route
 (R13), the top's grid of R14 on R12's floorplan database, and the
-partition's timing ECO of R14 in scratch builds. `make` on this commit
+partition's timing ECO of R14 in scratch builds. The tree stage of R15
+(scan order by clock arrival, ingress registers clocked ahead, delay cells
+for hold) has run on the partition to global route only, on the netlist
+of this commit's RTL, which differs from R12's. `make` on this commit
 rebuilds both levels.
 
 ## Targets and results
@@ -64,7 +68,7 @@ rebuilds both levels.
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle, no granted slot lost) | bench test=workload, R13 |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload, R13 |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
-| partition utilization | 50% | 53.6% routed, with 9,554 hold buffers; the floorplan check's bound of 51% is missed | R12 |
+| partition utilization | 50% | 53.6% routed, with 9,554 hold buffers; the floorplan check's bound of 51% is missed. 53.5% at global route with this commit's tree stage (5,983 hold cells, against 10,116 buffers for the same netlist without it) | R12, R15 |
 | top outline | about 3:1 | 1,064.6 x 338.9 um, 3.14:1 | R03 |
 | SLVT share | at most 28% | 13.5% (partition, routed), 3.4% (top, routed) | R12 |
 | plain channels | at most 12 um | widest 0.02 um (partition) | R12 |
@@ -97,6 +101,12 @@ Closed:
   ahead of their registers, its clock nets on M4 and M5, and views for the
   top from any stage (R04, R06, R07, R09). The top's early views come from
   the partition's global route, with the global route's parasitics (R13).
+- The partition's tree stage orders the scan chains again by clock arrival
+  once the tree is built, clocks the ingress registers 35 ps ahead of the
+  mean, and repairs hold with the kit's delay cells. On this commit's
+  netlist that took the hold cells from 10,116 to 5,983 (those on the input
+  bus from 2,262 to 543) and setup at global route from -851.5 to -742.2 ps
+  against the same flow without it (R15).
 - Both levels routed, filled, extracted and streamed to GDS by `make` from
   an empty build folder (R12), and a whole `signoff run` of each: the
   partition's ends `SIGNOFF OPEN` (R13), and so does the top's (R14), with
@@ -134,6 +144,14 @@ Open:
   missed by 0.096 um. The flow now keeps the grid 0.9 um from the
   partitions, and its floorplan stage fails on a rail with vias more than
   16.2 um apart. The top has not been rebuilt with that grid.
+- The partition's global route with this commit's netlist overflows at
+  1,434 edges (R15), with or without the new tree stage, nearly all of it
+  on wires taken over data slice 1's macros between the slice-1 channel and
+  the link pockets, where the macros leave no horizontal track: clock tree
+  nets that the tree builder joins across the macro row (M4 and M5 only),
+  scan links of chains that run across it, and data nets of logic placed
+  on both sides. Routability-driven global placement raised it to 2,316
+  in a trial. Detailed routing was not started on it.
 - The partition's layout (R12): 3,291 router violations after five
   iterations, 2,552 of them within 20 um of the south edge in the ingress
   band, where the 544-bit input bus enters and where the global route
@@ -155,9 +173,13 @@ Open:
   before routing, but the detailed router then stopped on two pins left
   without access points (DRT-1231), so no routed ECO database exists
   (R14). The stage now removes the wires of such pins' nets and routes
-  again. In a trial that retry passed the two pins, but its route had not
-  finished when these figures were written. Hold repair is not in the
-  stage yet.
+  again. In R15 that retry passed the two pins, and the router's first
+  iteration ended with 85,726 violations over the whole block (29 min);
+  its second stood at 28,046 at 90% when the run was stopped, so a routed
+  ECO database still does not exist. The stage now repairs hold too, with
+  the kit's delay cells: in a trial on the same copy it took hold at FF
+  from -148.8 ps (1,616 endpoints) to -113.0 ps (44 endpoints) with 3,833
+  cells, in at most 42 minutes, before the router; its route was not run.
 - Top timing and clock structure: the west inputs are timed at the pins
   against an insertion delay of about 1.2 ns at SS (design review R16), so
   hold misses by up to 886 ps. R12's top was balanced to the partition's
