@@ -204,9 +204,9 @@ Open:
   reaches it on that queue.
 - The top's own logic is about 9,000 cells at synthesis against the plan's
   3,000, and 44,300 cells after its tree, most of them buffers.
-- `make ci` took about 56 minutes on 4 threads on a clean clone of commit
-  6a64e37 (8 passed, 0 failed), beside ECO trials, over the 20 minutes
-  aimed at.
+- `make ci` took about 53 minutes on 4 threads on a clean clone of commit
+  4239228 (8 passed, 0 failed), beside the trials of R15, over the 20
+  minutes aimed at.
 
 ## Building and testing
 
