@@ -142,8 +142,8 @@ $(PIPE)/reports/place.png: $(PIPE)/3_place.odb flow/scripts/picture.tcl
 # (abstract_early, from PIPE_EARLY, the partition after its global route), so that the top
 # starts while the partition is routed; its ECO and final stages, the GDS
 # and sign-off read the views of the routed partition (abstract, from PIPE_VIEWS, with the
-# extracted parasitics). The LEF is the same in both. CI's views both come from the placed
-# partition (PIPE_VIEWS=3_place PIPE_EARLY=3_place).
+# extracted parasitics). The LEF is the same in both. CI's views both come from the partition's
+# global placement (PIPE_VIEWS=3_1_gplace PIPE_EARLY=3_1_gplace).
 PIPE_VIEWS ?= 6_final
 PIPE_EARLY ?= 5_1_grt
 EARLY := $(PIPE)/abstract_early
@@ -278,3 +278,5 @@ clean-top:
 	rm -rf $(TOP)/stamps $(TOP)/logs $(TOP)/reports $(TOP)/*.odb $(TOP)/*.v
 
 FORCE:
+
+include flow/handoff.mk

@@ -58,7 +58,9 @@
       "+test=pfc",
       "+test=ecc",
       "+test=ring",
-      "+test=reset"
+      "+test=reset",
+      "+test=held_over",
+      "+test=slot_loss"
     ]
   },
   "spec": "doc/interface.rst",

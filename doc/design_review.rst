@@ -184,19 +184,32 @@ holds for six.
        own word.
      - test=ring with a word in every cycle and reads of every target.
    * - R15
-     - Found by a bench probe, not yet a bench run. Every pipeline reads in
-       every slot after its buffer was filled, and arrivals alternate
-       between two queues (8 and 13). A window then starts with two cells
-       held over from the previous window while ``out_ready`` stayed high,
-       and the first sends break the window's send order (priorities 3, 3,
-       3, 2 against a grant order of 3, 2 x 10, 3 x 9). The Interface names
-       ``out_ready`` low as the only reason a cell already read goes unsent,
-       so either the scheduler carries cells when a link-word drain delays a
-       read, or the specification must allow it.
+     - Found by a bench probe. LANES pipelines own every slot, so each
+       reads in every cycle, and arrivals alternate between queues 8 and
+       13. A completed link word that meets a dequeue read in its bank,
+       with its queue's pending word and the spill word taken, makes the
+       dequeue give way, and with no spare read cycle every such read
+       costs an owned slot later. The scheduler still chooses reads for the
+       current window that can no longer reach any of its slots, and after
+       a lost slot it goes back to the current window behind a read already
+       made for the next one. The cells of two windows then interleave, and
+       a window starts with cells held over from the previous one while
+       ``out_ready`` stayed high (window 41 of pipeline 3 sends priorities
+       3, 3, 3, 2 against a grant order of 3, 2 x 10, 3 x 9). The Interface
+       holds a cell over only after ``out_ready`` was low.
      - medium
-     - Open. The stimulus fails on the unmutated RTL, so it is not in the
-       bench yet, because every bench run must pass for the mutant check.
-     - To be added as a bench run once the cause is settled.
+     - Open. A read for the current window should be chosen only while one
+       of its slots is at least four cycles ahead (issue to send), and none
+       once a read for the next window has been made. Its unread grants
+       then count as demand again, as for any lost slot. In a trial this
+       change passed every bench run, test=held_over included, with the
+       throughput unchanged. One cell can still be held over when a steal
+       delays its read by a cycle in the last cycle that reaches the
+       window, which the Interface would then state. Until the RTL has it,
+       test=held_over fails and stands in the pending list, and the mutant
+       check cannot judge, since every run must pass with no mutant on.
+     - test=held_over (five pipelines on two queues for 100 epochs, then
+       five more after their buffers were filled).
    * - R16
      - Found at the top's clock tree (run record R05). The west inputs are
        timed at the pins with a minimum delay of 0, and the top's clock
@@ -263,11 +276,97 @@ holds for six.
      - Found by the mutant check (run record R14). A fault that holds bit 1
        of ``pfc_port`` at 1 whenever no PFC message is sent changes no
        message, since every message loads the right port. The Interface
-       gives ``pfc_port`` no value between messages, so a MAC that samples
-       it without ``pfc_valid`` can see any port there.
+       gave ``pfc_port`` no value between messages, so a MAC that samples
+       it without ``pfc_valid`` could see any port there.
      - low
-     - Open. Either the Interface says that ``pfc_port``, ``pfc_class`` and
-       ``pfc_quanta`` hold the last message's values, and the bench checks
-       them in every cycle, or it says they are undefined while
-       ``pfc_valid`` is low.
-     - The mutant check (partition survivor 19).
+     - The Interface now says that ``pfc_port``, ``pfc_class`` and
+       ``pfc_quanta`` hold the latest message's values between messages
+       and are 0 after a core reset, which is what the RTL does.
+     - The bench's PFC monitor compares the three fields with the latest
+       message in every cycle of every run. A copy of the RTL with this
+       fault failed every run tried (buffer, pfc, workload) in cycle 17.
+   * - R21
+     - Found by the mutant check (run record R14, top survivor 105). A
+       fault that reads the tail of queue 8 in pipeline 1 as bank 0 in the
+       conflict flag drains a pending word into a bank that is being read
+       and refills the spill word while it still holds a word. The cell
+       behind the lost word then leaves corrupted or out of order. That
+       needs the queue's tail, its pending word and the spill word all in
+       bank 1 while a dequeue reads bank 1 as the queue receives a cell,
+       and no bench run had one pipeline owning every slot on a few
+       queues, where the link macros are busy in every cycle.
+     - low
+     - None to the design. test=slot_loss runs pipeline 1 alone on two to
+       four queues of priority 2 (8 to 11) and reaches that state within
+       about 500 cycles.
+     - test=slot_loss and test=held_over. With the fault in a copy of the
+       RTL both failed (cells with a corrupted tag word in queue 8), and
+       the top's mutant check, run with test=held_over left out, caught 105
+       with test=slot_loss.
+
+Review of the one-row floorplan
+-------------------------------
+
+After the first full pass the plan moved to one row of six partitions
+(plan, Revision 2). One more review of that floorplan, against the budgets,
+found four faults, RV1 to RV4, now fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RV1
+     - A 143 x 300 um partition sized on the 8,300 um2 of cells placed
+       before the tree holds about 10,000 um2 after the tree and hold
+       repair. With 12,640 um2 of macros that is 53.8% of the core, and the
+       reduced partition at 143 x 287 um reaches 56.2%, over the 55%
+       allowed, before any ECO cell.
+     - high
+     - Partition 143.208 x 322.11 um, top about 970 x 334 um. The reduced
+       partition is about 143 x 309 um.
+     - Utilization at global route, run record R16: 49.9% of the core
+       (9,913 um2 of cells, 63,011 cells). Not yet measured after routing
+       or on the reduced outline, which has not been built.
+   * - RV2
+     - The ring's west stage on a clock tap near its pin is clocked about
+       415 ps ahead of the top's registers at SS, against the port-register
+       window of 47.6 ps. Pass-through stages taken from a spine where they
+       stand sit 38 to 93 ps either side of their mean against 45.5 ps.
+     - high
+     - Every port register stays on balanced clocks within the window. The
+       west inputs' hold at the pins is closed by delay on the data ahead
+       of the first stage, and the top's insertion delay becomes a budget.
+       Both pass-through stages take ``pt_clk`` at one depth from one point
+       between them.
+     - Open. The top's clock structure for it is not built; the ``clocks``
+       check and hold of ``ring_in_*`` and ``pt_in_*`` have not run on the
+       new floorplan.
+   * - RV3
+     - A 50 um middle band has about 5,750 um2 of rows beside the link pair,
+       and the per-queue tables hold 5,248 flops, about 4,800 um2 after
+       repair, or 84% of those rows. The 42 um link macros leave 8 um beside
+       them for about 780 nets.
+     - high
+     - Middle band of 71.5 um, which leaves 29.6 um beside the link pair;
+       the side columns take part of the tables.
+     - Global route of run record R16. With the link pair at the band's
+       centre, 402 units of overflow lay in the middle band (181 of them
+       over the link macros); with it in line with slices 1 and 3, 137 of
+       the 182 units that the report places remain there (267 in all). Open until the overflow is zero.
+   * - RV4
+     - A 6 um north margin has 386 horizontal tracks against 510 ``arb_``
+       and ``cfg_`` wires of pipelines 0 to 2, and a plain margin takes no
+       repeater. Over pipeline 2, M6 carries about 1,160 wires, about
+       135 um of height at 55% usage, where the plan counted 37 um for the
+       pass-through alone.
+     - medium
+     - Every horizontal bus of the top on M6 over the partitions, with
+       repeaters in the channels, in a band that the top's M6 straps leave
+       or thin out over. IR drop checked on the grid as built.
+     - Open. The top's global route per layer and the IR drop of both
+       levels have not run on the new floorplan.

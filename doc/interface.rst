@@ -345,8 +345,9 @@ the refresh period plus the 40-cycle message bound, or a MAC can resume
 between refreshes (the reset values give about 352,000 cycles of pause
 against 1,064).
 
-A message is one cycle of ``pfc_valid`` high. At most one message leaves per
-cycle, chosen round robin over the 32 queues, so a message may wait up to 32
+A message is one cycle of ``pfc_valid`` high. Between messages ``pfc_port``,
+``pfc_class`` and ``pfc_quanta`` hold the values of the latest message, and
+they are 0 after a core reset. At most one message leaves per cycle, chosen round robin over the 32 queues, so a message may wait up to 32
 cycles. It leaves at most 40 cycles after the occupancy change that caused
 it. Cells in flight after an XOFF are still accepted while ``in_ready`` is
 high.

@@ -88,8 +88,8 @@ only, and sign-off derates such an instance by 10%. That leaves
 typical-only SRAM model). The data macros stay out of this loop because their
 address is registered.
 
-Macro row
-~~~~~~~~~
+Macro rows
+~~~~~~~~~~
 
 ===================  ==========  ====  ==========  ==============================================
 macro                size (um)   each  area (um2)  content
@@ -104,92 +104,115 @@ The sizes are those of the kit's LEF views. Each macro has all its signal
 and supply pins on M4, the signal pins along its west edge (the long side),
 and obstructs M1 to M4 over its whole area.
 
-The macros form one row across the middle of the partition as five facing
-pairs. In each pair, bank 0 is placed FN and bank 1 N, so that their pin edges
-face each other across an 18 um logic channel. The channel holds that slice's
-write drivers, bank-select muxes and capture flops, which keeps the bank
-select ahead of the capture flop short. It carries cells, so the 12 um limit
-on plain channels does not apply to it. The backs of neighbouring pairs abut.
-From west to east the pairs are data bits 127:0, data bits 255:128, the link
-pair, data bits 383:256 and data bits 511:384. The link pair is in the centre,
-and the queue manager uses the 42 um of row height that its shorter macros
-leave free.
+The partition is laid out in bands from south to north, in the direction the
+cells move.
 
-One pair is 16.72 + 18 + 16.72 = 51.44 um wide, and five pairs take 257.2 um
-of the 340.416 um width, which leaves 41.6 um of rows for logic at each end.
-The 84 um row leaves a 21 um band for ingress to the south and another for
-egress to the north.
+==============  ===========  ==========================================================
+band            height (um)  contents
+==============  ===========  ==========================================================
+ingress         40.5         skid and stage registers, SEC-DED encode, write steering
+macro row A     84           data slices 0 (bits 127:0) and 1 (bits 255:128)
+middle          71.5         link pair, queue manager, free lists, scheduler, pending
+                             store, configuration
+macro row B     84           data slices 2 (bits 383:256) and 3 (bits 511:384)
+egress          41.0         egress FIFO, SEC-DED check, output registers
+==============  ===========  ==========================================================
+
+Each slice is a facing pair. Bank 0 is placed FN and bank 1 N, so that their
+pin edges face each other across a 20 um logic channel that holds the
+slice's write drivers, bank-select muxes and capture flops. The capture
+flops of each slice are kept in its channel by a placement region during
+global placement. The channel carries cells, so the 12 um limit on plain
+channels does not apply to it. The backs of the two pairs of a row abut at the
+partition's centre line, and slice 2 stands over slice 0 and slice 3 over
+slice 1, so that the channels line up. Write data for row B and read data of
+row A pass over the other row on M5, which the macros leave free: about 300
+wires for each column against about 350 M5 tracks over a 16.72 um macro. The
+side columns west and east of the pairs, 18.1 um wide, carry the rest and
+part of the per-queue tables.
+
+The link pair faces across its own 20 um channel in the middle band, in
+line with slices 1 and 3. Its 42 um macros leave 15.4 um below and 14.2 um
+above them, about 30 um of M2 and M4 for the nets that pass beside the pair.
+At the centre of the band, the first placement of this floorplan, the wires
+between the tables on either side of the pair overflowed the global route
+over it and beside it (run record R16). The per-queue
+tables (tail words, pending store, free bitmaps, head, tail and count, pause
+timers) hold about half of the flops, about 4,800 um2 after repair, against
+about 7,800 um2 of rows in the middle band.
+
+A pair is 16.72 + 20 + 16.72 = 53.44 um wide, two pairs take 106.9 um of the
+143.208 um width, and 18.1 um of rows stay on each side. Macro origins lie on
+the site grid and on a multiple of 2.16 um in height, where the rows and the
+M4 tracks meet, so that every macro pin lies on a track.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-We size the partition for its placed cells, not for the synthesized netlist.
-We first estimated 27,000 placed cells (6,300 um2) and took 270 x 140 um.
-The first synthesis came out far larger, and the outline is now set from
-measured areas.
+We size the partition for its placed cells after the clock tree and repair,
+not for the synthesized netlist.
 
 =============================  ==========  =============================================
 item                           area (um2)  basis
 =============================  ==========  =============================================
 standard cells at synthesis    6,487       42,403 cells, 10,497 flops (run record R01)
-placed standard cells          7,756       47,838 cells on the 270 x 140 um outline
-                                           (run record R01)
-placed standard cells          8,300       about 51,000 cells in a trial placement on
-                                           the present outline, to be confirmed by the
-                                           partition's placement record
+placed standard cells          8,300       about 51,000 cells (run record R12)
+cells after tree and repair    10,000      run records R12 and R15
 macros                         12,640      table above
-total                          20,940      placed cells on the present outline and macros
+total                          22,640      cells after repair and macros
 =============================  ==========  =============================================
 
-We take 340.416 x 126.09 um (788 sites of 0.432 um by 467 rows of 0.27 um,
-42,923 um2). The placed cells and macros use 20,940 / 42,923 = 48.8% before
-clock tree and repair. The width comes from the top's aspect ratio with two
-rows of three (section Floorplan), the height from the area.
+We take 143.208 x 322.11 um (2,652 sites of 0.054 um by 1,193 rows of
+0.27 um, 46,128 um2, within the 46,500 um2 that the limits allow). The cells
+after repair and the macros use 22,640 / 46,128 = 49.1%. The width comes from
+the top's aspect ratio with one row of six (section Floorplan), the height
+from the bands above: 40.5 + 84 + 71.5 + 84 + 41.0 = 321 um and the margins.
 
-The reduced outline takes 4% of the top's height, 0.04 x 338.85 = 13.55 um,
-and each row of partitions gives up half of it, about 6.78 um. The partition
-becomes 340.416 x 119.3 um (40,612 um2), and the same 20,940 um2 use 51.6%,
-under the 55% allowed there. At 55% there is room for
-0.55 x 40,612 - 12,640 = 9,697 um2 of cells, 17% over the placed figure, for
-the clock tree and repair. Their growth is measured in the placement record.
+The reduced outline takes 4% of the top's height, about 13.4 um, off the
+north edge. The partition is then implemented again at about 143.208 x
+308.7 um (44,208 um2), where the same cells use 51.2%, under the 55%
+allowed there, with room for 0.55 x 44,208 - 12,640 = 11,674 um2 of cells.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The partition's port budgets come from the top's wires. We allow 180 ps for a
-bus that crosses a partition and the strip, from the top's pin to the far
-partition's edge, at about 0.83 ps/um with repeaters and port buffers. The
-south-row and north-row copies are the same block, so each port takes the
-longer of its two routes. The budgets were derived on the eight-pipeline
-floorplan and are kept. In the present one the crossing is
-8.64 + 126.09 + 69.39 = 204 um, about 170 ps, so the 180 ps allowance still
-holds.
+The partition's port budgets come from the top's wires. Each partition's
+``in_`` and ``pfc_`` pins face the die's south edge and its ``out_`` pins the
+north edge, about 6 um away, so a south or north port takes the top's pin
+budget plus about 20 ps for a port buffer and the short wire (25 ps for an
+output, which also drives the top's output load). No bus crosses a partition,
+so the 180 ps crossing allowance of the first floorplan is gone.
 
 The ``arb_`` and ``cfg_`` ports run between a partition register and a top
-register at the strip's centre. The farthest is a north-row partition in an
-end column, whose pins are in the middle of its north edge. Its wires run
-126 um back over the partition, 35 um into the strip and 352 um along it,
-about 513 um in all or 426 ps at the same rate. The table keeps the 500 ps
-taken for the 600 um of the eight-pipeline floorplan. The top register adds
-about 70 ps of clock-to-output or 30 ps of setup (SDFHx1, LVT, slow corner).
+register in the centre channel. The farthest are pipelines 0 and 5, whose
+pins lie at the middle of their north edges: 3 x 155.2 - 71.6 + 18 = 412 um
+along the die on M6, about 400 um from pin to register once the register
+stands at the channel's near side. At 180 ps per 210 um with repeaters
+(0.86 ps/um, the rate the first floorplan measured for its crossing buses)
+that is 343 ps. The top register adds about 70 ps of clock-to-output or
+30 ps of setup (SDFHx1, LVT, slow corner). ``rst_n`` comes from a top
+register in the centre channel too. Scan data meets a lockup latch in the
+channel west of the partition, and 60 ps covers that wire.
 
 ==============================  ===  ==================  ====  ==========  ======
 partition ports                 dir  at the top (ps)     wire  budget      left
 ==============================  ===  ==================  ====  ==========  ======
-``in_valid``, ``in_data``       in   380 input delay     180   560 input   363
-``in_ready``                    out  475 output delay    180   660 output  263
-``out_valid``, ``out_data``     out  475 output delay    180   660 output  263
-``pfc_*``                       out  430 output delay    180   610 output  313
-``out_ready``                   in   520 input delay     180   700 input   223
-``arb_grant``, ``arb_epoch``    in   70 clock-to-output  500   570 input   353
-``cfg_*`` inputs                in   70 clock-to-output  500   570 input   353
-``arb_demand``, ``cfg_rdata``   out  30 setup            500   530 output  393
+``in_valid``, ``in_data``       in   380 input delay     20    400 input   523
+``in_ready``                    out  475 output delay    25    500 output  423
+``out_valid``, ``out_data``     out  475 output delay    25    500 output  423
+``pfc_*``                       out  430 output delay    20    450 output  473
+``out_ready``                   in   520 input delay     20    540 input   383
+``arb_grant``, ``arb_epoch``    in   70 clock-to-output  343   420 input   503
+``cfg_*`` inputs, ``rst_n``     in   70 clock-to-output  343   420 input   503
+``arb_demand``, ``cfg_rdata``   out  30 setup            343   380 output  543
+``scan_in``                     in   476 falling edge    60    536 input   387
+``scan_out``                    out  0                   60    60 output   863
 ==============================  ===  ==================  ====  ==========  ======
 
-All figures are in ps, and what is left inside the partition is
-952 - 29 - budget. The smallest share is that of ``out_ready``, which is why
-it drives exactly one flop and nothing else. Flat timing across the hierarchy
-checks the sum on every path.
+All figures are in ps, budgets are rounded up to 10 ps, and what is left
+inside the partition is 952 - 29 - budget. The smallest share is that of
+``out_ready``, which is why it drives exactly one flop and nothing else. Flat
+timing across the hierarchy checks the sum on every path.
 
 Top
 ---
@@ -387,6 +410,16 @@ top        16 on ``core_clk`` (chains 0 to 15)  three partition chains and about
                                                 each, about 4,100 flops
 top        2 on ``pt_clk`` (chains 16, 17)      the 1,152 pass-through flops, 576 each
 =========  ===================================  ==============================================
+
+In the partition no chain crosses a macro row. The rows cut the flops into
+three bands (the ingress band with the lower part of row A's channels, the
+middle band with the parts of both rows next to it, and the egress band with
+the upper part of row B's channels), and each band takes two or three
+chains. A band's cut may lie anywhere within a row's height, because a
+channel's flops are reached from either band through the channel's open
+end, so the cuts are set where the chains come out of equal length. Within a
+band the flops are linked in 5 um vertical strips, up one strip and down the
+next, so that no link passes over a macro.
 
 The six partitions have 48 chains. We stitch them as 16 top chains of three
 rather than 12 of four, so the scan ports stay as they were (``scan_in[15:0]``

@@ -23,6 +23,29 @@ if {$scan_chains && $design eq "ingress_cluster"} {
 repair_tie_fanout [lindex [get_lib_pins */[kit_cell TIELOx1]/L] 0]
 repair_tie_fanout [lindex [get_lib_pins */[kit_cell TIEHIx1]/H] 0]
 
+# REGIONS
+# A block's floorplan may hold cells in regions. The placer's own region support diverged
+# on the partition's channel regions (GPL-0307 in slice2_channel, run record R16), and the
+# detailed placer finds no legal site for the cells of a region (DPL-0017). So the regions
+# are read and removed here, the block is placed without them, and each of their cells
+# that lies outside its region is moved to the nearest point inside it before
+# legalization.
+set block [ord::get_db_block]
+set fences {}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set members [$group getInsts]
+  lappend fences [list [$group getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $members]
+  foreach inst $members {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # GLOBAL PLACEMENT
 # One timing-driven pass, at 20% overflow. Each pass rebuffers the whole netlist: a second
 # one at 63% gained about 80 ps on the partition but took four more minutes, which would
@@ -33,22 +56,27 @@ if {$place_timing_driven} {
   global_placement -density $place_density
 }
 
-# Regions guide global placement only. The detailed placer finds no legal site for the
-# cells of a region (DPL-0017), so the regions go once their cells are in them.
-set block [ord::get_db_block]
-foreach group [$block getGroups] {
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
+foreach fence $fences {
+  lassign $fence name x0 y0 x1 y1 members
+  set moved 0
+  foreach inst $members {
+    set master [$inst getMaster]
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+    set inside_y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+      $inst setLocation $inside_x $inside_y
+      incr moved
+    }
   }
-  odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-  odb::dbRegion_destroy $region
+  puts "Region $name: $moved of [llength $members] cells moved inside"
 }
 
 # SCAN CHAINS
 if {$scan_chains && $design eq "ingress_cluster"} {
   stitch_top_scan_chains core_clk pt_clk
+} elseif {$scan_chains && [info exists scan_band_macro]} {
+  stitch_scan_chains_by_band $scan_chains $scan_in_port $scan_out_port [macro_row_spans $scan_band_macro] $scan_strip_width
 } elseif {$scan_chains} {
   stitch_scan_chains $scan_chains $scan_in_port $scan_out_port
 }

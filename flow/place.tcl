@@ -23,6 +23,13 @@ dict for {port value} $held {
   set_case_analysis $value [get_ports $port]
 }
 
+# SETUP REPAIR
+# On ideal clocks, ahead of the tree. On the partition of run record R16 one pass took
+# the worst path from -392 to -131 ps and the failing endpoints from 4,274 to 638, in
+# about 3,300 moves and 10 minutes, mostly by sizing and threshold swaps.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

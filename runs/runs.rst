@@ -248,3 +248,33 @@ ps. Area is placed cell area without macros.
      - not run
      - not reached
      - +4,307 cells (3,833 hold), 2,531 resized
+   * - R16
+     - ingress_pipe, 143.2 x 322.1 um, run 1
+     - the floorplan of Revision 2 with the flow of 4239228, link pair at the band's centre
+     - global route
+     - -913.3
+     - -1,820,551
+     - -105.2
+     - 674
+     - not run
+     - 9,890.9, 49.9% (62,158 cells, 4,736 hold cells)
+   * - R16
+     - ingress_pipe, 143.2 x 322.1 um, run 2
+     - link pair in line with slices 1 and 3, setup repair at placement, 15 um clock leaves
+     - global route
+     - -514.0
+     - -742,827
+     - -160.8
+     - 267
+     - not run
+     - 9,913.2, 49.9% (63,011 cells, 5,821 hold cells)
+   * - R16
+     - ingress_pipe, 143.2 x 322.1 um, run 3
+     - run 2 with the link pair at the east edge (scratch copy, not committed)
+     - global route
+     - -328.9
+     - -423,832
+     - -84.3
+     - 655
+     - not run
+     - 49.6% (61,850 cells, 4,853 hold cells); rejected for its overflow

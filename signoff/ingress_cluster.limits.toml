@@ -127,3 +127,10 @@ min = 0
 [[goal]]
 figure = "bench_grant_loop_cycles"
 max = 18
+
+# Outline at RTL freeze: one partition of at most 46,500 um2 and about
+# 9,500 um2 of channels, margins and top logic for each pipeline
+[[goal]]
+figure = "die_area_per_pipeline_um2"
+value = "die_area_um2 / bench_pipelines"
+max = 56000

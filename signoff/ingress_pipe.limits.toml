@@ -1,4 +1,4 @@
-# Ingress pipeline partition: one hardened block, placed eight times
+# Ingress pipeline partition: one hardened block, placed once for each pipeline
 kind = "block"
 kit = "asap7"
 cells = 54000                      # twice the planned 27,000
@@ -28,3 +28,9 @@ top_supply_layer = "M5"
 [power]
 macro_mw.fakeram_256x128 = 6.0
 macro_mw.fakeram_256x64 = 3.0
+
+# Outline at RTL freeze: about 10,000 um2 of placed cells after tree and repair
+# beside 12,640 um2 of macros, at 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 46500

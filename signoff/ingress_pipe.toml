@@ -52,49 +52,49 @@ reason = "grant bits 47:45 are reserved and 0, and cell bit 543 is reserved and 
 # port budgets). These are the project's own figures, not locked limits.
 [[timing.port]]
 name = "in_*"
-input_ns = [0.0, 0.560]
-output_ns = [0.0, 0.660]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "out_ready"
-input_ns = [0.0, 0.700]
+input_ns = [0.0, 0.540]
 
 [[timing.port]]
 name = "out_*"
-output_ns = [0.0, 0.660]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "pfc_*"
-output_ns = [0.0, 0.610]
+output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "arb_*"
-input_ns = [0.0, 0.540]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "cfg_*"
-input_ns = [0.0, 0.540]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.380]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.420]
 
 # Scan data meets a lockup latch at the top, which passes it from the falling edge
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.656]
+input_ns = [0.0, 0.536]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.0, 5.180]
+input_ns = [0.0, 5.060]
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.180]
+output_ns = [0.0, 0.060]
 
 [[timing.port]]
 name = "*"

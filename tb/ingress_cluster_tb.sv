@@ -197,6 +197,7 @@ module ingress_cluster_tb;
   bit idle_before [PIPELINES];                   // no slot in the previous window
   int shortfall_window [8] = '{default: -1};
   int slots_lost_ready = 0;
+  int held_over_ready = 0;                       // cells held over into windows with out_ready high throughout
   int most_lost_ready = 0;
 
   // window records of the window being sent
@@ -269,6 +270,7 @@ module ingress_cluster_tb;
   int high_since [PIPELINES][QUEUES];
   int low_since [PIPELINES][QUEUES];
   int pfc_messages = 0;
+  logic [25:0] pfc_held [PIPELINES];            // port, class and quanta of the latest message
   int pfc_log_pipeline [$];
   int pfc_log_queue [$];
   int pfc_log_cycle [$];
@@ -406,6 +408,8 @@ module ingress_cluster_tb;
     grant_checks.delete();
     foreach (ecc_arm_kind[i])
       ecc_arm_kind[i] = 0;
+    foreach (pfc_held[i])
+      pfc_held[i] = '0;
     foreach (last_port_sent[i, p])
       last_port_sent[i][p] = -1;
     model_valid = 1'b0;
@@ -815,6 +819,12 @@ module ingress_cluster_tb;
     int level;
     int queue;
     for (int i = 0; i < PIPELINES; i++) begin
+      // between messages the fields hold the latest message, 0 after a core reset
+      if (synced && !pfc_valid[i] && {pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16]} != pfc_held[i])
+        fail($sformatf("pipeline %0d PFC fields changed to port %0d class %b quanta %0d between messages", i,
+                       pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16]));
+      if (pfc_valid[i])
+        pfc_held[i] = {pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16]};
       if (!pfc_valid[i] || !synced)
         continue;
       port = pfc_port[2*i +: 2];
@@ -1223,6 +1233,8 @@ module ingress_cluster_tb;
       end
       idle_before[i] = (total == 0);
 
+      if (dips == 0 && carry_limit <= 1)
+        held_over_ready += carried;
       if (dips == 0 && shortfall > carried) begin
         slots_lost_ready += shortfall - carried;
         if (shortfall - carried > most_lost_ready)
@@ -1568,6 +1580,14 @@ module ingress_cluster_tb;
     return value;
   endfunction
 
+  function automatic int cells_sent(int pipeline);
+    int total;
+    total = 0;
+    for (int p = 0; p < PRIORITIES; p++)
+      total += sent_count[pipeline][p];
+    return total;
+  endfunction
+
   function automatic bit any_offer();
     foreach (offer_valid[i])
       if (offer_valid[i])
@@ -1889,6 +1909,20 @@ module ingress_cluster_tb;
     end
     set_age_limit(uniform_limit(16));
     ring_wait();
+
+    // One pipeline owns every slot and reads a backlogged queue in every cycle while bursts of three cells
+    // arrive for another queue of the same priority. A burst's link words then wait in the pending and spill
+    // words, and its cells are read straight from them.
+    out_ready_base = '1;
+    for (int n = 0; n < 1500; n++) begin
+      if (n % 13 == 0)
+        for (int k = 0; k < 3; k++)
+          explicit_cells[1].push_front(0);
+      if (explicit_cells[1].size() < 2)
+        send_cell(1, 0, 1);
+      step();
+    end
+    drain();
 
     // full buffers behind a stopped write port, then reads and writes together at the limit, no loss
     out_ready_base = '0;
@@ -2485,6 +2519,121 @@ module ingress_cluster_tb;
     drain();
   endtask
 
+  // Arrivals alternate between queues 8 and 13 in the given pipelines.
+  task automatic alternate_queues(logic [PIPELINES-1:0] pipelines, int cycles);
+    for (int n = 0; n < cycles; n++) begin
+      for (int i = 0; i < PIPELINES; i++)
+        if (pipelines[i] && explicit_cells[i].size() < 2)
+          send_cell(i, (n % 2 == 0) ? 2 : 3, (n % 2 == 0) ? 0 : 1);
+      step();
+    end
+  endtask
+
+  // Design review R15. LANES pipelines own every slot, so each reads in every cycle, and every read given up to
+  // write a waiting link word costs a slot. The window checks still expect each window in its grant's order,
+  // with at most one cell held over after a window with an unused slot while out_ready stays high.
+  task automatic test_held_over();
+    int weights [PRIORITIES];
+    logic [PIPELINES-1:0] group;
+    out_ready_base = '1;
+    group = pipeline_bit(LANES) - 1'b1;
+    alternate_queues(group, 100 * EPOCH);
+    drain();
+
+    // the same after the buffers were filled behind a stopped write port
+    group = ~pipeline_bit(0);
+    out_ready_base = '0;
+    weights = '{1, 1, 1, 1, 1, 1, 1, 1};
+    for (int i = 0; i < PIPELINES; i++)
+      if (group[i])
+        set_traffic(i, 100, weights);
+    step(560);
+    stop_traffic();
+    out_ready_base = '1;
+    alternate_queues(group, 100 * EPOCH);
+    drain(6000);
+    $display("INFO %0d granted slots unused and %0d cells held over into the next window with out_ready high",
+             slots_lost_ready, held_over_ready);
+    if (slots_lost_ready == 0)
+      fail("no granted slot went unused with out_ready high");
+  endtask
+
+  // Granted slots and cells sent over whole windows, with arrivals kept up on the given queues.
+  task automatic measure_windows(logic [PIPELINES-1:0] pipelines, int queues [$], int windows, output int granted,
+                                 output int sent);
+    int first_window;
+    int grant_epoch;
+    int n;
+    until_phase(SEND_OFFSET);
+    first_window = epoch_of(cycle + 1);
+    sent = 0;
+    for (int i = 0; i < PIPELINES; i++)
+      if (pipelines[i])
+        sent -= cells_sent(i);
+    granted = 0;
+    n = 0;
+    while (cycle + 1 < window_start(first_window + windows)) begin
+      for (int i = 0; i < PIPELINES; i++)
+        if (pipelines[i] && explicit_cells[i].size() < 2)
+          send_cell(i, queues[(n + i) % queues.size()] / 4, queues[(n + i) % queues.size()] % 4);
+      n++;
+      step();
+      // the grant of a window is known before its last slot
+      if ((cycle - window_start(0)) % EPOCH == EPOCH - 1) begin
+        grant_epoch = epoch_of(cycle) - 2;
+        if (history_epoch[grant_epoch % 8] != grant_epoch)
+          fail($sformatf("grant of the window ending in cycle %0d is unknown", cycle));
+        for (int i = 0; i < PIPELINES; i++)
+          if (pipelines[i])
+            granted += history_total[grant_epoch % 8][i];
+      end
+    end
+    for (int i = 0; i < PIPELINES; i++)
+      if (pipelines[i])
+        sent += cells_sent(i);
+  endtask
+
+  // One pipeline owns every slot while two, three and then four of its queues take every arrival, so no read
+  // cycle is spare for the waiting link words. The share of granted slots left unused is measured over whole
+  // windows with out_ready high throughout. Then every pipeline takes two queues, which leaves read cycles spare.
+  task automatic test_slot_loss();
+    int queues [$];
+    int granted;
+    int sent;
+    real loss;
+    real worst;
+    real gbps;
+    out_ready_base = '1;
+    worst = 0.0;
+    queues = '{8, 9};
+    for (int width = 2; width <= 4; width++) begin
+      if (width > 2)
+        queues.push_back(8 + width - 1);
+      // four windows to settle, then 24 measured
+      measure_windows(pipeline_bit(1), queues, 4, granted, sent);
+      measure_windows(pipeline_bit(1), queues, 24, granted, sent);
+      loss = 100.0 * real'(granted - sent) / real'(granted);
+      gbps = real'(sent) * 512.0 * 1.05 / real'(24 * EPOCH);
+      $display("INFO pipeline 1 alone on %0d queues: %0d of %0d granted slots unused (%0.1f%%), %0.1f Gb/s", width,
+               granted - sent, granted, loss, gbps);
+      if (loss > worst)
+        worst = loss;
+      if (gbps < 400.0)
+        fail($sformatf("pipeline 1 carried %0.1f Gb/s with %0d queues", gbps, width));
+      drain();
+    end
+    $display("FIGURE slot_loss_pct %0.1f", worst);
+
+    measure_windows('1, '{8, 9}, 4, granted, sent);
+    measure_windows('1, '{8, 9}, 24, granted, sent);
+    gbps = real'(sent) * 512.0 * 1.05 / real'(24 * EPOCH);
+    $display("INFO every pipeline on two queues: %0d of %0d granted slots unused (%0.1f%%), %0.1f Gb/s", granted - sent,
+             granted, 100.0 * real'(granted - sent) / real'(granted), gbps);
+    if (gbps < 400.0 * PIPELINES)
+      fail($sformatf("write port carried %0.1f Gb/s with every pipeline on two queues", gbps));
+    drain();
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2537,6 +2686,8 @@ module ingress_cluster_tb;
       "ecc": test_ecc();
       "ring": test_ring();
       "reset": test_reset();
+      "held_over": test_held_over();
+      "slot_loss": test_slot_loss();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

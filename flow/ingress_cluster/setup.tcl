@@ -5,48 +5,79 @@ set black_boxes {ingress_pipe}
 set macros {fakeram_256x128 fakeram_256x64}   ;# inside the partitions, named because their RTL is read too
 
 # FLOORPLAN
-# Two rows of partitions around a strip for the top's own logic. The partition pitch is a
-# multiple of 0.432 um, where sites (0.054) and M5 tracks (0.048) coincide, so that the
-# partitions' pins stay on the top's tracks. The 10 um side margins are too narrow for
-# tapped rows and stay plain, like the channels.
-set columns 3                             ;# PIPELINES / 2, as the RTL sets it
-set partition_width 340.416               ;# ingress_pipe's die
-set partition_pitch 352.080               ;# 11.664 um channels
-set side_margin 10.0
-set die_width [expr {ceil((($columns - 1) * $partition_pitch + $partition_width + 2 * $side_margin) / 0.054) * 0.054}]
-set die_height 338.850                    ;# two rows of 126.09 um, the strip and margins
-set core_margin 0.540
-set strip_height 69.39
+# One row of partitions, all in orientation N, with the top's logic in the channels between
+# them. Partition origins lie on multiples of 0.432 um in x, where sites (0.054) and M5
+# tracks (0.048) coincide, and of 2.16 um in y, where rows (0.27) and M4 tracks (0.048)
+# coincide, so that the partitions' pins stay on the top's tracks.
+set pipelines 6
 set partition_pattern {pipeline\W*([0-9]+)}
+set partition_width 143.208               ;# ingress_pipe's die
+set partition_height 322.110
+set margin 6.48                           ;# south and north, plain
+set core_margin 0.540
+
+# Channels from the west edge to the east edge, with the units that each holds. A plain
+# channel holds no cell. The edge channels are counted from the die's edge.
+set channels {
+  {15.12  ring_west}
+  {6.048  plain}
+  {15.12  pass_first}
+  {36.288 centre}
+  {15.12  pass_second}
+  {6.048  plain}
+  {15.12  ring_east}
+}
+
+# The west half is laid out on the 0.432 um grid and mirrored, so that the two
+# pass-through stages and the partitions' clock pins stand at equal distances from the
+# centre channel.
+set partition_x {}
+set x 0.0
+for {set index 0} {$index < $pipelines / 2} {incr index} {
+  set x [expr {round(($x + [lindex $channels $index 0]) / 0.432) * 0.432}]
+  lappend partition_x $x
+  set x [expr {$x + $partition_width}]
+}
+set centre_width [expr {round(($x + [lindex $channels [expr {$pipelines / 2}] 0]) / 0.432) * 0.432 - $x}]
+set die_width [expr {2 * $x + $centre_width}]
+for {set index [expr {$pipelines / 2 - 1}]} {$index >= 0} {incr index -1} {
+  lappend partition_x [expr {$die_width - $partition_width - [lindex $partition_x $index]}]
+}
+set die_height [expr {2 * $margin + $partition_height}]
+
+# Every horizontal bus of the top runs on M6 over the partitions, in a band under their
+# north edge that the M6 straps cross at a wider pitch. West and east pins stay in the
+# lower 90% of the edge, which the reduced outline keeps.
+set bus_band 135.0                        ;# um, down from the partitions' north edge
+set band_strap_pitch 27.0                 ;# M6 straps in the band, every fifth of the 5.4 um pitch
+set pin_fraction 0.9
 set partition_halo 1.0
 set macro_halo $partition_halo            ;# the same keep-out, under the name the floorplan check reads
 # The grid's keep-out around each partition. At the cell keep-out of 1.0 um the M5 straps
-# stopped 0.096 um short of the rail next to each partition row, so four rails of 1,064 um
-# had up to 162 um between vias and the cells on them saw drops of up to 281 mV (run record
-# R14). At 0.9 um the straps reach those rails.
+# stopped 0.096 um short of the rail next to each partition, which then had vias only at its
+# far end (run record R14). At 0.9 um the straps reach those rails.
 set partition_grid_halo 0.9
 set rail_via_gap 16.2                     ;# um between a rail's vias at most: three M5 strap pitches
+set row_min_width 8.0                     ;# tapcell removes narrower rows
 set routing_layers M2-M7
 set route_adjustment 0.25                 ;# the platform's global-route capacity cut
-set clock_spacing_rule 1                  ;# the tree builder's double spacing on clock nets
-set route_iterations 0                     ;# the first iteration only: 2 h 41 min on 7 threads, the second about 2 h (run record R08)
-set pin_layer_horizontal M4               ;# west and east edges within the strip
-set pin_layer_vertical M5                 ;# south and north edges under the adjacent row
-set pin_layer_crossing_horizontal M6      ;# west and east edges beside a partition row
-set pin_layer_crossing_vertical M7        ;# south and north edges under the far row
-set pass_stage_width 30.0                 ;# pass-through stage regions
-set pass_stage_offset 100.0               ;# first pass-through stage, in from the west end of the strip
-set ring_stage_width 30.0                 ;# ring stage regions at each end of the strip
-set driver_band 4.0                       ;# partition pin drivers along the strip's edges
+# Clock nets at plain spacing. On the one-row floorplan the global route overflowed, and
+# the router then dropped the tree builder's double spacing one clock net at a time, with
+# ten more iterations of about three minutes after each (GRT-0273).
+set clock_spacing_rule 0
+set route_iterations 0                    ;# the first iteration only: 2 h 41 min on 7 threads, the second about 2 h (run record R08)
+set pin_layer_edge M4                     ;# resets, strap and scan on the west and east edges
+set pin_layer_bus M6                      ;# clocks, ring and pass-through on the west and east edges
+set driver_band 8.0                       ;# partition pin drivers, under the partitions' north edge
 
 # PLACEMENT
-# Timing-driven placement together with the strip's regions stalled at 60% overflow after
-# 1,200 iterations on this floorplan. The regions carry the data flow here instead.
+# Timing-driven placement together with the regions stalled at 60% overflow after 1,200
+# iterations on the first floorplan. The regions carry the data flow here instead.
 set place_density 0.60
 set place_timing_driven 0
 
 # SCAN
-# Chains 0 to 15 run on core_clk through one partition chain in each column, the rest on
+# Chains 0 to 15 run on core_clk, each through one chain of three partitions, the rest on
 # pt_clk through the pass-through stages.
 set scan_chains 18
 set scan_core_chains 16

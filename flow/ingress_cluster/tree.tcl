@@ -28,18 +28,63 @@ set pt_forward [[$block findInst u_pt_clk_out.u_buffer] findITerm A]
 $core_forward disconnect
 $pt_forward disconnect
 
+# ROWS
+# Cells stand in the channels only. {x0 x1} of each channel's rows, and the rows' lowest
+# and highest y, all in dbu.
+set row_spans {}
+set row_low ""
+set row_high ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_spans [$box xMin] [$box xMax]
+  if {$row_low eq "" || [$box yMin] < $row_low} {
+    set row_low [$box yMin]
+  }
+  if {$row_high eq "" || [$box yMax] > $row_high} {
+    set row_high [$box yMax]
+  }
+}
+# The nearest point to x y that a row covers, as {x y}
+proc to_rows {x y} {
+  global row_spans row_low row_high
+  set y [expr {min(max($y, $row_low), $row_high - 270)}]
+  set best ""
+  dict for {x0 x1} $row_spans {
+    if {$x >= $x0 && $x < $x1} {
+      return [list $x $y]
+    }
+    set snapped [expr {min(max($x, $x0 + 1000), $x1 - 2000)}]
+    if {$best eq "" || abs($snapped - $x) < abs($best - $x)} {
+      set best $snapped
+    }
+  }
+  return [list $best $y]
+}
+
 # REGISTER TREES
+# The registers stand in channels up to 950 um apart, and the builder puts some of its
+# buffers over the partitions or in the plain channels, where no row lies within the
+# legalizer's reach (DPL-0036). Each such cell is moved to the nearest row first.
 clock_tree_synthesis -root_buf $buffer -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] $buffer] \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set target [to_rows $x $y]
+  if {$target ne [list $x $y]} {
+    $inst setLocation {*}$target
+    incr moved
+  }
+}
+puts "Register trees: $moved cells moved to the channels' rows"
 # PARTITION TREE
-# A trunk along the strip's centre line from the west pin to the root over the middle
-# column, then one branch per column of equal length and equal repeater count, so that the
-# branches match at every corner. The middle column's branch runs east and back. Each
-# column driver feeds the clock pins of the south and the north partition, which are the
-# same distance from the strip.
+# A trunk at the partitions' mid-height from the west pin to the root in the centre channel,
+# then one branch per partition of equal length and equal repeater count, so that the
+# branches match at every corner. The branch of the partition whose clock pin is at the root
+# runs east and back. Each branch's last driver feeds one partition's clock pin.
 # A net named like its driver makes the SPEF's node names ambiguous, so the net takes _out
 proc place_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -47,7 +92,7 @@ proc place_buffer {name master input x y} {
   [$buffer findITerm A] connect $input
   set output [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm Y] connect $output
-  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setLocation {*}[to_rows [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
   $buffer setPlacementStatus PLACED
   return $output
 }
@@ -92,7 +137,7 @@ foreach x $column_xs {
     set name partition_clock_column${index}_$step
     if {$step == $branch_steps} {
       set name partition_clock_column$index
-      set branch_x [expr {$x + 2.0}]
+      set branch_x [expr {$x - 2.0}]
     }
     set net [place_buffer $name $buffer $net $branch_x $spine_y]
   }

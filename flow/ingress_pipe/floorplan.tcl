@@ -1,9 +1,12 @@
 # MACROS
-# Five facing pairs in one row across the middle, west to east: data slices 0 and 1, the
-# link pair next to the queue manager, then data slices 2 and 3. In each pair bank 0 is
+# Two rows of facing pairs, with the middle band between them. Row A holds data slices 0
+# and 1, row B slices 2 and 3 over them, so that their channels line up. The link pair
+# stands in the middle band between slices 1 and 3, in line with them, so that it blocks
+# no horizontal track that the rows leave free and the queue manager's tables west of it
+# are not cut in two (run record R16). In each pair bank 0 is
 # mirrored (FN, pins east) and faces bank 1 (N, pins west) across the logic channel that
-# holds the slice's write drivers, bank select and capture flops. Pair backs abut.
-set pair_order {0 1 link 2 3}
+# holds the slice's write drivers, bank select and capture flops. The backs of the two
+# pairs of a row abut at the die's centre line.
 set block [ord::get_db_block]
 set pair_macros [dict create]
 foreach inst [$block getInsts] {
@@ -21,7 +24,7 @@ foreach inst [$block getInsts] {
     dict set pair_macros link $bank $inst
   }
 }
-foreach pair $pair_order {
+foreach pair {0 1 2 3 link} {
   foreach bank {0 1} {
     if {![dict exists $pair_macros $pair $bank]} {
       error "no macro found for pair $pair bank $bank"
@@ -34,73 +37,120 @@ foreach pair $pair_order {
 proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
 }
-set x 0.0
-set pair_x {}
-foreach pair $pair_order {
-  set width [ord::dbu_to_microns [[[dict get $pair_macros $pair 0] getMaster] getWidth]]
-  set bank1_x [snap_up [expr {$x + $width + $channel_width}] $kit_site_width]
-  lappend pair_x [list $x $bank1_x]
-  set x [snap_up [expr {$bank1_x + $width}] $kit_site_width]
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
-set row_start [expr {round(($die_width - $x) / 2.0 / $kit_site_width) * $kit_site_width}]
+proc macro_width {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+}
+proc macro_height {inst} {
+  return [ord::dbu_to_microns [[$inst getMaster] getHeight]]
+}
+proc place_pair {bank0 bank1 x y channel} {
+  place_macro -macro_name [$bank0 getName] -location [list $x $y] -orientation MY -exact   ;# MY is DEF's FN
+  set x1 [snap_up [expr {$x + [macro_width $bank0] + $channel}] $::kit_site_width]
+  place_macro -macro_name [$bank1 getName] -location [list $x1 $y] -orientation R0 -exact
+  $bank0 setPlacementStatus FIRM
+  $bank1 setPlacementStatus FIRM
+}
+
 set macro_grid 2.16
-foreach pair $pair_order origins $pair_x {
-  foreach bank {0 1} orientation {MY R0} {   ;# MY is DEF's FN
-    set inst [dict get $pair_macros $pair $bank]
-    set height [ord::dbu_to_microns [[$inst getMaster] getHeight]]
-    set y [expr {round(($die_height - $height) / 2.0 / $macro_grid) * $macro_grid}]
-    place_macro -macro_name [$inst getName] -location [list [expr {$row_start + [lindex $origins $bank]}] $y] \
-      -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
+set centre [snap_down [expr {$die_width / 2.0}] $kit_site_width]
+foreach row {a b} first {0 2} {
+  set y [set row_${row}_bottom]
+  set bank0 [dict get $pair_macros $first 0]
+  set pair_width [expr {2 * [macro_width $bank0] + $channel_width}]
+  set x [snap_down [expr {$centre - $pair_width}] $kit_site_width]
+  place_pair $bank0 [dict get $pair_macros $first 1] $x $y $channel_width
+  place_pair [dict get $pair_macros [expr {$first + 1}] 0] [dict get $pair_macros [expr {$first + 1}] 1] \
+    $centre $y $channel_width
+}
+set link0 [dict get $pair_macros link 0]
+set row_a_top [expr {$row_a_bottom + [macro_height [dict get $pair_macros 0 0]]}]
+set link_y [expr {round(($row_a_top + $row_b_bottom - [macro_height $link0]) / 2.0 / $macro_grid) * $macro_grid}]
+place_pair $link0 [dict get $pair_macros link 1] $centre $link_y $channel_width
+
+# Column edges, west to east, from the placed data macros of row A
+set column_edges {}
+foreach slice {0 1} {
+  foreach bank {0 1} {
+    set box [[dict get $pair_macros $slice $bank] getBBox]
+    lappend column_edges [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
   }
 }
-set pair_left {}
-set pair_right {}
-foreach pair $pair_order {
-  set bank0 [dict get $pair_macros $pair 0]
-  set bank1 [dict get $pair_macros $pair 1]
-  lappend pair_left [ord::dbu_to_microns [[$bank0 getBBox] xMin]]
-  lappend pair_right [ord::dbu_to_microns [[$bank1 getBBox] xMax]]
+lassign $column_edges slice0_west slice0_channel_west slice0_channel_east slice0_east \
+  slice1_west slice1_channel_west slice1_channel_east slice1_east
+
+# CHANNEL REGIONS
+# Each slice's capture flops are held in its channel for global placement, so that the
+# bank select and the 128 read bits stay between the two banks they come from
+set data_bits 128
+set capture_flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^read_data\\?\[([0-9]+)\\?\]_reg$} [$inst getName] -> bit]} {
+    dict set capture_flops $bit $inst
+  }
+}
+foreach slice {0 1 2 3} {
+  set west [expr {[ord::dbu_to_microns [[[dict get $pair_macros $slice 0] getBBox] xMax]] + $macro_halo}]
+  set east [expr {[ord::dbu_to_microns [[[dict get $pair_macros $slice 1] getBBox] xMin]] - $macro_halo}]
+  set box [[dict get $pair_macros $slice 0] getBBox]
+  set south [ord::dbu_to_microns [$box yMin]]
+  set north [ord::dbu_to_microns [$box yMax]]
+  set region [odb::dbRegion_create $block slice${slice}_channel]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $west] [ord::microns_to_dbu $south] \
+    [ord::microns_to_dbu $east] [ord::microns_to_dbu $north]
+  set group [odb::dbGroup_create $region slice${slice}_channel]
+  set count 0
+  for {set bit [expr {$slice * $data_bits}]} {$bit < ($slice + 1) * $data_bits} {incr bit} {
+    if {![dict exists $capture_flops $bit]} {
+      error "no capture flop read_data\[$bit\]_reg for slice $slice"
+    }
+    $group addInst [dict get $capture_flops $bit]
+    incr count
+  }
+  puts "Region slice${slice}_channel: $count capture flops"
 }
 
 # TAPS
-# The halo cuts rows 1 um clear of each macro, leaving 16 um rows in the logic channels.
-# Rows shorter than 14 um get no taps, so they are removed and such a strip stays a plain
-# channel.
+# The halo cuts rows 1 um clear of each macro, leaving 18 um rows in the logic channels and
+# about 16 um in the side columns. Rows shorter than 14 um get no taps, so they are removed.
 tapcell -distance 25 -tapcell_master [kit_cell TAPCELL] -endcap_master [kit_cell TAPCELL] \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14
 
 # PINS
+# Cells enter on the south edge under the column of slices that stores their bits (slices 0
+# and 2 west of the centre line, 1 and 3 east of it) and leave on the north edge over it.
+# The metadata goes to the link pair, so its bits sit at the centre with the PFC
+# messages on the south edge and with the arbiter and configuration buses on the north.
 source $::env(FLOW_ROOT)/flow/lib/pins.tcl
-set link_left [lindex $pair_left 2]
-set link_right [lindex $pair_right 2]
-set west_end [lindex $pair_left 0]
-set east_end [lindex $pair_right end]
+set west_end $core_margin
+set east_end [expr {$die_width - $core_margin}]
+set south_centre_west [expr {$centre - 12.0}]
+set south_centre_east [expr {$centre + 12.0}]
+place_pin_row [ports_in_order in_data\[0:127\] in_data\[256:383\]] south $pin_layer_vertical $west_end $south_centre_west
+place_pin_row [ports_in_order in_valid in_data\[512:543\] pfc_valid pfc_port pfc_class pfc_quanta in_ready] \
+  south $pin_layer_vertical $south_centre_west $south_centre_east
+place_pin_row [ports_in_order in_data\[128:255\] in_data\[384:511\]] south $pin_layer_vertical $south_centre_east $east_end
 
-# Cells enter on the south edge over the data slices that store them. PFC leaves from the
-# queue manager beside the link pair.
-place_pin_row [ports_in_order in_valid in_data\[0:255\]] south $pin_layer_vertical $west_end $link_left
-place_pin_row [ports_in_order pfc_valid pfc_port pfc_class pfc_quanta] south $pin_layer_vertical $link_left $link_right
-place_pin_row [ports_in_order in_data\[256:543\] in_ready] south $pin_layer_vertical $link_right $east_end
+set north_centre_west [expr {$centre - 30.0}]
+set north_centre_east [expr {$centre + 30.0}]
+place_pin_row [ports_in_order out_data\[0:127\] out_data\[256:383\]] north $pin_layer_vertical $west_end $north_centre_west
+place_pin_row [ports_in_order out_valid out_data\[512:543\] arb_epoch arb_demand arb_grant \
+  cfg_valid cfg_write cfg_addr cfg_wdata cfg_rdata out_ready] north $pin_layer_vertical $north_centre_west $north_centre_east
+place_pin_row [ports_in_order out_data\[128:255\] out_data\[384:511\]] north $pin_layer_vertical $north_centre_east $east_end
 
-# Cells leave on the north edge, with the arbiter and configuration ports at the middle
-place_pin_row [ports_in_order out_valid out_data\[0:255\]] north $pin_layer_vertical $west_end $link_left
-place_pin_row [ports_in_order arb_epoch arb_demand arb_grant cfg_valid cfg_write cfg_addr cfg_wdata cfg_rdata] \
-  north $pin_layer_vertical $link_left $link_right
-place_pin_row [ports_in_order out_data\[256:543\] out_ready] north $pin_layer_vertical $link_right $east_end
-
-# The clock enters at mid-height of the west edge, so that both partition rows of the top
-# are the same distance from the strip. Each scan chain has its input and output at the
-# height of its own band of flops, within the lower 90% of the edge, which the reduced
-# outline keeps.
-set middle [expr {$die_height / 2.0}]
+# Clock, reset and scan enter at mid-height of the west edge, where the top's branch to
+# each partition ends in the channel west of it
+set middle [expr {($row_a_top + $row_b_bottom) / 2.0}]
 place_pin_at core_clk west $pin_layer_horizontal $middle
 place_pin_row {rst_n scan_en test_mode} west $pin_layer_horizontal [expr {$middle - 6.0}] [expr {$middle - 1.5}]
+set scan_pins {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-  set band [expr {($chain + 0.5) * 0.9 * $die_height / $scan_chains}]
-  place_pin_row [list scan_in\[$chain\] scan_out\[$chain\]] west $pin_layer_horizontal \
-    [expr {$band - 1.0}] [expr {$band + 1.0}]
+  lappend scan_pins scan_in\[$chain\] scan_out\[$chain\]
 }
+place_pin_row $scan_pins west $pin_layer_horizontal [expr {$middle + 1.5}] [expr {$middle + 9.5}]
 
 # POWER GRID
 # M1 and M2 follow the rows, M4 and M5 straps carry the supply, and the M5 straps are the

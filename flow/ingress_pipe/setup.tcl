@@ -5,17 +5,19 @@ set black_boxes {}
 set macros {fakeram_256x128 fakeram_256x64}
 
 # FLOORPLAN
-set die_width 340.416                     ;# 788 x 0.432 um, wider for six pipelines
-set die_height 126.090                    ;# 467 rows
+set die_width 143.208                     ;# 2,652 sites
+set die_height 322.110                    ;# 1,193 rows
 set core_margin 0.540                     ;# 10 sites, 2 rows
-set channel_width 18.0                    ;# logic channel between facing banks
+set channel_width 20.0                    ;# logic channel between facing banks
+set row_a_bottom 41.04                    ;# macro row A above a 40 um ingress band
+set row_b_bottom 196.56                   ;# macro row B above a 71.5 um middle band
 set macro_halo 1.0
 set rail_via_gap 16.2                     ;# um between a rail's vias at most: three M5 strap pitches
 set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
 set clock_routing_layers M4-M5            ;# clock nets on the wider layers, run record R07
 set route_adjustment 0.10                 ;# global-route capacity cut, see run record R04
 set clock_spacing_rule 0                  ;# clock nets at plain spacing, see run record R04
-set grt_repair_design 0                   ;# no repair on global-route parasitics, run record R07
+set grt_repair_design 0                   ;# no repair on global-route parasitics, run records R07 and R16
 set route_iterations 4                    ;# last router iteration (from 0), run records R06 and R07
 set eco_setup 1                           ;# timing ECO on the routed database, run record R14
 set eco_setup_sequence sizeup,swap,buffer
@@ -37,6 +39,8 @@ set scan_chains 8
 set scan_enable_port scan_en
 set scan_in_port scan_in
 set scan_out_port scan_out
+set scan_band_macro fakeram_256x128       ;# no chain crosses a row of these
+set scan_strip_width 5.0                  ;# um, vertical strips of a chain within its band
 set scan_reorder 1                         ;# chains ordered again by clock arrival once the tree is built, run record R15
 set scan_order_window 32
 set scan_order_weight 1.0                  ;# um for each ps of lateness

@@ -25,9 +25,14 @@ foreach inst [$block getInsts] {
 # REGISTER TREE
 # LVT buffers, the first Vt of the kit list, up to BUFx12 at the root near the west pin.
 # Dummy loads are off: with them the builder stops on CKINVDCx5p33 (CTS-0118).
+# A leaf cluster spans at most 15 um, less than the 19 um between the flops on the two
+# sides of a macro, so that no leaf net crosses a macro row: the clock layers have no
+# horizontal track over a macro, and a leaf of capture flops in two channels overflowed
+# the global route there (run record R16). Buffers keep off the macros.
 clock_tree_synthesis -root_buf [kit_cell BUFx12] \
   -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] [kit_cell BUFx12]] \
-  -sink_clustering_enable -balance_levels -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_max_diameter 15 -obstruction_aware \
+  -balance_levels -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

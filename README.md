@@ -14,7 +14,17 @@ neighbour's 576-bit read bus on its own clock.
 
 ![ingress_cluster routed (one detailed-route iteration), filled and extracted](runs/r12_ingress_cluster_final.png)
 
-The design is **not signed off**. Both levels are routed, filled,
+The design is **not signed off**. The partition's flow now builds the
+one-row floorplan of the plan's Revision 2 (143.2 x 322.1 um, run record
+R16), judged at global route only: overflow 267 against R15's 1,434, setup
+at SS -514.0 ps, hold at FF -160.8 ps. The top's one-row floorplan scripts
+are in the flow but were not run to completion in this commit, and every
+sign-off figure below is still from the first floorplan (R12 to R14).
+`make ci` was not run on this commit; an earlier version of its new
+parallel form took 23 to 25 minutes on 8 threads, with the scan-length
+rule of the floorplan check failing before the stitch was balanced.
+
+Earlier status, on the first floorplan: Both levels are routed, filled,
 extracted and streamed to GDS (run record R12), and a whole `signoff run`
 of each ends `SIGNOFF OPEN`: the partition's in R13, the top's in R14.
 Every miss of both runs is listed in `signoff/pending`. The top's run
