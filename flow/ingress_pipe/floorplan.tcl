@@ -84,7 +84,6 @@ lassign $column_edges slice0_west slice0_channel_west slice0_channel_east slice0
 # CHANNEL REGIONS
 # Each slice's capture flops are held in its channel for global placement, so that the
 # bank select and the 128 read bits stay between the two banks they come from
-set data_bits 128
 set capture_flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^read_data\\?\[([0-9]+)\\?\]_reg$} [$inst getName] -> bit]} {
@@ -103,7 +102,7 @@ foreach slice {0 1 2 3} {
     [ord::microns_to_dbu $east] [ord::microns_to_dbu $north]
   set group [odb::dbGroup_create $region slice${slice}_channel]
   set count 0
-  for {set bit [expr {$slice * $data_bits}]} {$bit < ($slice + 1) * $data_bits} {incr bit} {
+  for {set bit [expr {$slice * $slice_bits}]} {$bit < ($slice + 1) * $slice_bits} {incr bit} {
     if {![dict exists $capture_flops $bit]} {
       error "no capture flop read_data\[$bit\]_reg for slice $slice"
     }

@@ -31,6 +31,7 @@ set pin_layer_vertical M5                 ;# south and north edges
 # Bank and slice come from the hierarchical instance name of each macro
 set data_macro_pattern {bank\W*([01]).*slice\W*([0-3])}
 set link_macro_pattern {bank\W*([01])}
+set slice_bits 128                        ;# in_data and out_data bits stored by each data slice
 
 # PLACEMENT
 set place_density 0.40                   ;# four routing layers: the platform's 0.60 packed the middle past M2-M5, run record R07
