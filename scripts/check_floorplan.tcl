@@ -233,9 +233,16 @@ foreach bterm [$block getBTerms] {
       }
       if {[regexp {^(in|out)_data\[(\d+)\]$} $name -> direction bit] && $bit < 4 * $slice_bits} {
         set slice [expr {int($bit / $slice_bits)}]
-        set column_slices [expr {$slice % 2 ? {1 3} : {0 2}}]
-        set low [tcl::mathfunc::min {*}[lmap item $column_slices {lindex [dict get $slice_span $item] 0}]]
-        set high [tcl::mathfunc::max {*}[lmap item $column_slices {lindex [dict get $slice_span $item] 1}]]
+        # A column reaches from its own die edge to the line between the two columns, so
+        # the side strip beside its outer bank belongs to it
+        set divide [expr {([lindex [dict get $slice_span 0] 1] + [lindex [dict get $slice_span 1] 0]) / 2}]
+        if {$slice % 2} {
+          set low $divide
+          set high [$die xMax]
+        } else {
+          set low [$die xMin]
+          set high $divide
+        }
         if {$x < $low || $x > $high} {
           lappend wrong "$name at x = [um $x] um is not on the column of slice $slice ([um $low] to [um $high] um)"
         }
