@@ -107,6 +107,9 @@ module pipe_scheduler (
   logic [2:0]             choice_current;
   logic [2:0]             choice_next;
   logic                   current_covered;
+  logic                   current_reachable;
+  logic                   next_started_q;  // a read for the next window has been issued
+  logic                   current_closed;
   logic                   use_current;
   logic                   use_next;
   logic [7:0][1:0]        port_choice;
@@ -377,6 +380,12 @@ module pipe_scheduler (
   // one for a window that ends is dropped. A read for the next window waits
   // until every slot left in the current one is covered, so a window never
   // sends a cell of the next one.
+  // A read for the current window is chosen only while one of its slots is
+  // at least four cycles ahead of the issue (the read latency to a send), and
+  // none once a read for the next window has been made. Otherwise the cell
+  // would land in the next window, ahead of that window's own cells. The
+  // current window's unread grants are then lost slots and count as demand
+  // again after the window ends.
   always_comb begin
     for (int level = 0; level < 8; level++) begin
       taken[level] = request_valid && issue_priority == 3'(level);
@@ -413,8 +422,11 @@ module pipe_scheduler (
   assign outstanding_assumed = outstanding_q + 3'(request_valid) - 3'(send);
   assign outstanding_expected = outstanding_assumed - 3'(owned_d[0] & (outstanding_assumed != 3'd0));
   assign current_covered = (outstanding_expected >= owned_current_next);
-  assign use_current = (|eligible_current) & ~current_covered;
-  assign use_next = current_covered & (|eligible_next) & (owned_later_next != 3'd0);
+  assign current_reachable = (owned_d[4] & ~later_d[4]) | (owned_d[5] & ~later_d[5]);
+  assign current_closed = current_covered | ~current_reachable
+                        | (~switch_window & (next_started_q | (request_valid & request_window_q)));
+  assign use_current = (|eligible_current) & ~current_closed;
+  assign use_next = current_closed & (|eligible_next) & (owned_later_next != 3'd0);
   assign hold = request_valid & ~issue & ~(switch_window & ~request_window_q);
 
   // Both candidates are decoded before the window choice, which comes late.
@@ -427,10 +439,12 @@ module pipe_scheduler (
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_window_q <= 1'b0;
+      next_started_q <= 1'b0;
       last_port_q <= '0;
     end else begin
       request_valid <= hold | use_current | use_next;
       request_window_q <= hold ? (request_window_q & ~switch_window) : ~use_current;
+      next_started_q <= ~switch_window & (next_started_q | (issue & request_window_q));
       last_port_q <= last_port_d;
     end
   end
