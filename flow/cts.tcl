@@ -40,11 +40,19 @@ if {[info exists scan_reorder] && $scan_reorder} {
   detailed_placement
 }
 
-# TIMING REPAIR
-# Hold only, with a margin for the flat analysis, which reads a block's hold a few ps worse
-# than the block alone. Setup repair waits for the global route: here each of its moves
-# took about 5 s on the partition, and 500 failing endpoints ran for over half an hour
-# while gaining 40 ps.
+# SETUP REPAIR
+# On the tree's arrivals held as ideal latencies (flow/lib/repair.tcl), since with the
+# propagated tree each move took about 8 s (run record R17)
+if {[info exists cts_repair_setup] && $cts_repair_setup} {
+  source $::env(FLOW_ROOT)/flow/lib/repair.tcl
+  estimate_parasitics -placement
+  repair_setup_on_arrivals $setup_corner -skip_pin_swap -repair_tns $cts_repair_setup_pct -verbose
+  detailed_placement
+}
+
+# HOLD REPAIR
+# With a margin for the flat analysis, which reads a block's hold a few ps worse than the
+# block alone.
 # Most hold misses are scan paths between flops on different branches. A few were left at
 # -90 ps while 5,500 buffers went in, so the repair may stop on its buffer limit (RSZ-0060)
 # and the stage goes on with what it reached.

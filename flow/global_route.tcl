@@ -54,24 +54,43 @@ if {[info exists clock_routing_layers]} {
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
 global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
 
-# REPAIR ON ROUTED PARASITICS
-# Estimates from the global route replace those from placement, and repair_design mends
-# slew and capacitance. Each repair is legalized and its nets routed again incrementally.
-# Timing is not repaired here. Setup took about 5 s a move on the partition, and 700 moves
-# took the worst path from -308 to -254 ps and then stalled. Hold repair added about one
-# buffer a second on both levels, and at the top it pads the west inputs against the whole
-# insertion delay, which no padding closes (run records R04 and R05). Both wait for an
-# ECO on the routed database.
-# In the partition this repair ran for over 40 minutes without finishing its first pass:
-# each repeater sent the incremental router through its maze stage again around the
-# overflow between the link macros (run record R07). A block's setup can leave it out
-# (grt_repair_design 0); slew and capacitance are then judged on the routed database.
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# The global route's parasitics are written out and read back over placement estimates, as in
+# the ECO, so that a net that a repair changes is estimated from its placement and the
+# incremental router routes the changed nets once, at the end. With estimates taken from the
+# router after each move, repair_design ran for over 40 minutes without finishing its first
+# pass (run records R07 and R16). Slew and capacitance first, then setup on the tree's
+# arrivals (flow/lib/repair.tcl). Hold waits for the ECO on the routed database.
 if {![info exists grt_repair_design] || $grt_repair_design} {
-  estimate_parasitics -global_routing
+  source $::env(FLOW_ROOT)/flow/lib/repair.tcl
+  estimate_parasitics -global_routing -spef_file $out/5_1_grt_estimate.spef
+  estimate_parasitics -placement
+  foreach corner $kit_corners {
+    read_spef -corner $corner $out/5_1_grt_estimate_$corner.spef
+  }
+  report_worst_slack -max -digits 1
   global_route -start_incremental
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      dict set held [get_full_name $port] $value
+      unset_case_analysis $port
+    }
+  }
   repair_design
+  dict for {port value} $held {
+    set_case_analysis $value [get_ports $port]
+  }
+  if {[info exists grt_repair_setup] && $grt_repair_setup} {
+    repair_setup_on_arrivals $setup_corner -skip_pin_swap -repair_tns $grt_repair_setup_pct -verbose
+  }
   detailed_placement
+  check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt -allow_congestion
+  foreach corner $kit_corners {
+    file delete $out/5_1_grt_estimate_$corner.spef
+  }
 }
 
 # REPORTS

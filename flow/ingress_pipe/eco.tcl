@@ -27,7 +27,8 @@ dict for {port value} $held {
 eco_report "after repair_design"
 
 if {$eco_setup} {
-  repair_timing -setup -sequence $eco_setup_sequence -repair_tns $eco_setup_endpoints_pct \
+  source $::env(FLOW_ROOT)/flow/lib/repair.tcl
+  repair_setup_on_arrivals $setup_corner -sequence $eco_setup_sequence -repair_tns $eco_setup_endpoints_pct \
     -max_passes $eco_setup_passes -verbose
   eco_report "after setup repair"
 }

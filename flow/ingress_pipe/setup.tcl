@@ -17,7 +17,12 @@ set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
 set clock_routing_layers M4-M5            ;# clock nets on the wider layers, run record R07
 set route_adjustment 0.10                 ;# global-route capacity cut, see run record R04
 set clock_spacing_rule 0                  ;# clock nets at plain spacing, see run record R04
-set grt_repair_design 0                   ;# no repair on global-route parasitics, run records R07 and R16
+set setup_corner ss
+set cts_repair_setup 1                    ;# setup repair after the tree, on its arrivals, run record R17
+set cts_repair_setup_pct 100
+set grt_repair_design 1                   ;# repair on the global route's parasitics read back over placement estimates, run record R17
+set grt_repair_setup 1
+set grt_repair_setup_pct 100
 set route_iterations 4                    ;# last router iteration (from 0), run records R06 and R07
 set eco_setup 1                           ;# timing ECO on the routed database, run record R14
 set eco_setup_sequence sizeup,swap,buffer

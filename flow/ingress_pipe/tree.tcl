@@ -2,7 +2,7 @@ source $::env(FLOW_ROOT)/flow/lib/gates.tcl
 source $::env(FLOW_ROOT)/flow/lib/taps.tcl
 
 # CLOCK GATES
-split_clock_gates 32
+split_clock_gates 32 15
 
 # SRAMS OFF THE TREE
 # The macros' clock pins leave the clock net while the tree is built, so that the builder

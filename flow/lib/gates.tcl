@@ -4,7 +4,25 @@
 # and its enable path loses that much. Each gate with more than max_sinks registers is
 # copied, the copies take the same clock, enable and test inputs, and the registers are
 # shared among them by location. Function is unchanged.
-proc split_clock_gates {max_sinks} {
+# A group is halved again across its longer side while its registers span more than
+# max_span, so that no gated leaf runs around a macro: a queue's tail registers on both
+# sides of a data slice took leaf nets 45 to 60 um across, and up to 414 ps of clock slew at
+# TT on the global route's wires (run record R17).
+proc bisect_sinks {sinks max_span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || max($dx, $dy) <= $max_span} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $max_span] \
+            [bisect_sinks [lrange $sorted $half end] $max_span]]
+}
+
+proc split_clock_gates {max_sinks {max_span 0}} {
   set block [ord::get_db_block]
   set copies 0
   foreach gate [$block getInsts] {
@@ -20,10 +38,10 @@ proc split_clock_gates {max_sinks} {
         lappend sinks [list $term $x $y]
       }
     }
-    set parts [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
-    if {$parts < 2} {
+    if {![llength $sinks]} {
       continue
     }
+    set parts [expr {([llength $sinks] + $max_sinks - 1) / $max_sinks}]
 
     # Columns by x, then rows by y within each column
     set columns [expr {int(ceil(sqrt($parts)))}]
@@ -38,6 +56,14 @@ proc split_clock_gates {max_sinks} {
         lappend groups [lrange $strip [expr {$row * [llength $strip] / $rows}] \
           [expr {($row + 1) * [llength $strip] / $rows - 1}]]
       }
+    }
+
+    if {$max_span > 0} {
+      set span [expr {round($max_span * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+      set groups [concat {*}[lmap group $groups {bisect_sinks $group $span}]]
+    }
+    if {[llength $groups] < 2} {
+      continue
     }
 
     set inputs {}
@@ -73,6 +99,6 @@ proc split_clock_gates {max_sinks} {
       incr index
     }
   }
-  puts "Clock gates: $copies copies added, at most $max_sinks registers each"
+  puts "Clock gates: $copies copies added, at most $max_sinks registers each[expr {$max_span > 0 ? " within $max_span um" : ""}]"
   detailed_placement
 }
