@@ -198,18 +198,18 @@ holds for six.
        3, 3, 3, 2 against a grant order of 3, 2 x 10, 3 x 9). The Interface
        holds a cell over only after ``out_ready`` was low.
      - medium
-     - Open. A read for the current window should be chosen only while one
-       of its slots is at least four cycles ahead (issue to send), and none
-       once a read for the next window has been made. Its unread grants
-       then count as demand again, as for any lost slot. In a trial this
-       change passed every bench run, test=held_over included, with the
-       throughput unchanged. One cell can still be held over when a steal
-       delays its read by a cycle in the last cycle that reaches the
-       window, which the Interface would then state. Until the RTL has it,
-       test=held_over fails and stands in the pending list, and the mutant
-       check cannot judge, since every run must pass with no mutant on.
+     - A read for the current window is chosen only while one of its
+       slots is at least four cycles ahead (issue to send), and none once
+       a read for the next window has been made. Its unread grants then
+       count as demand again, as for any lost slot. This is an RTL change
+       after the freeze, in the scheduler (run record R17). One cell can
+       still be held over when a waiting link word delays its read by a
+       cycle in the last cycle that reaches the window, and the Interface
+       now states it (section Epochs, demand and grants).
      - test=held_over (five pipelines on two queues for 100 epochs, then
-       five more after their buffers were filled).
+       five more after their buffers were filled), which passes with every
+       other bench run at both levels in run record R17. The cells it
+       counts as held over with ``out_ready`` high fell from 428 to 120.
    * - R16
      - Found at the top's clock tree (run record R05). The west inputs are
        timed at the pins with a minimum delay of 0, and the top's clock

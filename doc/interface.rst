@@ -253,6 +253,15 @@ its phases are 0 to 19.
   lost, and its cell counts as demand again. A cell that
   was read for a slot and could not be sent waits in the pipeline's egress
   FIFO and is sent first, in the pipeline's next owned slot.
+* A cell is read at least four cycles ahead of its slot. No cell is read
+  for a window once a cell has been read for the next one, and the window's
+  unread grants are then lost slots. A window therefore starts with cells of
+  an earlier window only after ``out_ready`` was low, with one exception:
+  a read that a waiting link word delays by one cycle, in the last cycle
+  from which it could still reach its window, misses that window's last
+  owned slot. The slot is lost, and the cell is sent first in the next
+  owned slot. So a window that follows one with a lost slot may start with
+  one cell of that window while ``out_ready`` stays high.
 * Owned slots are used in time order, so a window that wraps (``s+G > 20``)
   starts with slot 0. A cell counts as sent when it leaves on ``out_*``, so
   cells read into the egress FIFO are still held for demand and occupancy.

@@ -479,7 +479,11 @@ review finding (run record R11): assertions armed once a reset has been
 seen, read data registered on its 16 used bits, and the pending registers
 on the tail's gated clock (design review R17). A fourth, for a failing
 gate-level test (run record R13), arms the scheduler's assertions only
-after two reset cycles in a row. It changes assertion code only.
+after two reset cycles in a row. It changes assertion code only. A fifth,
+for the failing bench run test=held_over (design review R15, run record
+R17), changes the scheduler's read choice: a read for the current window
+is chosen only while one of its slots is at least four cycles ahead, and
+none once a read for the next window has been made.
 
 Reduced outline
 ---------------
