@@ -256,12 +256,13 @@ its phases are 0 to 19.
 * A cell is read at least four cycles ahead of its slot. No cell is read
   for a window once a cell has been read for the next one, and the window's
   unread grants are then lost slots. A window therefore starts with cells of
-  an earlier window only after ``out_ready`` was low, with one exception:
-  a read that a waiting link word delays by one cycle, in the last cycle
-  from which it could still reach its window, misses that window's last
-  owned slot. The slot is lost, and the cell is sent first in the next
-  owned slot. So a window that follows one with a lost slot may start with
-  one cell of that window while ``out_ready`` stays high.
+  an earlier window only after ``out_ready`` was low, with one exception.
+  A read delayed by one cycle in the last cycle from which it could still
+  reach its window (by a read cycle given up to write a waiting link word,
+  or by the read pace after one) misses that window's last owned slot. The
+  slot is lost, and the cell is sent first in the next owned slot. So a
+  window that follows one with a lost slot may start with one cell of that
+  window while ``out_ready`` stays high.
 * Owned slots are used in time order, so a window that wraps (``s+G > 20``)
   starts with slot 0. A cell counts as sent when it leaves on ``out_*``, so
   cells read into the egress FIFO are still held for demand and occupancy.

@@ -278,3 +278,13 @@ ps. Area is placed cell area without macros.
      - 655
      - not run
      - 49.6% (61,850 cells, 4,853 hold cells); rejected for its overflow
+   * - R17
+     - ingress_pipe and ingress_cluster, RTL
+     - a93c03c (the scheduler change of 1edb0f0, design review R15)
+     - ``signoff run --only lock,design,bench,coverage,mutants``: every bench run passes, coverage and mutants judged
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not built; bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
