@@ -42,7 +42,7 @@ if {[info exists scan_reorder] && $scan_reorder} {
 
 # SETUP REPAIR
 # On the tree's arrivals held as ideal latencies (flow/lib/repair.tcl), since with the
-# propagated tree each move took about 8 s (run record R17)
+# propagated tree each move took about 8 s (run record R18)
 if {[info exists cts_repair_setup] && $cts_repair_setup} {
   source $::env(FLOW_ROOT)/flow/lib/repair.tcl
   estimate_parasitics -placement

@@ -18,9 +18,9 @@ set clock_routing_layers M4-M5            ;# clock nets on the wider layers, run
 set route_adjustment 0.10                 ;# global-route capacity cut, see run record R04
 set clock_spacing_rule 0                  ;# clock nets at plain spacing, see run record R04
 set setup_corner ss
-set cts_repair_setup 1                    ;# setup repair after the tree, on its arrivals, run record R17
+set cts_repair_setup 1                    ;# setup repair after the tree, on its arrivals, run record R18
 set cts_repair_setup_pct 100
-set grt_repair_design 1                   ;# repair on the global route's parasitics read back over placement estimates, run record R17
+set grt_repair_design 1                   ;# repair on the global route's parasitics read back over placement estimates, run record R18
 set grt_repair_setup 1
 set grt_repair_setup_pct 100
 set route_iterations 4                    ;# last router iteration (from 0), run records R06 and R07

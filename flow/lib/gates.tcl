@@ -7,7 +7,7 @@
 # A group is halved again across its longer side while its registers span more than
 # max_span, so that no gated leaf runs around a macro: a queue's tail registers on both
 # sides of a data slice took leaf nets 45 to 60 um across, and up to 414 ps of clock slew at
-# TT on the global route's wires (run record R17).
+# TT on the global route's wires (run record R18).
 proc bisect_sinks {sinks max_span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]

@@ -1,7 +1,7 @@
 # SETUP REPAIR ON THE TREE'S ARRIVALS
 # With propagated clocks the resizer times the tree again after each move: on the
 # partition's tree database 60 moves took about 8 s each, against 0.02 s on ideal clocks
-# (run record R17). Setup repair never touches the tree, so while it runs each clock pin
+# (run record R18). Setup repair never touches the tree, so while it runs each clock pin
 # keeps its propagated arrival at the setup corner as an ideal latency, late for launch and
 # early for capture.
 # Clock reconvergence pessimism is not removed in that view, so the repair works to a
