@@ -96,13 +96,13 @@ $(PIPE)/3_place.odb: $(PIPE)/stamps/place
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/place.tcl,3_place,$(PIPE_CHECKS))
 
 $(PIPE)/stamps/cts: FORCE | $(PIPE)/3_place.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_place.odb flow/cts.tcl flow/scripts/scan_order.tcl $(LIBRARY) \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/3_place.odb flow/cts.tcl flow/lib/repair.tcl flow/scripts/scan_order.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl flow/ingress_pipe/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/4_cts.odb: $(PIPE)/stamps/cts
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/cts.tcl,4_cts,$(PIPE_CHECKS))
 
 $(PIPE)/stamps/grt: FORCE | $(PIPE)/4_cts.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/4_cts.odb flow/global_route.tcl $(LIBRARY) \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/4_cts.odb flow/global_route.tcl flow/lib/repair.tcl $(LIBRARY) \
 	  $(PIPE_SETUP) flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/5_1_grt.odb: $(PIPE)/stamps/grt
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/global_route.tcl,5_1_grt,$(PIPE_CHECKS))
@@ -113,7 +113,7 @@ $(PIPE)/5_route.odb: $(PIPE)/stamps/route
 	$(call run,ingress_pipe,$(PIPE_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(PIPE_CHECKS))
 
 $(PIPE)/stamps/eco: FORCE | $(PIPE)/5_route.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/eco.tcl flow/ingress_pipe/eco.tcl $(LIBRARY) $(PIPE_SETUP) \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/repair.tcl flow/lib/eco.tcl flow/ingress_pipe/eco.tcl $(LIBRARY) $(PIPE_SETUP) \
 	  flow/ingress_pipe/clock.tcl $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE)/5_2_eco.odb: $(PIPE)/stamps/eco
 	$(call run,ingress_pipe,$(PIPE_SDC),,FLOW_EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,5_2_extract,$(PIPE_CHECKS))
@@ -204,13 +204,13 @@ TOP_EARLY_VIEWS := $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(EARLY)/ingres
 TOP_VIEWS := $(wildcard $(dir $(TOP_SDC))*) $(SIGNOFF_SDC) $(PIPE)/abstract/ingress_pipe.*.lib $(PIPE)/abstract/ingress_pipe.lef
 
 $(TOP)/stamps/cts: FORCE | $(TOP)/3_place.odb
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/3_place.odb flow/cts.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl \
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/3_place.odb flow/cts.tcl flow/lib/repair.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl \
 	  flow/ingress_cluster/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl $(EARLY)/ingress_pipe.ss.latency $(TOP_EARLY_VIEWS)
 $(TOP)/4_cts.odb: $(TOP)/stamps/cts
 	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/cts.tcl,4_cts,$(TOP_CHECKS))
 
 $(TOP)/stamps/grt: FORCE | $(TOP)/4_cts.odb
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/4_cts.odb flow/global_route.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl $(TOP_EARLY_VIEWS)
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/4_cts.odb flow/global_route.tcl flow/lib/repair.tcl $(LIBRARY) $(TOP_SETUP) flow/ingress_cluster/clock.tcl $(TOP_EARLY_VIEWS)
 $(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
 	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/global_route.tcl,5_1_grt,$(TOP_CHECKS))
 
@@ -220,7 +220,7 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
 
 $(TOP)/stamps/eco: FORCE | $(TOP)/5_route.odb $(PIPE)/abstract/ingress_pipe.lef
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/eco.tcl flow/ingress_cluster/eco.tcl $(LIBRARY) $(TOP_SETUP) \
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/eco.tcl flow/lib/repair.tcl flow/ingress_cluster/eco.tcl $(LIBRARY) $(TOP_SETUP) \
 	  flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	@cmp -s $(EARLY)/ingress_pipe.lef $(PIPE)/abstract/ingress_pipe.lef || { echo "the partition's LEF differs \

@@ -52,7 +52,11 @@ if {[info exists clock_routing_layers]} {
   set_routing_layers -signal $routing_layers
 }
 set_global_routing_layer_adjustment $routing_layers $route_adjustment
-global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations 10 -allow_congestion -verbose
+if {![info exists route_congestion_iterations]} {
+  set route_congestion_iterations 10
+}
+global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations $route_congestion_iterations \
+  -allow_congestion -verbose
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The global route's parasitics are written out and read back over placement estimates, as in

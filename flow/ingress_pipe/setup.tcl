@@ -16,6 +16,7 @@ set rail_via_gap 16.2                     ;# um between a rail's vias at most: t
 set routing_layers M2-M5                  ;# M1 holds cell pins and rails only
 set clock_routing_layers M4-M5            ;# clock nets on the wider layers, run record R07
 set route_adjustment 0.10                 ;# global-route capacity cut, see run record R04
+set route_congestion_iterations 50       ;# single nets took zero-capacity edges over the macros after 10, run record R18
 set clock_spacing_rule 0                  ;# clock nets at plain spacing, see run record R04
 set setup_corner ss
 set cts_repair_setup 1                    ;# setup repair after the tree, on its arrivals, run record R18
