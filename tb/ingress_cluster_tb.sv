@@ -109,7 +109,7 @@ module ingress_cluster_tb;
   int core_reset_fall = 0;
   int core_reset_rise = -1000;
   int reset_quiet = -1;
-  bit reset_cleared = 1'b1;
+  bit reset_cleared = 1'b0;                      // the power-on reset is cleared like any other once it has acted
   bit core_in_reset = 1'b1;
   bit offer_during_reset = 1'b0;
 
@@ -610,6 +610,11 @@ module ingress_cluster_tb;
   endtask
 
   // RESET CHECKS
+  // Flops start at random in gate-level runs, so the power-on reset is given two more cycles to act.
+  function automatic int reset_acted();
+    return core_reset_fall + ((core_reset_fall == 0) ? 6 : 4);
+  endfunction
+
   task automatic monitor_reset();
     if (core_rst_n == 1'b0) begin
       if (!core_in_reset) begin
@@ -627,8 +632,7 @@ module ingress_cluster_tb;
       end
       if (in_ready == '0 && out_valid == '0 && pfc_valid == '0 && !ring_out_valid && reset_quiet < 0)
         reset_quiet = cycle - core_reset_fall;
-      // the power-on reset is judged only once it has surely acted, because flops start at random in gate-level runs
-      if (cycle >= core_reset_fall + ((core_reset_fall == 0) ? 6 : 4)) begin
+      if (cycle >= reset_acted()) begin
         if (in_ready != '0)
           fail($sformatf("in_ready %b in cycle %0d of the core reset", in_ready, cycle - core_reset_fall));
         if (out_valid != '0)
@@ -646,7 +650,7 @@ module ingress_cluster_tb;
     end
 
     // held cells are lost once the reset has acted; a late one is reported above, not counted twice
-    if (!reset_cleared && cycle >= core_reset_fall + 4 && (reset_quiet >= 0 || !core_in_reset)) begin
+    if (!reset_cleared && cycle >= reset_acted() && (reset_quiet >= 0 || !core_in_reset)) begin
       clear_core_state();
       shadow_reset();
       reset_cleared = 1'b1;
@@ -660,7 +664,7 @@ module ingress_cluster_tb;
 
   // EPOCH ZERO
   task automatic detect_first_ready();
-    if (synced || core_in_reset || cycle < core_reset_fall + 4)
+    if (synced || core_in_reset || cycle < reset_acted())
       return;
     if (in_ready == '0) begin
       if (cycle - core_reset_rise == 64)
@@ -819,8 +823,8 @@ module ingress_cluster_tb;
     int level;
     int queue;
     for (int i = 0; i < PIPELINES; i++) begin
-      // between messages the fields hold the latest message, 0 after a core reset
-      if (synced && !pfc_valid[i] && {pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16]} != pfc_held[i])
+      // between messages the fields hold the latest message, 0 once a core reset has ended
+      if (reset_cleared && !core_in_reset && !pfc_valid[i] && {pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16]} != pfc_held[i])
         fail($sformatf("pipeline %0d PFC fields changed to port %0d class %b quanta %0d between messages", i,
                        pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16]));
       if (pfc_valid[i])
