@@ -303,6 +303,27 @@ holds for six.
        RTL both failed (cells with a corrupted tag word in queue 8), and
        the top's mutant check, run with test=held_over left out, caught 105
        with test=slot_loss.
+   * - R22
+     - Found by a probe with every register started at random at RTL, as
+       the gate-level check starts its runs. A ``pfc_valid`` that starts
+       high in the first cycles of the power-on reset, before the reset has
+       acted, was kept by the bench as the latest PFC message. The bench
+       never cleared that record during the power-on reset, so the PFC
+       monitor of R20 failed in cycle 17, the first cycle of ``in_ready``,
+       in 28 of 30 random starts and from all ones (test=reset and
+       test=workload). The RTL was right, and its fields read 0 once the
+       reset had acted.
+     - low
+     - The bench now clears its core state, the PFC record among it, in
+       the cycle from which it judges the power-on reset (cycle 6), as it
+       does four cycles after any later core reset. The monitor compares
+       the fields from the end of every core reset, not only from the
+       first cycle of ``in_ready``. No change to the design.
+     - Run record R21: reset and workload pass from 30 random starts,
+       from all ones and from zeros. A copy of the RTL with the fields'
+       reset removed fails in cycle 13, the first cycle after the power-on
+       reset, and the R20 fault still fails test=reset, test=pfc and
+       test=workload.
 
 Review of the one-row floorplan
 -------------------------------
