@@ -288,3 +288,13 @@ ps. Area is placed cell area without macros.
      - not run
      - not run
      - not built; bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
+   * - R21
+     - ingress_pipe and ingress_cluster, RTL
+     - 5e8a52d (the bench's power-on clear, design review R22)
+     - ``signoff run --only lock,design,bench,coverage,mutants``, and test=reset and test=workload from 30 random starts and all ones at RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not built; random starts 60 of 60 pass (before: 4 of 60); bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
