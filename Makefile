@@ -280,3 +280,4 @@ clean-top:
 FORCE:
 
 include flow/handoff.mk
+include flow/reduced.mk

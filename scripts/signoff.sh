@@ -6,7 +6,16 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${SIGNOFF_THREADS:-8}"
-out=build/signoff/own
+# SIGNOFF_REVISION=reduced judges the reduced outline's build folders and configurations
+revision="${SIGNOFF_REVISION:-base}"
+case "$revision" in
+  base) suffix="" ;;
+  reduced) suffix="_reduced" ;;
+  *) echo "SIGNOFF_REVISION is $revision, not base or reduced"; exit 2 ;;
+esac
+pipe=ingress_pipe$suffix
+cluster=ingress_cluster$suffix
+out=build/signoff/own$suffix
 mkdir -p "$out"
 passed=0
 failed=0
@@ -35,24 +44,38 @@ signoff_level() {
   signoff run "signoff/$1.toml" -j "$threads" | tee "$copy"
   ((PIPESTATUS[0] == 0)) && tail -n 1 "$copy" | grep -Eq '^SIGNOFF (PASS|OPEN)'
 }
-step "signoff ingress_pipe" signoff_pipe signoff_level ingress_pipe
-step "signoff ingress_cluster" signoff_cluster signoff_level ingress_cluster
+step "signoff $pipe" signoff_pipe signoff_level $pipe
+step "signoff $cluster" signoff_cluster signoff_level $cluster
 
 # OWN CHECKS
-step "floorplan and scan targets, ingress_pipe" floorplan_pipe env ODB=build/ingress_pipe/6_final.odb \
-  SETTINGS=flow/ingress_pipe/setup.tcl SCAN_REQUIRED=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-step "SLVT share, ingress_pipe" slvt_pipe env DESIGN=build/ingress_pipe/6_final.odb \
+step "floorplan and scan targets, $pipe" floorplan_pipe env ODB=build/$pipe/6_final.odb OUTLINE=$revision \
+  SETTINGS=flow/$pipe/setup.tcl SCAN_REQUIRED=1 openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+step "SLVT share, $pipe" slvt_pipe env DESIGN=build/$pipe/6_final.odb \
   openroad -no_init -no_splash -exit scripts/check_slvt.tcl
-step "SLVT share, ingress_cluster" slvt_cluster env DESIGN=build/ingress_cluster/6_final.odb \
+step "SLVT share, $cluster" slvt_cluster env DESIGN=build/$cluster/6_final.odb \
   openroad -no_init -no_splash -exit scripts/check_slvt.tcl
 step "four-state simulation" four_state scripts/four_state.sh
-step "scan shift, ingress_pipe" scan_shift_pipe python3 scripts/scan_shift.py build/ingress_pipe/6_final.v
-step "scan shift, ingress_cluster" scan_shift_cluster \
-  python3 scripts/scan_shift.py --timeout 12600 build/ingress_cluster/6_final.v build/ingress_pipe/6_final.v
+step "scan shift, $pipe" scan_shift_pipe python3 scripts/scan_shift.py build/$pipe/6_final.v
+step "scan shift, $cluster" scan_shift_cluster \
+  python3 scripts/scan_shift.py --timeout 12600 build/$cluster/6_final.v build/$pipe/6_final.v
 
-step "flat timing, both corners" flat_timing env FLAT_STRICT=1 scripts/flat_timing.sh ss ff
-step "SRAM input hold buffers, ingress_pipe" sram_hold env ODB=build/ingress_pipe/6_final.odb \
-  SPEF=build/ingress_pipe/6_final.spef CORNER=ff openroad -no_init -no_splash -exit scripts/sram_hold.tcl
+flat_inputs=()
+if [[ $revision != base ]]; then
+  flat_inputs=(FLAT_OUT="$PWD/build/flat$suffix" TOP_NETLIST="build/$cluster/6_final.v" PIPE_NETLIST="build/$pipe/6_final.v"
+    TOP_SPEF="build/$cluster/6_final.spef" PIPE_SPEF="build/$pipe/6_final.spef")
+fi
+step "flat timing, both corners" flat_timing env FLAT_STRICT=1 "${flat_inputs[@]}" scripts/flat_timing.sh ss ff
+step "SRAM input hold buffers, $pipe" sram_hold env ODB=build/$pipe/6_final.odb \
+  SPEF=build/$pipe/6_final.spef CORNER=ff openroad -no_init -no_splash -exit scripts/sram_hold.tcl
+
+# PIN COMPARISON
+# Only north pins may move, and they keep the base's order
+if [[ $revision != base ]]; then
+  step "pins against the base, ingress_pipe" pins_pipe \
+    python3 scripts/compare_pins.py build/ingress_pipe/6_final.def build/$pipe/6_final.def
+  step "pins against the base, ingress_cluster" pins_cluster \
+    python3 scripts/compare_pins.py build/ingress_cluster/6_final.def build/$cluster/6_final.def
+fi
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

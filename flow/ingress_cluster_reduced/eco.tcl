@@ -1,0 +1,1 @@
+source $::env(FLOW_ROOT)/flow/ingress_cluster/eco.tcl

@@ -1,0 +1,1 @@
+source $::env(FLOW_ROOT)/flow/ingress_pipe/clock.tcl
