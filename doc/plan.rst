@@ -169,9 +169,9 @@ the top's aspect ratio with one row of six (section Floorplan), the height
 from the bands above: 40.5 + 84 + 71.5 + 84 + 41.0 = 321 um and the margins.
 
 The reduced outline takes 4% of the top's height, about 13.4 um, off the
-north edge. The partition is then implemented again at about 143.208 x
-308.7 um (44,208 um2), where the same cells use 51.2%, under the 55%
-allowed there, with room for 0.55 x 44,208 - 12,640 = 11,674 um2 of cells.
+north edge. The partition is then implemented again at 143.208 x 308.61 um
+(1,143 rows, 44,195 um2), where the same cells use 51.2%, under the 55%
+allowed there, with room for 0.55 x 44,195 - 12,640 = 11,667 um2 of cells.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -489,26 +489,74 @@ Reduced outline
 ---------------
 
 The traffic manager's write block may take a strip of 4% of the top's height
-along the north edge, 13.55 um. The reduced top is 1,064.6 x 325.3 um
-(3.27:1), built from the same frozen function.
+along the north edge, 13.40 um of the base's 335.07 um. We take 50 rows
+(13.5 um), so the reduced top is 968.328 x 321.57 um, built from the same
+frozen function. The reduced revision is a variant of the flow with its own
+build folders (``build/ingress_pipe_reduced``, ``build/ingress_cluster_reduced``),
+its own block settings (``flow/ingress_pipe_reduced``,
+``flow/ingress_cluster_reduced``, which source the base's files and change
+the outline) and its own sign-off configurations.
 
-- Each row of partitions gives up about 6.78 um, so the partition is
-  340.416 x 119.3 um at 51.6% of placed cells and macros, up to 55% allowed
-  (arithmetic in Partition outline). The strip and channels keep their sizes.
-- The south row keeps its place, so every south pin keeps its coordinates.
-- The clock, reset, strap, scan and ring pins on the west and east edges lie
-  in the band from 134.73 to 197.34 um above the south edge, which is inside
-  the strip in both outlines (134.73 to 204.12 um in the base, 127.95 to
-  197.34 um in the reduced one). The pass-through pins run beside the
-  partition rows on M6, from 5% to 90% of the base height (16.9 to 305.0 um),
-  which the reduced outline (325.3 um) still contains. Every west and east
-  pin therefore keeps its layer and coordinates.
-- The partition's west-edge pins (clock, reset and scan) stay in the lower
-  90% of its edge in both partition outlines.
-- North pins move down with the edge and are spread again in the same order.
+- The margins and channels keep their sizes, so the partitions give up the
+  whole strip and are 143.208 x 308.61 um, at 51.2% of cells after repair and
+  macros (section Partition outline).
+- In the partition, the ingress band and macro row A stay. Row B moves down
+  6.48 um, three steps of the 2.16 um macro grid, which leaves a middle band of
+  65.0 um, and the egress band loses 7.02 um (34.0 um are left).
+- The partitions keep their origins, so every south pin of both levels keeps
+  its coordinates.
+- West and east pins keep the base's layers and coordinates at both levels.
+  In the partition they stay at the mid-height of the base's middle band
+  (160.8 um), inside the reduced middle band (125.04 to 190.08 um). At the
+  top the clocks, resets, strap and scan stay at the base partitions'
+  mid-height (167.5 um), and the ring and pass-through pins from 193.6 to
+  301.6 um, inside the reduced bus band (180.1 to 315.1 um). They lie in the
+  lower 90% of the base's edge, not of the reduced one (289.4 um), and the
+  clocks are no longer at mid-height of the reduced partition, so the
+  floorplan check's rules for these two fail on the reduced outline.
+- North pins move down with the edge and are spread again over the same
+  span in the base's order.
 
 The pin comparison between the two revisions must show no moved pin outside
-the north edge.
+the north edge. ``make handoff REVISION=reduced`` runs it on both levels, and
+``make signoff-reduced`` runs it beside the signoff command.
+
+Equivalence and scan order
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each reduced configuration has a ``[frozen]`` table that starts from the
+base's final database of its level and keeps ``logic``, ``ports`` and
+``pin_order``. Sign-off then proves that only sizes, buffers, cloned gates
+and Vt differ and that every edge keeps its pins in order. No cell is listed
+as an exception.
+
+The scan chains are part of that logic, since the flow inserts them. Both
+revisions read the same synthesized netlist, and global placement swaps the
+same flops and stitches them by band as in the base. The base then orders
+each chain again by clock arrival once its tree is built (section Scan), on
+its own placement, so chains stitched or ordered on the reduced placement
+would link other flops than the base's. We therefore read the chains out of
+the base's final database, one element a line (a flop, a lockup latch or a
+partition's chain), through any buffers and delay cells on the links, and
+stitch the reduced revision in that order at its tree stage, where the base
+orders its own. The reduced flow does not order them again. The stitch stops
+when a flop of the order is missing from the design, when a scan flop is on
+no chain, or when a chain does not trace back as ordered.
+
+We did not start from the base's final netlist instead. It carries the
+base's tree, hold cells and repair buffers, which would have to be stripped
+before the partition is placed again, and global placement would stitch over
+its chains unless the block's scan settings were turned off, which the
+floorplan check reads. With the synthesized netlist every stage of the
+reduced flow is the base's own, and only the source of the scan order
+differs.
+
+``make pipe-reduced``, ``make top-reduced`` and ``make signoff-reduced``
+build and judge the reduced revision. Because the scan order and the
+``[frozen]`` start are the base's final databases, make builds the base to
+its final stage first. ``PIPE_BASE_ORDER`` and ``TOP_BASE_ORDER`` name
+another base stage to read the order from, for trials before the base is
+routed.
 
 Sizing ``PIPELINES``
 --------------------
