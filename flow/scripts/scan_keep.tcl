@@ -160,7 +160,7 @@ proc stitch_scan_order {orders in_port out_port} {
     }
   }
   if {[llength $unlisted]} {
-    error "scan: [llength $unlisted] scan flops are on no chain of the order, [lindex $unlisted 0] first"
+    error "scan: scan flops on no chain of the order: [llength $unlisted], [lindex $unlisted 0] first"
   }
 
   dict for {chain elements} $orders {
