@@ -134,6 +134,70 @@ proc read_scan_order {file} {
   return $orders
 }
 
+# The port buffers stay. A chain starts on the net past the buffers that its scan input
+# port alone drives, and ends on the input of the buffers that alone drive its scan output
+# port (or on the port).
+proc scan_port_start {net} {
+  set ports 1
+  while {1} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != $ports} {
+      return $net
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![scan_link_cell [$inst getMaster]]} {
+      return $net
+    }
+    set output ""
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        set output [$term getNet]
+      }
+    }
+    if {$output eq ""} {
+      return $net
+    }
+    set net $output
+    set ports 0
+  }
+}
+
+proc scan_port_end {port} {
+  set sink $port
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    set loads [llength [$net getBTerms]]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![scan_link_cell [$driver getMaster]]} {
+      break
+    }
+    set input ""
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set input $term
+      }
+    }
+    if {$input eq ""} {
+      break
+    }
+    set sink $input
+    set net [$input getNet]
+  }
+  return $sink
+}
+
 # Links every chain's elements in the order given, from its scan input port to its scan
 # output port. Old links are cut at each scan input, the port's old driver is let go, and
 # buffers left without a load are removed. Every scan flop must be on a chain, once.
@@ -164,7 +228,7 @@ proc stitch_scan_order {orders in_port out_port} {
   }
 
   dict for {chain elements} $orders {
-    set previous [[$block findBTerm "$in_port\[$chain\]"] getNet]
+    set previous [scan_port_start [[$block findBTerm "$in_port\[$chain\]"] getNet]]
     foreach element $elements {
       lassign $element kind name input output
       set inst [$block findInst $name]
@@ -181,7 +245,11 @@ proc stitch_scan_order {orders in_port out_port} {
 
     # A net may drive one port only, or write_verilog prints an assignment between ports
     set port [$block findBTerm "$out_port\[$chain\]"]
-    if {[$port getNet] ne $previous} {
+    set sink [scan_port_end $port]
+    if {![string match *dbBTerm* $sink]} {
+      $sink disconnect
+      $sink connect $previous
+    } elseif {[$port getNet] ne $previous} {
       $port disconnect
       if {[llength [$previous getBTerms]]} {
         set driver [$block findInst $name]
