@@ -15,7 +15,7 @@ TOP_REDUCED_CLOCK := flow/ingress_cluster/clock.tcl flow/ingress_cluster_reduced
 PIPE_BASE_ORDER ?= 6_final
 TOP_BASE_ORDER ?= 6_final
 
-.PHONY: pipe-reduced top-reduced place-reduced signoff-reduced \
+.PHONY: pipe-reduced top-reduced place-reduced signoff-reduced clean-pipe-reduced clean-top-reduced \
   pipe-reduced-floorplan pipe-reduced-gplace pipe-reduced-place pipe-reduced-abstract pipe-reduced-early-abstract \
   pipe-reduced-cts pipe-reduced-grt pipe-reduced-route pipe-reduced-eco pipe-reduced-final pipe-reduced-gds \
   top-reduced-floorplan top-reduced-gplace top-reduced-place top-reduced-cts top-reduced-grt top-reduced-route \
@@ -225,3 +225,11 @@ $(TOP_REDUCED)/reports/place.png: $(TOP_REDUCED)/3_place.odb flow/scripts/pictur
 # tables read the base's final databases, the project's own checks and the pin comparison
 signoff-reduced: pipe-reduced top-reduced
 	SIGNOFF_THREADS=$(THREADS) SIGNOFF_REVISION=reduced bash scripts/signoff.sh
+
+clean-pipe-reduced:
+	rm -rf $(PIPE_REDUCED)/stamps $(PIPE_REDUCED)/logs $(PIPE_REDUCED)/reports $(PIPE_REDUCED)/abstract \
+	  $(PIPE_REDUCED)/abstract_early $(PIPE_REDUCED)/*.odb $(PIPE_REDUCED)/*.v $(PIPE_REDUCED)/base_chains.txt
+
+clean-top-reduced:
+	rm -rf $(TOP_REDUCED)/stamps $(TOP_REDUCED)/logs $(TOP_REDUCED)/reports $(TOP_REDUCED)/*.odb $(TOP_REDUCED)/*.v \
+	  $(TOP_REDUCED)/base_chains.txt

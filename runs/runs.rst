@@ -298,3 +298,12 @@ ps. Area is placed cell area without macros.
      - not run
      - not run
      - not built; random starts 60 of 60 pass (before: 4 of 60); bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
+     - ingress_pipe, reduced outline, 143.2 x 308.6 um
+     - 709d157
+     - placed
+     - -19.8
+     - -547
+     - 0.1
+     - 0 (placement estimate)
+     - not run
+     - 8,849.8, 49.7% (55,112 cells); base at 2 threads, same netlist: -30.3, -691, 8,859.9, 47.6%
