@@ -1,5 +1,5 @@
-R17: the reduced outline as a flow variant, partition to placement
-==================================================================
+R17: the reduced outline as a flow variant, partition to the clock tree
+======================================================================
 
 The reduced outline (plan, section Reduced outline) is now a variant of the
 flow. Both levels have a block folder of their own
@@ -13,14 +13,15 @@ goals of their own. No file that a base stage reads changed, so no base
 stamp or result changes.
 
 This run built the reduced partition from the base's synthesized netlist
-through floorplan, global placement and placement, and the base partition
-through the same stages for comparison. No final database of the base
-exists on this machine, so the tree stage, which stitches the chains in the
-base's final order, and everything after it were not run, nor was the
-``[frozen]`` check. The top was not run.
+through floorplan, global placement, placement and the clock tree stage, and
+the base partition through the same stages for comparison. No final
+database of the base exists on this machine, so the tree stage read the
+chain order from the base's global placement instead, and nothing after the
+tree stage ran, nor the ``[frozen]`` check. The top was not run.
 
 All runs: partition only, 2 threads, from an empty build folder, with the
-flow of commit 709d157 (the scan-order trials with the stitch of 360a57a).
+flow of commit 709d157 (the tree stages and the scan-order trials with
+that of 360a57a).
 Setup at SS and hold at FF on ideal clocks in ps, from the flow's stage
 reports.
 
@@ -133,6 +134,45 @@ of its 10,875 chain positions, so every chain must be stitched again.
   flop off every chain, and a line with four fields each stopped the stitch
   before it changed anything.
 
+The tree stage
+--------------
+
+The reduced tree stage ran in the flow (``make
+build/ingress_pipe_reduced/4_cts.odb PIPE_BASE_ORDER=3_1_gplace``)::
+
+   Scan: 8 chains of 1359, 1360, 1359, 1359, 1359, 1359, 1359, 1360 elements stitched in the order given, 7 cells left without a load removed
+   [INFO RSZ-0032] Inserted 5932 hold buffers.
+
+Traced again on the stage's database, through its 5,932 delay cells, the
+chains are still the order that was read, line for line. The base's tree
+stage orders its chains again by clock arrival instead::
+
+   Scan order after: 27005 um between linked flops, 3722 links with a capturing clock under 0 ps ahead of the launching one, 22616 ps in all
+
+=====================================  ===================  ===================
+after the tree stage (2 threads)       base                 reduced
+=====================================  ===================  ===================
+scan order                             by band, then by     base's by band,
+                                       clock arrival        not again
+run time (min:s)                       14:28                12:48
+setup at SS: WNS, TNS, failing         -193.9, -280,800,    -190.9, -353,414,
+                                       3,691                3,833
+hold at FF                             6.7                  0.7
+hold cells (HB*)                       5,754                5,932
+setup skew (report_clock_skew)         304.8                288.9
+slew, capacitance, fanout misses       254                  265
+cells, cell area (um2)                 62,945, 9,905.1      63,034, 9,922.0
+utilization (report_cells)             49.9%                52.1%
+SLVT share                             11.1%                11.2%
+=====================================  ===================  ===================
+
+The reduced partition is at 52.1% after the tree and hold repair, under the
+55% allowed. It took 178 more hold cells and 72,600 ps more setup TNS than
+the base here, partly because its chains kept the base's band order without
+the ordering by clock arrival. In the real flow the order read is the
+base's final one, ordered for the base's tree, so these two rows are not
+yet the comparison that counts.
+
 Sign-off
 --------
 
@@ -148,9 +188,8 @@ must without the base's final database::
 Not run
 -------
 
-- The tree stage with the base's final order, and every later stage of the
-  reduced partition. The stitch has run in trial sessions on the global
-  placement and placement databases only.
+- The tree stage with the base's final order, and every stage after the
+  tree of either partition.
 - The ``[frozen]`` check of either level, which needs the base's final
   databases. Whether it takes the tree stage's cloned clock gates and the
   split tie cells as allowed differences is not known until it runs.

@@ -307,3 +307,13 @@ ps. Area is placed cell area without macros.
      - 0 (placement estimate)
      - not run
      - 8,849.8, 49.7% (55,112 cells); base at 2 threads, same netlist: -30.3, -691, 8,859.9, 47.6%
+   * - R17
+     - ingress_pipe, reduced outline, 143.2 x 308.6 um
+     - 360a57a
+     - clock tree, chains in the order of the base's global placement
+     - -190.9
+     - -353,414
+     - 0.7
+     - not run
+     - not run
+     - 9,922.0, 52.1% (63,034 cells, 5,932 hold cells); base at 2 threads: -193.9, -280,800, 6.7, 9,905.1, 49.9%, 5,754 hold cells
