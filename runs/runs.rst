@@ -298,6 +298,7 @@ ps. Area is placed cell area without macros.
      - not run
      - not run
      - not built; random starts 60 of 60 pass (before: 4 of 60); bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
+   * - R20
      - ingress_pipe, reduced outline, 143.2 x 308.6 um
      - 709d157
      - placed
@@ -307,7 +308,7 @@ ps. Area is placed cell area without macros.
      - 0 (placement estimate)
      - not run
      - 8,849.8, 49.7% (55,112 cells); base at 2 threads, same netlist: -30.3, -691, 8,859.9, 47.6%
-   * - R17
+   * - R20
      - ingress_pipe, reduced outline, 143.2 x 308.6 um
      - 360a57a
      - clock tree, chains in the order of the base's global placement

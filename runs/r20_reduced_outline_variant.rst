@@ -1,4 +1,4 @@
-R17: the reduced outline as a flow variant, partition to the clock tree
+R20: the reduced outline as a flow variant, partition to the clock tree
 ======================================================================
 
 The reduced outline (plan, section Reduced outline) is now a variant of the
