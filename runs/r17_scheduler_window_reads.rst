@@ -58,10 +58,10 @@ Results
 
 Bench figures are from the partition's runs, ``signoff run
 signoff/ingress_pipe.toml --only design,bench`` on a8b208a (before) and
-``--only lock,design,bench,coverage,mutants -j 3`` on 1edb0f0 (after). That
+``--only lock,design,bench,coverage,mutants -j 3`` on fcf334e (after). That
 run ended ``SIGNOFF FAIL`` only because the pending rows of test=held_over,
 coverage and mutants had nothing left to cover. With the rows removed
-(commit a93c03c) the same run ends ``SIGNOFF PARTIAL`` with design, bench,
+(commit 6cbc229) the same run ends ``SIGNOFF PARTIAL`` with design, bench,
 coverage and mutants passed and the same figures, and the cluster's
 (``signoff run signoff/ingress_cluster.toml`` with the same checks, 18
 minutes) ends ``SIGNOFF PARTIAL`` with design, bench, coverage and mutants
@@ -73,7 +73,7 @@ figures as the partition's.
 
    * - figure
      - before (a8b208a)
-     - after (1edb0f0)
+     - after (fcf334e)
    * - bench runs passed
      - 9 of 10 (test=held_over fails, 6 errors)
      - 10 of 10
@@ -176,7 +176,7 @@ two cycles (run record R13), long before either arbiter antecedent can be
 true, and the partition's state is as consistent after one reset cycle as
 after many. The five modules keep the one-cycle rule. At RTL with every
 register started at random (``+verilator+rand+reset+2``, seeds 1 to 30,
-test=reset and test=workload, on 1edb0f0) no assertion fired in any module.
+test=reset and test=workload, on fcf334e) no assertion fired in any module.
 The same 60 runs failed on the bench's PFC monitor in cycle 17 in 28 of the
 30 seeds (``PFC fields changed to port 0 class 00000000 quanta 0 between
 messages``), on the old RTL as well. The bench clears its record of the

@@ -20,8 +20,8 @@ chain order from the base's global placement instead, and nothing after the
 tree stage ran, nor the ``[frozen]`` check. The top was not run.
 
 All runs: partition only, 2 threads, from an empty build folder, with the
-flow of commit 709d157 (the tree stages and the scan-order trials with
-that of 360a57a). Setup at SS and hold at FF in ps, on ideal clocks before
+flow of commit 8f8cb28 (the tree stages and the scan-order trials with
+that of 853e1dd). Setup at SS and hold at FF in ps, on ideal clocks before
 the tree and propagated after it, from the flow's stage reports.
 
 The reduced partition

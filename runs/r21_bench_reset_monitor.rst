@@ -74,7 +74,7 @@ RTL runs with random starts (Verilator 5.046):
 
    * - run
      - before (3d521e8)
-     - after (5e8a52d)
+     - after (65a37ed)
    * - test=reset, seeds 1 to 30
      - 2 passed, 28 failed (cycle 17)
      - 30 passed
@@ -102,7 +102,7 @@ The changed monitor was run on two faults in copies of
      - fails in cycle 13, the first cycle after the power-on reset, from
        random starts (seeds 1 to 3, test=reset); passes from zeros
 
-The sign-off runs on 5e8a52d, ``signoff run signoff/ingress_pipe.toml
+The sign-off runs on 65a37ed, ``signoff run signoff/ingress_pipe.toml
 --only lock,design,bench,coverage,mutants -j 2`` (build/signoff/b_pipe) and
 the same for ``ingress_cluster`` with ``-j 3`` (build/signoff/b_cluster):
 

@@ -280,7 +280,7 @@ ps. Area is placed cell area without macros.
      - 49.6% (61,850 cells, 4,853 hold cells); rejected for its overflow
    * - R17
      - ingress_pipe and ingress_cluster, RTL
-     - a93c03c (the scheduler change of 1edb0f0, design review R15)
+     - 6cbc229 (the scheduler change of fcf334e, design review R15)
      - ``signoff run --only lock,design,bench,coverage,mutants``: every bench run passes, coverage and mutants judged
      - not run
      - not run
@@ -290,7 +290,7 @@ ps. Area is placed cell area without macros.
      - not built; bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
    * - R21
      - ingress_pipe and ingress_cluster, RTL
-     - 5e8a52d (the bench's power-on clear, design review R22)
+     - 65a37ed (the bench's power-on clear, design review R22)
      - ``signoff run --only lock,design,bench,coverage,mutants``, and test=reset and test=workload from 30 random starts and all ones at RTL
      - not run
      - not run
@@ -300,7 +300,7 @@ ps. Area is placed cell area without macros.
      - not built; random starts 60 of 60 pass (before: 4 of 60); bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
    * - R20
      - ingress_pipe, reduced outline, 143.2 x 308.6 um
-     - 709d157
+     - 8f8cb28
      - placed
      - -19.8
      - -547
@@ -310,7 +310,7 @@ ps. Area is placed cell area without macros.
      - 8,849.8, 49.7% (55,112 cells); base at 2 threads, same netlist: -30.3, -691, 8,859.9, 47.6%
    * - R20
      - ingress_pipe, reduced outline, 143.2 x 308.6 um
-     - 360a57a
+     - 853e1dd
      - clock tree, chains in the order of the base's global placement
      - -190.9
      - -353,414
