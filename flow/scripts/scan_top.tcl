@@ -122,26 +122,42 @@ proc scan_hop {net flop x y distance} {
   return $hop
 }
 
+# The point nearest to x y (dbu) on a row of the channels, as {x y}. The plain channels have
+# no rows, so a cell meant for one stands in the next channel with rows instead.
+proc nearest_row_point {x y} {
+  set best ""
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+    set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $row_x [$box yMin]]
+    }
+  }
+  return [lrange $best 1 2]
+}
+
 # CHAINS BY LOCATION
-# Each core_clk chain runs west to east along the strip through one partition chain in every
-# column, and each pt_clk chain through both pass-through stages.
+# The partitions stand in one row. Each core_clk chain runs west to east along the row through
+# one partition chain in every other partition: the first half of the chains through the
+# even partitions, the second half through the odd ones. Each pt_clk chain runs through both
+# pass-through stages.
 proc stitch_top_scan_chains {core_clock pt_clock} {
   global scan_chains scan_core_chains scan_in_port scan_out_port scan_lockup_cell \
-    scan_reset_ports partition_pattern columns reports
+    scan_reset_ports partition_pattern reports
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # PARTITIONS BY COLUMN AND ROW
+  # PARTITIONS FROM WEST TO EAST
   set partitions {}
-  set edges {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp $partition_pattern [$inst getName] -> index]} {
-      dict set partitions [expr {$index % $columns}] [expr {$index / $columns}] $inst
+      lappend partitions [list [[$inst getBBox] xMin] $inst]
     }
   }
-  for {set column 0} {$column < $columns} {incr column} {
-    lappend edges [[[dict get $partitions $column 0] getBBox] xMin]
-  }
+  set partitions [lmap item [lsort -integer -index 0 $partitions] {lindex $item 1}]
+  set edges [lmap inst $partitions {[$inst getBBox] xMin}]
+  set count [llength $partitions]
 
   # FLOPS BY CLOCK
   # A synchronizer's second stage is taken out of the location order and put straight after
@@ -183,34 +199,55 @@ proc stitch_top_scan_chains {core_clock pt_clock} {
   }
 
   # CORE CHAINS
-  # Band b holds the flops between the west edges of columns b and b + 1. Each band is cut
-  # by height into one part per chain, so that chain c runs east in its own slice of the
-  # strip, and the lower half of the chains takes the south row's partition chains.
+  # Band b holds the flops between the west edges of partitions b and b + 1. Each band is cut
+  # by height into one part per chain, so that chain c runs east in its own slice of the row.
+  # A band's odd flops go to the chains that have the fewest so far, which keeps the chains
+  # within one flop of each other.
   set bands {}
-  for {set column 0} {$column < $columns} {incr column} {
+  for {set column 0} {$column < $count} {incr column} {
     dict set bands $column {}
   }
   foreach flop [dict get $domains $core_clock] {
     set band 0
-    for {set column 1} {$column < $columns} {incr column} {
+    for {set column 1} {$column < $count} {incr column} {
       if {[lindex $flop 1] >= [lindex $edges $column]} {
         set band $column
       }
     }
     dict lappend bands $band $flop
   }
+  set totals [lrepeat $scan_core_chains 0]
   set parts {}
   dict for {band flops} $bands {
-    dict set parts $band [equal_parts [lsort -integer -index 2 $flops] $scan_core_chains]
+    set size [expr {[llength $flops] / $scan_core_chains}]
+    set extra [expr {[llength $flops] % $scan_core_chains}]
+    set fewest {}
+    for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+      lappend fewest [list [lindex $totals $chain] $chain]
+    }
+    set larger [lmap item [lrange [lsort -integer -index 0 [lsort -integer -index 1 $fewest]] 0 [expr {$extra - 1}]] {
+      lindex $item 1
+    }]
+    set sorted [lsort -integer -index 2 $flops]
+    set start 0
+    set band_parts {}
+    for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
+      set length [expr {$size + ($chain in $larger)}]
+      lappend band_parts [lrange $sorted $start [expr {$start + $length - 1}]]
+      incr start $length
+      lset totals $chain [expr {[lindex $totals $chain] + $length}]
+    }
+    dict set parts $band $band_parts
   }
   set partition_chains [expr {$scan_core_chains / 2}]
   set orders {}
   for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
-    set row [expr {$chain / $partition_chains}]
+    set parity [expr {$chain / $partition_chains}]
     set order {}
-    for {set column 0} {$column < $columns} {incr column} {
-      set partition [dict get $partitions $column $row]
-      lappend order [list partition $partition [expr {$chain % $partition_chains}]]
+    for {set column 0} {$column < $count} {incr column} {
+      if {$column % 2 == $parity} {
+        lappend order [list partition [lindex $partitions $column] [expr {$chain % $partition_chains}]]
+      }
       foreach flop [lsort -integer -index 1 [lindex [dict get $parts $column] $chain]] {
         lappend order [list flop [lindex $flop 0]]
       }
@@ -294,16 +331,13 @@ proc stitch_top_scan_chains {core_clock pt_clock} {
         continue
       }
 
-      # partition chain, between two lockup latches
-      set box [$inst getBBox]
-      set x [expr {[$box xMin] - 2 * $dbu}]
-      set row [expr {$chain / ($scan_core_chains / 2)}]
-      set y [expr {$row ? [$box yMin] - 2 * $dbu : [$box yMax] + 2 * $dbu}]
+      # partition chain, between two lockup latches beside its scan pins on the west edge
+      set pin_box [[$inst findITerm "scan_in\[$index\]"] getBBox]
+      lassign [nearest_row_point [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]] x y
       set pipeline [lindex [regexp -inline $partition_pattern [$inst getName]] 1]
       foreach side {in out} {
         set name scan_lockup_${chain}_pipeline${pipeline}_$side
         set latch [odb::dbInst_create $block $latch_master $name]
-        set x [expr {max([[$block getCoreArea] xMin], $x)}]
         $latch setLocation $x $y
         $latch setPlacementStatus PLACED
         [$latch findITerm CLK] connect $clock_net
