@@ -46,8 +46,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 save_stage 3_place
 
 # CONGESTION
-# An estimate only: the stage database above was saved before this global route
+# An estimate only: the stage database above was saved before this global route. A block's
+# setup may cut the router's extra iterations (place_congestion_iterations): on the top's
+# one-row floorplan each took about a minute, and the stage's 50 would have doubled its time.
 set_routing_layers -signal $routing_layers
+set congestion_iterations [expr {[info exists place_congestion_iterations] ? $place_congestion_iterations : 50}]
 utl::teeFileBegin $reports/place_congestion.txt
-global_route -allow_congestion -verbose
+global_route -allow_congestion -verbose -congestion_iterations $congestion_iterations
 utl::teeFileEnd

@@ -75,6 +75,7 @@ set driver_band 8.0                       ;# partition pin drivers, under the pa
 # iterations on the first floorplan. The regions carry the data flow here instead.
 set place_density 0.60
 set place_timing_driven 0
+set place_congestion_iterations 5        ;# the estimate after placement; the global route stage runs 10
 
 # SCAN
 # Chains 0 to 15 run on core_clk, each through one chain of three partitions, the rest on

@@ -122,12 +122,16 @@ proc scan_hop {net flop x y distance} {
   return $hop
 }
 
-# The point nearest to x y (dbu) on a row of the channels, as {x y}. The plain channels have
-# no rows, so a cell meant for one stands in the next channel with rows instead.
-proc nearest_row_point {x y} {
+# The point nearest to x y (dbu) on a row of the channels, as {x y}, on any side or west of x
+# only. The plain channels have no rows, so a cell meant for one stands in the next channel
+# with rows instead.
+proc nearest_row_point {x y {side any}} {
   set best ""
   foreach row [[ord::get_db_block] getRows] {
     set box [$row getBBox]
+    if {$side eq "west" && [$box xMin] > $x} {
+      continue
+    }
     set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
     set distance [expr {abs($row_x - $x) + abs([$box yMin] - $y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -331,11 +335,15 @@ proc stitch_top_scan_chains {core_clock pt_clock} {
         continue
       }
 
-      # partition chain, between two lockup latches beside its scan pins on the west edge
+      # partition chain, between two lockup latches beside its scan pins on the west edge.
+      # Where a plain channel lies west of the partition, the chain comes in from the channel
+      # west of the plain one and leaves to the nearest one, which may lie east of the
+      # partition, so that the chain crosses each partition once.
       set pin_box [[$inst findITerm "scan_in\[$index\]"] getBBox]
-      lassign [nearest_row_point [expr {[$pin_box xMin] - 2 * $dbu}] [$pin_box yMin]] x y
+      set pin_x [expr {[$pin_box xMin] - 2 * $dbu}]
       set pipeline [lindex [regexp -inline $partition_pattern [$inst getName]] 1]
       foreach side {in out} {
+        lassign [nearest_row_point $pin_x [$pin_box yMin] [expr {$side eq "in" ? "west" : "any"}]] x y
         set name scan_lockup_${chain}_pipeline${pipeline}_$side
         set latch [odb::dbInst_create $block $latch_master $name]
         $latch setLocation $x $y
