@@ -9,6 +9,30 @@ source $::env(FLOW_ROOT)/flow/lib/taps.tcl
 set corner $::env(FLOW_CORNER)
 set stage $::env(FLOW_VIEWS)
 open_stage $stage [list $corner]
+
+# CLOCK PIN BEFORE THE TREE
+# Before the tree the clock port drives every register, and a view from global placement gave
+# core_clk the registers' whole load (1,555.6 fF at SS), which the top's tree then had to
+# drive: 680 ps through its last buffer. In this session only, the port gets the root buffer
+# that the tree starts from, so that the top sees the pin load of a built tree. Clocks are
+# ideal here, so the data arcs stay as they were. The clock tree path arcs gain the buffer's
+# delay into that load, and before the tree they are no estimate of the latency either way.
+if {!$::clock_tree_built} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm core_clk]
+  set port_net [$port getNet]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell BUFx12]] view_clock_root]
+  set tree_net [odb::dbNet_create $block view_clock_root_out]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  [$root findITerm A] connect $port_net
+  [$root findITerm Y] connect $tree_net
+  lassign [$port getFirstPinLocation] placed x y
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+}
 # Views from the global route take its parasitics: the placement estimate put the routed
 # partition's clock latency 244 ps short at SS, the global route 21 ps over (run record R13)
 if {$stage eq "6_final"} {
