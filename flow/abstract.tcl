@@ -14,9 +14,10 @@ open_stage $stage [list $corner]
 # Before the tree the clock port drives every register, and a view from global placement gave
 # core_clk the registers' whole load (1,555.6 fF at SS), which the top's tree then had to
 # drive: 680 ps through its last buffer. In this session only, the port gets the root buffer
-# that the tree starts from, so that the top sees the pin load of a built tree. Clocks are
-# ideal here, so the data arcs stay as they were. The clock tree path arcs gain the buffer's
-# delay into that load, and before the tree they are no estimate of the latency either way.
+# that the tree starts from, so that the top sees the pin load of a built tree. The buffer is
+# given no delay and no slew, because the top subtracts the view's clock tree path from the
+# partition's arcs: with the buffer's 553 ps in it, the top's placement read setup at -604.9 ps
+# and hold at -450.8 ps on the partition ports. Every arc of the view stays as without it.
 if {!$::clock_tree_built} {
   set block [ord::get_db_block]
   set port [$block findBTerm core_clk]
@@ -32,6 +33,8 @@ if {!$::clock_tree_built} {
   lassign [$port getFirstPinLocation] placed x y
   $root setLocation $x $y
   $root setPlacementStatus PLACED
+  set_assigned_delay -cell -from [get_pins view_clock_root/A] -to [get_pins view_clock_root/Y] 0
+  set_assigned_transition 0 [get_pins view_clock_root/Y]
 }
 # Views from the global route take its parasitics: the placement estimate put the routed
 # partition's clock latency 244 ps short at SS, the global route 21 ps over (run record R13)
