@@ -9,8 +9,8 @@ bus of the top on M6 in a band of 135 um under the partitions' north edge.
 It ran from synthesis to global route against the partition's views from
 its global placement (``PIPE_VIEWS=3_1_gplace PIPE_EARLY=3_1_gplace``), as
 CI writes them, with the partition's flow of R16 (``make pipe-gplace``) and
-4 threads throughout. The flow is that of commit b521aca; the stages up to
-the tree ran on c3b5dc7, which differs only in a setting that the global
+4 threads throughout. The flow is that of commit 82beaf4; the stages up to
+the tree ran on ffd5546, which differs only in a setting that the global
 route stage reads. Detailed routing was not started. No sign-off figure
 changes here.
 
@@ -157,7 +157,7 @@ floorplan (two rows, 1,064.6 x 338.9 um).
      - R12, global route (views from the partition's tree)
      - R13 trial, global route (views from the partition's global route, timed on the final views)
      - R14, routed (``signoff run`` on R12's databases)
-     - R17, global route (views from the partition's global placement)
+     - R19, global route (views from the partition's global placement)
    * - overflow (units)
      - 0
      - 0

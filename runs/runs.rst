@@ -320,7 +320,7 @@ ps. Area is placed cell area without macros.
      - 9,922.0, 52.1% (63,034 cells, 5,932 hold cells); base at 2 threads: -193.9, -280,800, 6.7, 9,905.1, 49.9%, 5,754 hold cells
    * - R19
      - ingress_cluster, 968.3 x 335.1 um, one row of six
-     - b521aca (stages before the global route on c3b5dc7), views from the partition's global placement
+     - 82beaf4 (stages before the global route on ffd5546), views from the partition's global placement
      - synthesis to global route
      - -984.2 (core_clk), -484.7 (pt_clk), -1,009.1 (pt_clk_out)
      - -444,266 (core_clk)

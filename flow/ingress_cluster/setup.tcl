@@ -63,7 +63,7 @@ set routing_layers M2-M7
 set route_adjustment 0.25                 ;# the platform's global-route capacity cut
 # Slew and capacitance are repaired on placement parasitics ahead of the global route. On the
 # one-row floorplan the route overflowed on M6 over the partitions, and the repair on its
-# parasitics made no line of progress in five minutes on 32,489 nets (run record R17).
+# parasitics made no line of progress in five minutes on 32,489 nets (run record R19).
 set grt_repair_design 0
 # Clock nets at plain spacing. On the one-row floorplan the global route overflowed, and
 # the router then dropped the tree builder's double spacing one clock net at a time, with
