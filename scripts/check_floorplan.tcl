@@ -217,7 +217,9 @@ foreach bterm [$block getBTerms] {
     set edge [lindex [lsort -stride 2 -index 1 -integer $distance] 0]
     if {[dict get $distance $edge] > $dbu_per_um} { lappend wrong "$name is [um [dict get $distance $edge]] um inside the edge"; continue }
     if {$edge ne $expected} { lappend wrong "$name is on the $edge edge, not $expected"; continue }
-    if {$edge in {west east} && [$box yMax] > [$die yMin] + 0.9 * $height} {
+    # The base keeps its west and east pins in the lower 90% of the edge so that the reduced
+    # outline can keep them where they are
+    if {$outline eq "base" && $edge in {west east} && [$box yMax] > [$die yMin] + 0.9 * $height} {
       lappend wrong "$name at y = [um $y] um is above 90% of the edge"
     }
     set layer [[$box getTechLayer] getName]
@@ -279,7 +281,13 @@ foreach bterm [$block getBTerms] {
 
 # The clock enters at mid-height: the partition's own, or the partitions' at the top
 set clock [$block findBTerm core_clk]
+# In the reduced outline every west pin keeps the base's coordinates, so the clock stays at the
+# base's mid-height, which the reduced settings give
 set middle [expr {$level eq "ingress_pipe" ? ([$die yMin] + [$die yMax]) / 2 : ($partition_low + $partition_high) / 2}]
+if {$outline eq "reduced"} {
+  set base_middle [expr {$level eq "ingress_pipe" ? "west_pin_middle" : "base_pin_middle"}]
+  set middle [expr {[$die yMin] + round([number_setting $base_middle] * $dbu_per_um)}]
+}
 if {$clock eq "NULL"} {
   lappend wrong "there is no core_clk port"
 } else {
@@ -296,7 +304,8 @@ set counts [join [lmap edge {south north west east} {
 if {[llength $wrong]} {
   report FAIL pins "[llength $wrong] misplaced: [join [lrange $wrong 0 5] {; }]"
 } else {
-  report PASS pins "$checked ports on their edges ($counts), west and east in the lower 90%, core_clk at mid-height[expr {
+  set heights [expr {$outline eq "base" ? "west and east in the lower 90%, core_clk at mid-height" : "core_clk at the base's mid-height"}]
+  report PASS pins "$checked ports on their edges ($counts), $heights[expr {
     $level eq "ingress_pipe" ? ", west pins in the middle band, pfc_, arb_ and cfg_ at the centre, data bits on their slices' columns"
     : ", south and north pins straight under and over their partition pins, ring and pass-through on M6 in the bus band"}]"
 }
