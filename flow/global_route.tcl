@@ -87,7 +87,8 @@ if {![info exists grt_repair_design] || $grt_repair_design} {
     set_case_analysis $value [get_ports $port]
   }
   if {[info exists grt_repair_setup] && $grt_repair_setup} {
-    repair_setup_on_arrivals $setup_corner -skip_pin_swap -repair_tns $grt_repair_setup_pct -verbose
+    # Buffer removal merges nets, which the incremental router cannot follow (GRT-0013)
+    repair_setup_on_arrivals $setup_corner -skip_pin_swap -skip_buffer_removal -repair_tns $grt_repair_setup_pct -verbose
   }
   detailed_placement
   check_placement -verbose
