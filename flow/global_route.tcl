@@ -98,6 +98,8 @@ if {![info exists grt_repair_design] || $grt_repair_design} {
   }
 }
 
+save_stage 5_1_grt
+
 # REPORTS
 estimate_parasitics -global_routing
 report_stage_timing grt
