@@ -40,6 +40,73 @@ if {[info exists grt_repair_design] && !$grt_repair_design} {
   check_placement -verbose
 }
 
+# PARTITION ROUTING VIEW
+# Over a macro's obstruction on one layer, the global router keeps half of the next layer's
+# capacity for vias down to it. Over the partitions, whose abstract obstructs M1 to M5, that
+# left M6 three wires per gcell instead of six (run record R23). Where a block's setup names
+# route_view_open_layers, the router is given a copy of the partition's abstract without its
+# obstructions on those layers, which the floorplan's own obstructions cover, and the
+# abstract itself is restored before the database is saved.
+proc swap_partition_masters {from to} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getMaster] eq $from} {
+      if {![$inst swapMaster $to]} {
+        error "[$inst getName] could not take [$to getName]"
+      }
+    }
+  }
+}
+
+if {[info exists route_view_open_layers]} {
+  set block [ord::get_db_block]
+  set route_views {}
+  foreach box $black_boxes {
+    set abstract [[ord::get_db] findMaster $box]
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $abstract} {
+        continue
+      }
+      set outline [$inst getBBox]
+      foreach layer $route_view_open_layers {
+        set covered 0
+        foreach obstruction [$block getObstructions] {
+          set shape [$obstruction getBBox]
+          if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq $layer
+              && [$shape xMin] <= [$outline xMin] && [$shape yMin] <= [$outline yMin]
+              && [$shape xMax] >= [$outline xMax] && [$shape yMax] >= [$outline yMax]} {
+            set covered 1
+          }
+        }
+        if {!$covered} {
+          error "no obstruction of the floorplan covers [$inst getName] on $layer"
+        }
+      }
+    }
+
+    set channel [open $::env(FLOW_BUILD)/$box/[view_dir]/$box.lef]
+    set text [read $channel]
+    close $channel
+    regexp {\n  OBS\n.*?\n  END\n} $text obstructions
+    set kept $obstructions
+    foreach layer $route_view_open_layers {
+      regsub "\n    LAYER $layer ;\n(     RECT \[^\n\]*\n)+" $kept "\n" kept
+    }
+    if {$kept eq $obstructions} {
+      error "the abstract of $box has no obstruction on $route_view_open_layers"
+    }
+    set text [string map [list $obstructions $kept "MACRO $box\n" "MACRO ${box}_route\n" "END $box\n" "END ${box}_route\n"] $text]
+    set view_file $out/${box}_route.lef
+    set channel [open $view_file w]
+    puts -nonewline $channel $text
+    close $channel
+    read_lef $view_file
+    set view [[ord::get_db] findMaster ${box}_route]
+    $view staSetCell [$abstract staCell]
+    swap_partition_masters $abstract $view
+    lappend route_views $abstract $view
+  }
+}
+
 # GLOBAL ROUTE
 # Overflow is allowed here and counted in the report, so that a congested block still
 # reaches the detailed router, which stops on what it cannot mend. A block's setup may
@@ -57,6 +124,11 @@ if {![info exists route_congestion_iterations]} {
 }
 global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_iterations $route_congestion_iterations \
   -allow_congestion -verbose
+if {[info exists route_view_open_layers]} {
+  foreach {abstract view} $route_views {
+    swap_partition_masters $view $abstract
+  }
+}
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # The global route's parasitics are written out and read back over placement estimates, as in
