@@ -127,6 +127,7 @@ global_route -congestion_report_file $reports/grt_congestion.rpt -congestion_ite
 if {[info exists route_view_open_layers]} {
   foreach {abstract view} $route_views {
     swap_partition_masters $view $abstract
+    odb::dbLib_destroy [$view getLib]
   }
 }
 
