@@ -274,73 +274,123 @@ cycle     level      step
 Floorplan
 ~~~~~~~~~
 
-The top is two rows of three partitions, all in orientation N, with a strip
-for the top logic between the rows. Pipeline ``i`` sits in row ``i / 3``
-(row 0 in the south) and column ``i mod 3`` counted from the west.
+The top is one row of six partitions, all in orientation N, and pipeline
+``i`` is the ``i``-th partition from the west. The top's own logic stands in
+the channels between the partitions. The south and north margins are plain
+and hold no cell.
 
-=========  ===========================================================  ==========
-direction  parts (um)                                                   total (um)
-=========  ===========================================================  ==========
-width      10 west + 3 x 340.416 + 2 x 11.664 channels + 10 east        1,064.6
-height     8.64 south + 126.09 + 69.39 strip + 126.09 + 8.64 north      338.85
-=========  ===========================================================  ==========
+=========  ========================================================  ==========
+direction  parts (um)                                                total (um)
+=========  ========================================================  ==========
+width      6 x 143.208 partitions + 108.912 of channels (below)      968.328
+height     6.48 south + 322.11 partitions + 6.48 north               335.07
+=========  ========================================================  ==========
 
-The outline is 1,064.6 x 338.85 um (0.361 mm2), an aspect ratio of 3.14:1.
-The partition pitch is 352.08 um, a multiple of 0.432 um so that the
-partitions' pins stay on the top's tracks. The 11.664 um channels and the
-west margin carry the clock branches to the partitions' west edges. The
-8.64 um margins hold the south and north port buffers.
+The outline is 968.33 x 335.07 um (0.324 mm2), an aspect ratio of 2.89:1.
+Partition origins lie on multiples of 0.432 um in x, where sites (0.054 um)
+and M5 tracks (0.048 um) coincide, and at y = 6.48 um, a multiple of 2.16 um
+where rows and M4 tracks coincide, so the partitions' pins stay on the top's
+tracks. The west half is laid out on that grid and mirrored, so that the two
+pass-through stages and the partitions' clock pins stand at equal distances
+from the centre channel.
 
-The strip height comes from its horizontal track count. The pass-through and
-the ring run its whole length. The ring is counted twice, because the word on
-its way to the decode and the served word leaving it share the cut beside the
-arbiter. Each pipeline has 170 ``arb_`` and ``cfg_`` wires (48 demand, 48
-grant, 1 epoch and 73 for the ``cfg_`` bus), 1,020 for the six. At the cut
-beside the arbiter the end column's two pipelines pass, and at most half the
-wires of the centre column, whose pins lie over the arbiter, so we count
-three pipelines. We count the ``cfg_`` buses per pipeline, although address
-and write data could be shared.
+========  ===========
+pipeline  x from (um)
+========  ===========
+0         15.120
+1         164.592
+2         322.704
+3         502.416
+4         660.528
+5         810.000
+========  ===========
+
+The channels, from west to east:
+
+===================  ==================  ==========  ==================================================
+channel              x (um)              width (um)  contents
+===================  ==================  ==========  ==================================================
+ring west            0 to 15.12          15.120      ring west stage, beside the west pins
+plain                158.328 to 164.592  6.264       no cell
+pass-through first   307.800 to 322.704  14.904      first pass-through stage (``pt_middle``)
+centre               465.912 to 502.416  36.504      arbiter, ring middle stage and ``cfg_`` decode,
+                                                     epoch counter, reset synchronizers and the
+                                                     partitions' reset flop
+pass-through second  645.624 to 660.528  14.904      second pass-through stage (``pt_out_data``)
+plain                803.736 to 810.000  6.264       no cell
+ring east            953.208 to 968.328  15.120      ring east stage, beside the east pins
+===================  ==================  ==========  ==================================================
+
+The pass-through channels sit a third of the way in from each end. Every
+channel with cells also holds the repeaters of the buses that pass it and
+the drivers of the partition pins nearest to it, so that no wire runs over
+more than two partitions and a plain channel. A partition's ``cfg_`` and
+``arb_`` inputs are driven from the nearest channel with cells on the way to
+the centre, and its ``rst_n`` from the one west of it, or east where that one
+is plain. The plain channels stay under the 12 um limit.
+
+The 6.48 um margins carry only the south and north ports, each straight
+under or over the partition pin that it feeds and on that pin's layer. On
+the west and east edges the clocks stand at the partitions' mid-height
+(167.5 um) on M6, the resets, strap and scan just below them on M4, and the
+ring and pass-through on M6 from 193.7 to 301.5 um, inside the bus band and
+the lower 90% of the edge (301.56 um). The order on every edge is given in
+the Integration notes, section Pins.
+
+Bus band
+^^^^^^^^
+
+The top routes over the partitions on M6 and M7 only, and the floorplan
+obstructs M1 to M5 over each of them. Every horizontal bus of the top runs on
+M6 in a band of 135 um under the partitions' north edge (y = 193.59 to
+328.59 um), and the stages and repeaters of those buses are placed at the
+band's height in their channels. The partition pin drivers take the top 8 um
+of the band. Below the band M6 is open to the top's other nets.
+
+The M6 straps are pairs of 0.288 um wires 0.096 um apart. They stand every
+5.4 um below the band (36 pairs) and every 27 um in it (5 pairs), so the
+strap metal covers 2.1% of the band's height against 10.8% below it.
+
+The worst cut lies beside the centre channel, over the east half of pipeline
+2 (and the west half of pipeline 3). The pass-through runs from its first
+stage to its second through the centre, and the ring word on its way to the
+middle stage crosses it. Each pipeline has 170 ``arb_`` and ``cfg_`` wires
+(48 demand, 48 grant, 1 epoch and 73 for the ``cfg_`` bus), and all three
+pipelines of the west half reach the centre channel through this cut,
+pipeline 2 from the pins at the middle of its north edge. We count the
+``cfg_`` buses per pipeline, although address and write data could be shared.
 
 =============================================  =====================
 bus                                            wires at the worst cut
 =============================================  =====================
-``pt_in_data`` to ``pt_out_data``              576
-ring, 2 x 65                                   130
+``pt_middle``, first to second stage           576
+ring, west stage to middle stage               65
 demand and grant, 3 pipelines x 96             288
 ``cfg_`` and ``arb_epoch``, 3 pipelines x 74   222
-total                                          1,216
+total                                          1,151
 =============================================  =====================
 
-The strip routes them horizontally on M4 (0.048 um pitch, 20.8 tracks/um) and
-M6 (0.064 um pitch, 15.6 tracks/um), 36.5 tracks/um together, from the
-technology LEF and the flow's track definitions. We let these buses take 55%
-of the tracks. The flow's global-route adjustment already holds back a
-quarter, and the remaining fifth goes to the strip logic, the M6 straps and
-the taps of the crossing repeaters. The strip needs
-1,216 / (0.55 x 36.5) = 61 um. We keep it at 69.39 um (257 rows), which
-leaves room for the top logic that came out larger than planned and holds
-the buses at 48% of the tracks.
+M6 has a pitch of 0.064 um, 15.6 tracks/um, from the technology LEF and the
+flow's track definitions. We let the buses take 55% of the tracks, as in the
+first floorplan's strip, so the band needs 1,151 / (0.55 x 15.6) = 134 um,
+and we keep 135 um. Its 2,109 tracks lose 5 x 0.672 / 0.064 = 52 to the
+straps, and the buses take 1,151 / 2,057 = 56% of the rest. The remainder
+goes to the taps of the repeaters and drivers and to the jogs of vertical
+routes. The global router holds back a quarter of every layer and counts 6
+wires in each 0.57 um gcell, 1,385 across the band over pipeline 2 (run
+record R23), of which the buses would take 83%.
 
-Half of the 544-bit buses cross the block. The north row's south-edge ports
-cross the south row, and the south row's north-edge ports cross the north
-row. They run on M7 over the partitions with one repeater each in the strip.
-The north row's ``arb_`` and ``cfg_`` pins face away from the strip, so they
-also cross their own partition.
+Note that the global router also keeps half of a layer's capacity over a
+macro's obstruction on the layer below, for vias down to it. Over the
+partitions' M5 obstruction that left M6 with 3 wires a gcell, 684 across the
+band, and the buses overflowed it (run records R19 and R23). The global route
+stage therefore routes against a copy of the partition's abstract without its
+M5 obstruction, with the floorplan's own M5 obstruction in its place, and
+restores the abstract before the database is saved.
 
-===================  ==========================================  =========  =====
-over                 bits per partition                          M7 tracks  share
-===================  ==========================================  =========  =====
-south-row partition  573 (``in_*``, ``pfc_*`` of the north row)  5,319      11%
-north-row partition  546 (``out_*`` of the south row) + 170      5,319      13%
-                     (own ``arb_`` and ``cfg_``)
-===================  ==========================================  =========  =====
-
-The track count is 340.416 / 0.064 um for the partition's width.
-
-M6 over the partitions is left for jogs and the power straps.
-
-Pins are placed over the column of the pipeline they serve. The order on
-every edge is given in the Integration notes, section Pins.
+M7 runs vertically over the partitions and carries the straps (pairs of
+0.544 um every 10.8 um) and the vertical routes. No bus of the partitions'
+south and north edges passes over a partition.
 
 Clocking
 --------

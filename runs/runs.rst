@@ -328,3 +328,13 @@ ps. Area is placed cell area without macros.
      - 7,789 (6,995 on M6, over the bus band)
      - not run
      - 4,282.5 at global route (25,712 cells)
+   * - R23
+     - ingress_cluster, 968.3 x 335.1 um, one row of six
+     - 1780c4c, global route stage only, on R19's tree database (ffd5546), views from the partition's global placement
+     - global route
+     - -463.1 (core_clk), -74.1 (pt_clk), -194.6 (pt_clk_out)
+     - -151,466 (core_clk)
+     - -289.1 (core_clk, FF)
+     - 0 (R19: 7,789)
+     - not run
+     - 4,282.5 at global route (25,712 cells)

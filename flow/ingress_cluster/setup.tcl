@@ -61,8 +61,8 @@ set rail_via_gap 16.2                     ;# um between a rail's vias at most: t
 set row_min_width 8.0                     ;# tapcell removes narrower rows
 set routing_layers M2-M7
 set route_adjustment 0.25                 ;# the platform's global-route capacity cut
-# The global router keeps half of M6 over an obstruction on M5 of a macro, for vias that
-# cannot reach the partition here. It routes against the abstract with its M5 obstruction
+# The global router keeps half of M6 over a macro's M5 obstruction for vias, which never
+# reach a partition here. It routes against a copy of the abstract whose M5 obstruction is
 # left to the floorplan's own (run record R23).
 set route_view_open_layers M5
 # Slew and capacitance are repaired on placement parasitics ahead of the global route. On the
