@@ -282,7 +282,7 @@ and hold no cell.
 =========  ========================================================  ==========
 direction  parts (um)                                                total (um)
 =========  ========================================================  ==========
-width      6 x 143.208 partitions + 108.912 of channels (below)      968.328
+width      6 x 143.208 partitions + 109.08 of channels (below)       968.328
 height     6.48 south + 322.11 partitions + 6.48 north               335.07
 =========  ========================================================  ==========
 
@@ -343,8 +343,8 @@ Bus band
 The top routes over the partitions on M6 and M7 only, and the floorplan
 obstructs M1 to M5 over each of them. Every horizontal bus of the top runs on
 M6 in a band of 135 um under the partitions' north edge (y = 193.59 to
-328.59 um), and the stages and repeaters of those buses are placed at the
-band's height in their channels. The partition pin drivers take the top 8 um
+328.59 um). In the edge and pass-through channels the stages and repeaters
+of those buses are placed at the band's height. The partition pin drivers take the top 8 um
 of the band. Below the band M6 is open to the top's other nets.
 
 The M6 straps are pairs of 0.288 um wires 0.096 um apart. They stand every
