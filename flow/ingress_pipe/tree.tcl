@@ -29,11 +29,43 @@ foreach inst [$block getInsts] {
 # sides of a macro, so that no leaf net crosses a macro row: the clock layers have no
 # horizontal track over a macro, and a leaf of capture flops in two channels overflowed
 # the global route there (run record R16). Buffers keep off the macros.
+# A gate with few registers, all within 15 um once split, drives them itself. The builder
+# gave each such net about three buffers of its own, which with the 2,032 gate copies of the
+# split took utilization from 49.9 to 53.2% (run record R18).
+set direct_sinks 8
+set tree_nets [list [$clock_net getName]]
+set direct_gates {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated [[$gate findITerm GCLK] getNet]
+  if {[$gated getITermCount] - 1 > $direct_sinks} {
+    lappend tree_nets [$gated getName]
+  } else {
+    lappend direct_gates $gate
+  }
+}
 clock_tree_synthesis -root_buf [kit_cell BUFx12] \
   -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] [kit_cell BUFx12]] \
   -sink_clustering_enable -sink_clustering_max_diameter 15 -obstruction_aware \
-  -balance_levels -dont_use_dummy_load
+  -balance_levels -dont_use_dummy_load -clk_nets $tree_nets
 set_propagated_clock [all_clocks]
+
+# Gates that drive their registers are sized to them: an ICGx1 on four registers within
+# 14 um gave 67 ps of slew at TT
+foreach gate $direct_gates {
+  set sinks [expr {[[[$gate findITerm GCLK] getNet] getITermCount] - 1}]
+  set size [expr {$sinks <= 2 ? "ICGx1" : $sinks <= 5 ? "ICGx2" : "ICGx3"}]
+  regsub {^ICGx[0-9p]+(DC)?} [[$gate getMaster] getName] $size name
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no clock gate $name for [$gate getName]"
+  }
+  $gate swapMaster $master
+}
+puts "Clock gates: [llength $direct_gates] drive their registers, [expr {[llength $tree_nets] - 1}] have trees"
+detailed_placement
 estimate_parasitics -placement
 
 # SRAM TAPS
