@@ -33,6 +33,8 @@ foreach inst [$block getInsts] {
 # gave each such net about three buffers of its own, which with the 2,032 gate copies of the
 # split took utilization from 49.9 to 53.2% (run record R18).
 set direct_sinks 8
+# The builder reads -clk_nets as names split at spaces, with the brackets escaped as in the
+# database
 set tree_nets [list [$clock_net getName]]
 set direct_gates {}
 foreach gate [$block getInsts] {
@@ -49,7 +51,7 @@ foreach gate [$block getInsts] {
 clock_tree_synthesis -root_buf [kit_cell BUFx12] \
   -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] [kit_cell BUFx12]] \
   -sink_clustering_enable -sink_clustering_max_diameter 15 -obstruction_aware \
-  -balance_levels -dont_use_dummy_load -clk_nets $tree_nets
+  -balance_levels -dont_use_dummy_load -clk_nets [join $tree_nets]
 set_propagated_clock [all_clocks]
 
 # Gates that drive their registers are sized to them: an ICGx1 on four registers within
