@@ -639,6 +639,10 @@ module ingress_cluster_tb;
           fail($sformatf("out_valid %b in cycle %0d of the core reset", out_valid, cycle - core_reset_fall));
         if (pfc_valid != '0)
           fail($sformatf("pfc_valid %b in cycle %0d of the core reset", pfc_valid, cycle - core_reset_fall));
+        for (int i = 0; i < PIPELINES; i++)
+          if ({pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16]} != '0)
+            fail($sformatf("pipeline %0d PFC fields port %0d class %b quanta %0d in cycle %0d of the core reset", i,
+                           pfc_port[2*i +: 2], pfc_class[8*i +: 8], pfc_quanta[16*i +: 16], cycle - core_reset_fall));
         if (ring_out_valid)
           fail($sformatf("ring_out_valid in cycle %0d of the core reset", cycle - core_reset_fall));
       end
@@ -2461,6 +2465,9 @@ module ingress_cluster_tb;
     int weights [PRIORITIES];
     int released;
     int first_cell;
+    logic [PIPELINES-1:0] stopped;
+    logic [PIPELINES-1:0] waiting;
+    int deadline;
     weights = '{2, 1, 1, 1, 1, 1, 1, 1};
     all_traffic(80, weights);
     out_ready_base = '1;
@@ -2505,8 +2512,27 @@ module ingress_cluster_tb;
     end
 
     // second core reset with the write port stopped
-    out_ready_base = pipeline_bit(PIPELINES / 2) - 1'b1;
-    step(2 * EPOCH + 5);
+    // Each stopped pipeline first takes one queue of port 3 past the default XOFF threshold, so that its PFC
+    // fields are all non-zero when the reset comes. The monitors then expect them at 0 once the reset has acted.
+    stopped = ~(pipeline_bit(PIPELINES / 2) - 1'b1) | pipeline_bit(0);
+    out_ready_base = ~stopped;
+    for (int i = 0; i < PIPELINES; i++)
+      if (stopped[i])
+        for (int n = 0; n < 50; n++)
+          send_cell(i, PRIORITIES - 1 - i % PRIORITIES, 3);
+    deadline = cycle + 10 * EPOCH;
+    do begin
+      step();
+      waiting = '0;
+      for (int i = 0; i < PIPELINES; i++)
+        if (stopped[i] && (pfc_held[i][25:24] == '0 || pfc_held[i][23:16] == '0 || pfc_held[i][15:0] == '0))
+          waiting[i] = 1'b1;
+    end while (waiting != '0 && cycle < deadline);
+    if (waiting != '0)
+      fail($sformatf("pipelines %b sent no XOFF with non-zero PFC fields before the core reset", waiting));
+    $display("INFO pipeline 0 PFC fields before the core reset: port %0d class %b quanta %0d", pfc_held[0][25:24],
+             pfc_held[0][23:16], pfc_held[0][15:0]);
+    step(5);
     offer_during_reset = 1'b1;
     ring_stream = 1'b1;
     core_reset_request_n = 1'b0;
