@@ -319,11 +319,16 @@ holds for six.
        does four cycles after any later core reset. The monitor compares
        the fields from the end of every core reset, not only from the
        first cycle of ``in_ready``. No change to the design.
-     - Run record R21: reset and workload pass from 30 random starts,
-       from all ones and from zeros. A copy of the RTL with the fields'
-       reset removed fails in cycle 13, the first cycle after the power-on
-       reset, and the R20 fault still fails test=reset, test=pfc and
-       test=workload.
+     - test=reset, in which pipelines 0, 3, 4 and 5 each send an XOFF
+       with non-zero port, class and quanta before the second core reset,
+       and the reset monitor, which expects the three fields at 0 in every
+       test once a core reset has acted. Run record R21: reset and
+       workload pass from zeros, from all ones and from random starts (30
+       with the first fix, 10 with the XOFF). A copy of the RTL with the
+       fields' reset removed fails test=reset from zeros in cycle 4 of the
+       second core reset, and from random starts in cycle 6 of the
+       power-on reset. With the first fix the R20 fault failed
+       test=reset, test=pfc and test=workload.
 
 Review of the one-row floorplan
 -------------------------------

@@ -142,3 +142,131 @@ No bench run has a core reset after a PFC message has been sent (test=reset
 sends none). From zeros, which the mutant check uses, a fault that loses
 the reset of the message fields therefore passes every run, and only a
 random start shows it, as above.
+
+PFC fields across a core reset
+------------------------------
+
+The gap named above is now closed in test=reset. Before its second core
+reset the test stops the write port of pipelines 0, 3, 4 and 5 (it stopped
+3 to 5 before) and sends each of them 50 cells for one queue of port 3,
+beyond the default XOFF threshold of 48:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pipeline
+     - queue
+     - fields of its XOFF
+   * - 0
+     - 31 (priority 7)
+     - port 3, class ``10000000``, quanta 65535
+   * - 3
+     - 19 (priority 4)
+     - port 3, class ``00010000``, quanta 65535
+   * - 4
+     - 15 (priority 3)
+     - port 3, class ``00001000``, quanta 65535
+   * - 5
+     - 11 (priority 2)
+     - port 3, class ``00000100``, quanta 65535
+
+The test waits until the latest message of each of the four pipelines has
+port, class and quanta all non-zero, and fails if that takes more than 200
+cycles. The reset follows five cycles later. Pipeline 0 is among them
+because the partition's design file names it as the bench's instance of
+``ingress_pipe``.
+
+The reset monitor now also checks that ``pfc_port``, ``pfc_class`` and
+``pfc_quanta`` are 0 in every cycle of a core reset from the cycle in which
+it has acted (cycle 6 of the power-on reset, cycle 4 of any other), as it
+already did for ``pfc_valid``. This holds for the
+power-on reset of every test as well. After the reset ends, the PFC monitor
+compares the fields with the cleared record, as before. Nothing in the RTL
+changed.
+
+Fault copy
+~~~~~~~~~~
+
+We built the bench on a copy of ``pipe_queue_manager`` with the reset of
+the three field registers removed (``pfc_valid`` still reset), outside the
+repository:
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - bench of aa8b4e9
+     - bench of 5dcab09
+   * - zeros, test=reset
+     - passes (0 PFC messages)
+     - fails in cycle 800, cycle 4 of the second core reset
+   * - random, seeds 1 to 3, test=reset
+     - fails in cycle 13, the first after the power-on reset
+     - fails in cycle 6 of the power-on reset
+
+::
+
+   INFO pipeline 0 PFC fields before the core reset: port 3 class 10000000 quanta 65535
+   BENCH ERROR cycle 800: pipeline 0 PFC fields port 3 class 10000000 quanta 65535 in cycle 4 of the core reset
+   BENCH ERROR cycle 800: pipeline 3 PFC fields port 3 class 00010000 quanta 65535 in cycle 4 of the core reset
+   BENCH ERROR cycle 801: pipeline 0 PFC fields changed to port 3 class 10000000 quanta 65535 between messages
+
+With the RTL as committed, the new bench passes test=reset and
+test=workload from zeros, from random starts (seeds 1 to 10) and from all
+ones.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+The sign-off runs on 5dcab09, ``signoff run signoff/ingress_pipe.toml
+--only lock,design,bench,coverage,mutants -j 3`` (build/signoff/c_pipe) and
+the same for ``ingress_cluster`` (build/signoff/c_cluster):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ingress_pipe
+     - ingress_cluster
+   * - verdict
+     - ``SIGNOFF PARTIAL``: design, bench, coverage, mutants passed, lock not applicable
+     - ``SIGNOFF PARTIAL``: design, bench, coverage, mutants passed, lock not applicable
+   * - bench runs passed
+     - 10 of 10
+     - 10 of 10
+   * - ``FIGURE write_gbps``, ``grant_loop_cycles``, ``slot_loss_pct``
+     - 2688.0, 18, 8.0
+     - 2688.0, 18, 8.0
+   * - coverage
+     - 99.72% of lines (700 of 702), 97.70% of branches (212 of 217)
+     - 99.07% of lines (1,063 of 1,073), 97.03% of branches (294 of 303)
+   * - mutants
+     - 30 of 30, and 19 of 20 in control logic (survivor 108)
+     - 28 of 30 (survivors 10 and 23), and 20 of 20 in control logic
+
+The figures are those of the first fix, survivors included. Neither
+mutant draw holds a lost reset of the PFC fields, so the fault copy above
+is the check of this change. The run time of test=reset did not
+change beyond the spread between runs on the shared machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test=reset
+     - before (aa8b4e9)
+     - after (5dcab09)
+   * - cycles
+     - 1,908
+     - 1,900
+   * - PFC messages
+     - 0
+     - 4
+   * - wall time in the bench check
+     - 0.46 s (build/signoff/before_cluster)
+     - 0.39 s (c_pipe), 0.47 s (c_cluster)
+
+Pipelines 1 and 2 keep their write port through the second core reset and
+send no message before it. A lost reset of their fields is therefore found
+only from a random start, by the reset monitor in the power-on reset, and
+not from zeros. The top's mutant check places its mutants in any of the six
+instances, so such a mutant in pipeline 1 or 2 would survive.
