@@ -213,7 +213,12 @@ repository:
 
 With the RTL as committed, the new bench passes test=reset and
 test=workload from zeros, from random starts (seeds 1 to 10) and from all
-ones.
+ones. A copy of the new bench that sends the 50 cells to port 0 fails its
+wait, so the test can't lose its non-zero fields unnoticed:
+
+::
+
+   BENCH ERROR cycle 920: pipelines 111001 sent no XOFF with non-zero PFC fields before the core reset
 
 Sign-off figures
 ~~~~~~~~~~~~~~~~
