@@ -196,7 +196,7 @@ repository:
 
    * - start
      - bench of aa8b4e9
-     - bench of 5dcab09
+     - bench of 081041f
    * - zeros, test=reset
      - passes (0 PFC messages)
      - fails in cycle 800, cycle 4 of the second core reset
@@ -223,7 +223,7 @@ wait, so the test can't lose its non-zero fields unnoticed:
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-The sign-off runs on 5dcab09, ``signoff run signoff/ingress_pipe.toml
+The sign-off runs on 081041f, ``signoff run signoff/ingress_pipe.toml
 --only lock,design,bench,coverage,mutants -j 3`` (build/signoff/c_pipe) and
 the same for ``ingress_cluster`` (build/signoff/c_cluster):
 
@@ -259,7 +259,7 @@ change beyond the spread between runs on the shared machine:
 
    * - test=reset
      - before (aa8b4e9)
-     - after (5dcab09)
+     - after (081041f)
    * - cycles
      - 1,908
      - 1,900
