@@ -132,19 +132,15 @@ if {[info exists route_view_open_layers]} {
 }
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-# The global route's parasitics are written out and read back over placement estimates, as in
-# the ECO, so that a net that a repair changes is estimated from its placement and the
-# incremental router routes the changed nets once, at the end. With estimates taken from the
-# router after each move, repair_design ran for over 40 minutes without finishing its first
-# pass (run records R07 and R16). Slew and capacitance first, then setup on the tree's
-# arrivals (flow/lib/repair.tcl). Hold waits for the ECO on the routed database.
+# Slew and capacitance first, then setup on the tree's arrivals (flow/lib/repair.tcl), with
+# every changed net routed again by the incremental router, so that the repair sees its
+# detours. With the global route's parasitics read back over placement estimates, each net
+# that a repair touched fell back to its placement estimate: the repair read -101.7 ps
+# where the route then gave -769.2 ps (run record R18). With 1,400 units of overflow this
+# repair had not finished in 40 minutes (run records R07 and R16). Hold waits for the ECO.
 if {![info exists grt_repair_design] || $grt_repair_design} {
   source $::env(FLOW_ROOT)/flow/lib/repair.tcl
-  estimate_parasitics -global_routing -spef_file $out/5_1_grt_estimate.spef
-  estimate_parasitics -placement
-  foreach corner $kit_corners {
-    read_spef -corner $corner $out/5_1_grt_estimate_$corner.spef
-  }
+  estimate_parasitics -global_routing
   report_worst_slack -max -digits 1
   global_route -start_incremental
   set held {}
@@ -166,9 +162,6 @@ if {![info exists grt_repair_design] || $grt_repair_design} {
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt -allow_congestion
-  foreach corner $kit_corners {
-    file delete $out/5_1_grt_estimate_$corner.spef
-  }
 }
 
 save_stage 5_1_grt
