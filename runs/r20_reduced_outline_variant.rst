@@ -114,6 +114,16 @@ and the same will happen at the top, whose ring and pass-through pins stay
 up to 301.6 um, above 90% of the reduced edge (289.4 um). The check was not
 changed here.
 
+After this run the check was changed in two ways. A data bit's column now
+reaches from its die edge to the line between the two columns, so the pins
+over the side strip beside a slice's outer bank belong to it. In the reduced
+outline ``core_clk`` is held at the base's mid-height (the reduced setup's
+``west_pin_middle`` and ``base_pin_middle``), and the 90% rule applies to the
+base only. With those rules every check passes on the reduced partition's
+placed database (``3_place.odb``, 49.7% of the core), and each of the eight
+partition fault cases of ``tests/cases/floorplan_faults.tcl`` still fails the
+base's check.
+
 Scan order
 ----------
 
