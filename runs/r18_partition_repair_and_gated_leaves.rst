@@ -175,3 +175,16 @@ Not run or unchecked
 - A tree without buffers under the small gate copies (their registers lie
   within 15 um, so the gate could drive them), which would give back most
   of the area, was not tried.
+
+Floorplan check
+---------------
+
+``make ci`` stopped in the floorplan check, which read a setting
+(``slice_bits``) that the partition's setup did not give, and once given, it
+placed 372 data pins off their slices' columns: the column was taken as the
+span of the slice's two macros, while the floorplan spreads a column's pins
+from the die edge to the centre line. A column now reaches from its die edge
+to the line between the two columns. On the legalized copy of CI's placed
+partition every rule passes, and each of the eight cases that
+``tests/cases/floorplan_faults.tcl`` writes from it fails its rule
+(``r18_floorplan_check_cases.txt``).
