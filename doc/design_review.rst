@@ -356,8 +356,11 @@ found four faults, RV1 to RV4, now fixed in the plan.
      - Partition 143.208 x 322.11 um, top about 970 x 334 um. The reduced
        partition is about 143 x 309 um.
      - Utilization at global route, run record R16: 49.9% of the core
-       (9,913 um2 of cells, 63,011 cells). Not yet measured after routing
-       or on the reduced outline, which has not been built.
+       (9,913 um2 of cells, 63,011 cells). After the tree in run record
+       R18, with the gated branches split to 15 um: 53.2% with a tree
+       under every gate, 50.7% with the small gates driving their
+       registers. The reduced partition: 52.1% after its tree (run record
+       R20). Not yet measured after routing.
    * - RV2
      - The ring's west stage on a clock tap near its pin is clocked about
        415 ps ahead of the top's registers at SS, against the port-register
@@ -369,9 +372,10 @@ found four faults, RV1 to RV4, now fixed in the plan.
        of the first stage, and the top's insertion delay becomes a budget.
        Both pass-through stages take ``pt_clk`` at one depth from one point
        between them.
-     - Open. The top's clock structure for it is not built; the ``clocks``
-       check and hold of ``ring_in_*`` and ``pt_in_*`` have not run on the
-       new floorplan.
+     - Open. The top's clock structure for it is not built. At the top's
+       global route on the new floorplan (run record R23) hold at FF
+       misses by 289.1 ps on the west inputs; the ``clocks`` check has not
+       run.
    * - RV3
      - A 50 um middle band has about 5,750 um2 of rows beside the link pair,
        and the per-queue tables hold 5,248 flops, about 4,800 um2 after
@@ -383,7 +387,10 @@ found four faults, RV1 to RV4, now fixed in the plan.
      - Global route of run record R16. With the link pair at the band's
        centre, 402 units of overflow lay in the middle band (181 of them
        over the link macros); with it in line with slices 1 and 3, 137 of
-       the 182 units that the report places remain there (267 in all). Open until the overflow is zero.
+       the 182 units that the report places remain there (267 in all).
+       Run record R18: 394 units after 10 congestion iterations (117 of
+       the 175 placed in the middle band and over the link pair), 21 after
+       50. Open until the overflow is zero.
    * - RV4
      - A 6 um north margin has 386 horizontal tracks against 510 ``arb_``
        and ``cfg_`` wires of pipelines 0 to 2, and a plain margin takes no
@@ -394,5 +401,9 @@ found four faults, RV1 to RV4, now fixed in the plan.
      - Every horizontal bus of the top on M6 over the partitions, with
        repeaters in the channels, in a band that the top's M6 straps leave
        or thin out over. IR drop checked on the grid as built.
-     - Open. The top's global route per layer and the IR drop of both
-       levels have not run on the new floorplan.
+     - Global route of run records R19 and R23. The router kept half of M6
+       over the partitions for vias to their M5 obstruction (7,789 units of
+       overflow, 6,995 on M6); given a view without it, the top routes with
+       no overflow, and the buses take 56% of the band's M6 tracks at the
+       worst cut. Open: the IR drop of both levels has not run on the new
+       grids.
