@@ -220,32 +220,97 @@ Top
 Units
 ~~~~~
 
+The top's own logic stands in the channels between the partitions (section
+Floorplan). During global placement a region holds each unit, with the
+gates around its registers, in its channel, and the regions are removed
+after it.
+
+============================================  ====================  ===========================
+unit                                          channel               height (um)
+============================================  ====================  ===========================
+ring west stage (``u_ring_west``)             ring west             193.59 to 320.59
+first pass-through stage (``pt_middle``)      pass-through first    193.59 to 320.59
+ring middle stage and decode (``u_ring``)     centre                6.48 to 328.59
+arbiter and epoch counter (``u_arbiter``)     centre                6.48 to 328.59
+reset synchronizers, partition reset root     centre                6.48 to 328.59
+second pass-through stage (``pt_out_data``)   pass-through second   193.59 to 320.59
+ring east stage (``u_ring_east``)             ring east             193.59 to 320.59
+partition pin drivers                         see below             320.59 to 328.59
+partition reset drivers                       see below             8 um around the rst_n pins
+bus repeaters                                 every channel with    as the channel's unit
+                                              cells
+============================================  ====================  ===========================
+
+The stages and the repeaters of the edge and pass-through channels stand in
+the bus band, where their buses run, and leave its top 8 um to the pin
+drivers.
+
 - The arbiter holds the demand input registers, the aging pass, the eight
   strict passes, the water fill, the slot schedule and the grant output
-  register, with ``AGE_LIMIT``, the age counters (6 x 8 x 6 bits) and the
-  rotating pointers. It sits in the centre of the strip. The algorithm is
-  given in Interface, section Arbitration.
-- The ring has three stage groups, next to the west pins, in the middle of
-  the strip and next to the east pins. The decode and the ``cfg_`` master are
-  at the middle group. Every word leaves after ``RING_LATENCY`` cycles.
-- The pass-through has two stages of 576 flops on ``pt_clk``. The first sits
-  100 um in from the west end and the second at the east pins, with the bus
-  carried between them through the strip (run record R05). It never meets
-  core logic.
-- Reset logic has a two-flop synchronizer per domain. Each partition gets
+  register, with the age counters (6 x 8 x 6 bits) and the rotating
+  pointers. Its farthest partition pins are about 400 um away (section Port
+  budgets). The algorithm is given in Interface, section Arbitration. The
+  epoch counter beside it drives ``arb_epoch`` to every partition.
+- The ring has three stages. The west and east stages stand in the edge
+  channels beside their pins, and the middle stage, with the decode, the
+  ``cfg_`` master and the ``cluster_id`` strap register, in the centre.
+  Every word leaves after ``RING_LATENCY`` cycles.
+- The pass-through has two stages of 576 flops on ``pt_clk``, in the
+  channels a third of the way in from each end (between pipelines 1 and 2,
+  and between 3 and 4), one partition away from the centre channel. The
+  bus runs from the west pins to the first stage, through the centre to the
+  second and on to the east pins, all on M6 in the band. Only the first
+  stage has a reset, and the second is cleared one cycle later by copying
+  it. The pass-through never meets core logic.
+- Each domain has a two-flop reset synchronizer. The partitions get
   ``rst_n`` from a top flop, because ASAP7 scan flops have no asynchronous
-  reset.
-- The epoch counter drives ``arb_epoch`` to every partition.
-- Port buffers and repeaters make up much of the top's placed cells. Each
-  pipeline has 573 south and 546 north port bits, so the six need 6,714 port
-  buffers. The 3 x (573 + 546) = 3,357 bits that cross a partition get one
-  repeater each in the strip.
+  reset. It is taken at the core synchronizer's own output, ahead of the
+  buffers that synthesis put in for the top's loads, through one root
+  buffer, and each partition has its own BUFx12 driver in the channel west
+  of its ``rst_n`` pin. Pipelines 1 and 5 are driven from the channel east
+  of them, since the one west of them is plain. The gates that clear the
+  ring's west stage take the reset from pipeline 0's driver in their own
+  channel instead of from the centre, about 450 um away.
+- Each partition's 90 ``cfg_`` and ``arb_`` inputs (``cfg_valid``,
+  ``cfg_write``, 7 address bits, 32 write data bits, ``arb_epoch`` and 48
+  grant bits) have a BUFx12 driver of their own in the nearest channel with
+  cells on the way to the centre. Pipelines 0 and 1 are driven from the
+  first pass-through channel, 2 and 3 from the centre and 4 and 5 from the
+  second pass-through channel, 180 drivers in each (run record R19).
+- Every net from a unit, a partition or a west or east port to units in
+  other channels gets one BUFx12 repeater in each channel with cells on the
+  way, so that no wire runs over more than two partitions and a plain
+  channel. A partition output drives its own wire to its first repeater, up
+  to 240 um from its pins at the north centre. Run record R19 placed 3,167
+  repeaters on 2,448 nets.
+- The south and north ports have no cell at the top. Each lies straight
+  under or over the partition pin that it feeds, and the partition's own
+  port buffer drives the wire (section Port budgets).
+
+The nets of the pin drivers, the reset drivers and the partition outputs up
+to their first repeater are dont-touch. A repeater or hold buffer on them
+would stand over a partition, where no row lies within the legalizer's
+reach (DPL-0036), so hold on these paths is padded ahead of the driver, in
+the channel.
 
 The top's own logic came to about 8,800 cells at synthesis (run record R01),
 with 3,453 flops of which 1,152 are the pass-through, against the 3,000 cells
-planned. With port buffers and repeaters a placement gave about 28,900 cells,
-but on the superseded 270 x 140 um partitions. That figure is an estimate,
-and the top's placement record replaces it.
+planned. With port buffers and repeaters, a placement on the first
+floorplan gave about 28,900 cells. On one row the south and north ports
+take no cell at the top, and at global route the top holds fewer.
+
+============================  =======  ============================
+top cells, global route       count    basis
+============================  =======  ============================
+from the synthesized netlist  11,941   run record R19
+hold cells                    3,973    run record R19
+all cells                     25,712   run records R19 and R23
+cell area (um2)               4,282.5  run records R19 and R23
+============================  =======  ============================
+
+The rest are the repeaters and drivers above, taps, clock buffers and the
+buffers of the repair ahead of the route. The hold cells rest on the
+partition's global-placement views (run record R19).
 
 Epoch timeline
 ~~~~~~~~~~~~~~
@@ -395,33 +460,131 @@ south and north edges passes over a partition.
 Clocking
 --------
 
-``core_clk`` enters on the west edge at the strip's height and runs along the
-strip's centre line to the root of a balanced H-tree. The tree reaches the
-six partition clock pins, each at mid-height of the partition's west edge
-(63.05 um up). The pins sit at x = 10, 362.08 and 714.16 um, so the root is at
-their centroid (x = 362.08 um, y = 169.43 um), 170 um west of the arbiter.
-Both rows are 97.74 um from the strip's centre line. Three columns do not
-split evenly, so the centre column's branch is laid with 352.08 um of extra
-wire in the strip, and every leaf is 352.08 + 97.74 = 449.8 um of wire from
-the root. The vertical branches run in the channels west of each column.
+``core_clk`` enters the west edge on M6 at the partitions' mid-height
+(167.5 um). The top's tree stage builds two kinds of tree on it: one by
+script to the six partition clock pins, and the tree builder's balanced
+trees for the top's own registers, delayed to match the partitions'
+registers. ``pt_clk`` enters 2 um above it and has only the builder's tree,
+for the pass-through stages and its synchronizer.
 
-The trunk and every branch are repeated by BUFx12 at most 90 um apart, so
-each branch has the same four stages of 88 um. The clock pins of a column's
-two partitions share one driver in the strip in front of the column's west
-edge. What placement leaves unequal between the columns is trimmed by
-buffers ahead of the earlier drivers.
+Partition tree
+~~~~~~~~~~~~~~
 
-Each partition builds its own tree from its clock pin. The top's flops and
-the branch to ``core_clk_out`` hang on the same H-tree at matching depth,
-balanced to the partitions' insertion delay as read from their timing views
-(an estimate until the routed views exist). ``core_clk_out`` is taken at the
-depth of the east ring stage, so ``ring_out_*`` travel with it.
+Each partition has its clock pin at mid-height of its west edge. A trunk
+runs from the west pin to a root at pipeline 3's clock pin, on the east side
+of the centre channel, and from there one branch goes to each partition.
+Every branch has the length of the longest one, that of pipeline 0, and the
+same number of BUFx12, at most 90 um apart, so that the branches match at
+every corner. A shorter branch runs on past its partition and back, and
+pipeline 3's branch, whose pin is at the root, runs east and back. Each
+branch's last buffer drives one partition's clock pin.
 
-At every corner the port registers must stay within 5% of the period of the
-mean clock arrival, 47.6 ps either side. A trunk along the strip fails this.
-Its taps for columns 0 and 2 would be 704 um apart, about 140 ps at the slow
-corner at the rate given under DR6 in the Design review, and the port
-registers would spread about 70 ps either side of the mean.
+===================================  ===========  ======
+part                                 length (um)  BUFx12
+===================================  ===========  ======
+trunk, west pin to root              about 502    6
+branch, root to each partition pin   about 487    6
+===================================  ===========  ======
+
+Trunk and branches run at the partitions' mid-height, and every buffer is
+placed at the nearest channel row, since no row lies over a partition or
+in a plain channel. The last buffers of pipelines 1 and 5 therefore stand
+about 143 um from their pins, because the channel west of each is plain
+(run record R19). What placement leaves unequal is trimmed, in two
+rounds, by chains of BUFx4 (about 22 ps each) ahead of the earlier
+branches' last buffers.
+
+A trunk along the row with a tap at each partition would not do. The taps
+of pipelines 0 and 5 would be about 795 um apart, about 160 ps at the slow
+corner at the rate given under DR6 in the Design review, far outside the
+port registers' window (below).
+
+Top registers and forwarded clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the trees are built, each clock gate with more than 32 registers is
+copied (below). The builder then balances each clock's registers (root
+BUFx12, buffers BUFx4 to BUFx12, sinks clustered by location), and every
+cell it puts over a partition or in a plain channel is moved to the nearest
+row. The partitions' registers see their pin's arrival plus the partition's
+own tree, which the partition's timing views record. The top's register
+tree is delayed at its roots by chains of BUFx4 to that sum, and the stage
+stops if more than 30 of them would be needed (run record R19).
+
+``core_clk_out`` and ``pt_clk_out`` each leave from the tree net whose
+arrival, with the 20 ps of their own buffer, matches the mean arrival at
+their domain's registers. That is the mean of all the domain's registers,
+not the point that clocks the east ring stage or the second pass-through
+stage.
+
+All figures below are at global route unless noted, and rest on the
+partition's global-placement views, which carry no clock latency. The
+top's tree was therefore balanced against the partition clock pins alone.
+
+========================================  ==================  ==================  ==================
+clock arrival (ps)                        R19, tree stage     R19                 R23
+                                          (placement)
+========================================  ==================  ==================  ==================
+partition clock pins, SS                  923.8 to 956.2      1,067.2 to 1,248.1  848.7 to 881.5
+partition clock pins, FF                  not recorded        747.1 to 967.2      555.1 to 632.4
+top registers, mean at SS                 1,153.2             929.7               not recorded
+``core_clk_out`` at SS (target)           1,246.4 (1,133.2)   not recorded        not recorded
+``pt_clk_out`` at SS (target)             1,057.2 (926.7)     not recorded        not recorded
+========================================  ==================  ==================  ==================
+
+The spread of 181 ps in R19 came from branches that followed the
+overflowing route's detours. With the route fixed in R23 the pins are again
+within 32.8 ps at SS. Setup at SS against the forwarded clocks misses by
+47.3 ps on ``core_clk_out`` and by 194.6 ps on ``pt_clk_out`` in R23.
+
+Design review RV2
+~~~~~~~~~~~~~~~~~
+
+Every port register must stay within 5% of the period of its domain's mean
+clock arrival at every corner, 47.6 ps either side on ``core_clk`` and
+45.5 ps on ``pt_clk``. The tree stage builds part of the fix of design
+review RV2.
+
+================================================  ====================================================
+RV2 fix                                           in the flow
+================================================  ====================================================
+port registers on balanced clocks                 Built. The ring's west and east stages and both
+                                                  pass-through stages are sinks of the builder's
+                                                  balanced trees, with no tap beside their pins.
+port registers within the window                  Not measured. The ``clocks`` check has not run on
+                                                  this top.
+west-input hold closed by delay on the data       Not built as a step of its own. The tree stage's
+ahead of the first stage (about 330 ps at FF on   hold repair pads these inputs with every other
+the ring's 65 bits)                               hold path, and stopped at its margin with 3,973
+                                                  cells and ``ring_in_data[56]`` at -409.7 ps at FF
+                                                  (run record R19).
+top's insertion delay a budget of the             Not set. No figure is given.
+specification
+both pass-through stages on ``pt_clk`` at one     Not built. The builder balances the two stages as
+depth from one point between them                 it balances any other sinks.
+================================================  ====================================================
+
+At the global route of R23, where hold is not repaired, hold at FF on
+``core_clk`` misses by up to 289.1 ps on the west inputs, and 3,391
+endpoints fail.
+
+Clock routing
+~~~~~~~~~~~~~
+
+The H-tree's routing rule of the first floorplan, double width and spacing
+on M6 and M7, is not applied. The top's global route stage removes the
+builder's double spacing from every clock net (``clock_spacing_rule 0``),
+and the top names no clock layers, so clock nets route on M2 to M7 at plain
+width and spacing like any signal. On the one-row floorplan the router
+dropped the double spacing one clock net at a time when the route
+overflowed, with ten more iterations of about three minutes after each
+(GRT-0273). Ahead of the route, clock wires are estimated with M5's
+parasitics (19 ohm/um) rather than the platform's average.
+
+Partition clocks
+~~~~~~~~~~~~~~~~
+
+Each partition builds its own tree from its clock pin.
 
 Synthesis gives each enable one clock gate, and the largest gates hold up to
 577 registers. The tree under such a gate is four levels deep, so the gate
@@ -435,15 +598,15 @@ their inputs, which covers the macros' 50 ps hold time without hold buffers
 their slack, the read paths gain them, and the pointer chase runs from macro
 to macro and is not affected.
 
-``pt_clk`` has a small tree of its own for the two pass-through stages and
-``pt_clk_out``, which is taken at the depth of the second stage.
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
 
 West inputs and east outputs are timed at the pins. The neighbour sends with
 our clock at our pin, and the east outputs go with the forwarded clocks.
 South and north ports are timed from the mean clock arrival at the
-registers. The first ring and pass-through stages see the insertion delay as
-hold against the pin, so their inputs may need hold padding at the fast
-corner. The count is in the run record.
+registers. The first ring and pass-through stages see the whole insertion
+delay as hold against the pin, so their inputs need hold delay at the fast
+corner (table above).
 
 Scan
 ----
@@ -484,18 +647,51 @@ clock domains, and no chain ends on the first stage of a synchronizer.
 Power grid
 ----------
 
-=========  ============================================  ====  =====================
-level      grid                                          pins  static drop per rail
-=========  ============================================  ====  =====================
-partition  M1 and M2 rails, M4 and M5 straps             M5    1.5%
-top        M6 and M7 straps, rails in strip and margins  M7    1.5%
-=========  ============================================  ====  =====================
+=========  ==============================================  ====  =====================
+level      grid                                            pins  static drop per rail
+=========  ==============================================  ====  =====================
+partition  M1 and M2 rails, M4 and M5 straps               M5    1.5%
+top        M1 and M2 rails and M5 straps in the channels,  M7    1.5%
+           M6 and M7 straps over the whole die
+=========  ==============================================  ====  =====================
 
 The drops of the two levels add, so the specification's 3% per rail is
 shared out as 1.5% in the partition and 1.5% at the top. At 0.7 V each share
 is 10.5 mV. In the partition the M5 straps cross the macro row and join the
-macros' M4 supply pins. The top's M6 straps cross the partitions' M5 pins,
-and its M7 straps share their layer with the crossing buses.
+macros' M4 supply pins.
+
+The top's grid is built at its floorplan stage. Every strap is a VDD and
+VSS pair.
+
+=====  ==========  ==========  ============  ==========  ================================
+layer  direction   width (um)  spacing (um)  pitch (um)  where
+=====  ==========  ==========  ============  ==========  ================================
+M1     rails       0.018                     0.54        rows, in the channels
+M2     rails       0.018                     0.54        rows, in the channels
+M5     vertical    0.12        0.072         5.4         channels
+M6     horizontal  0.288       0.096         5.4         below the bus band, 36 pairs
+M6     horizontal  0.288       0.096         27          in the bus band, 5 pairs
+M7     vertical    0.544       0.128         10.8        whole die, with the supply pins
+=====  ==========  ==========  ============  ==========  ================================
+
+- The M6 straps thin out over the bus band to a fifth of their density, so
+  that the buses keep their tracks (section Bus band). The margins and
+  plain channels have no rows and so no rails.
+- The partitions' M5 supply pins join the M6 straps that cross them, and
+  the M6 straps join M7 over the partitions as well. The M6 to M7 vias are
+  the kit's wide power vias, set at cut pitches of 0.34 and 0.08 um so that
+  the deck's V6 width and spacing hold (run record R11).
+- The grid keeps 0.9 um clear of each partition, less than the cells'
+  keep-out of 1.0 um. At 1.0 um the M5 straps stopped 0.096 um short of the
+  rail next to each partition, which then had vias only at its far end (run
+  record R14). At 0.9 um the straps reach those rails.
+- The floorplan stage checks that every rail has vias at most 16.2 um
+  apart, three M5 strap pitches. Run record R19 gives 5,970 rails on M2
+  that pass.
+
+No IR drop figure exists for this grid. The static drop of the grid as
+built, with the thinned straps over the band, has not run (run record R19,
+design review RV4).
 
 Each 256x128 macro counts 6 mW and each 256x64 macro 3 mW, so the macros of a
 partition draw 8 x 6 + 2 x 3 = 54 mW, or 77 mA at 0.7 V. The flops' clock
@@ -507,10 +703,32 @@ the logic's power, we plan the grid for as much again as the macros, about
 Layers and threshold voltage
 ----------------------------
 
-- Partitions route signals and supplies on M1 to M5.
-- The top routes on M1 to M7 in the strip, margins and channels, and on M6
-  and M7 only over the partitions.
-- The H-tree uses M6 and M7 at double width and spacing.
+=========  ===============  ==============  ==============================================
+level      signals          clocks          pins
+=========  ===============  ==============  ==============================================
+partition  M2 to M5         M4 and M5       M5 on the south and north edges, M4 on the
+                                            west edge
+top        M2 to M7         M2 to M7        south and north on the partition pin's layer
+                                            (M5), west and east on M6 (clocks, ring,
+                                            pass-through) and M4 (resets, strap, scan)
+=========  ===============  ==============  ==============================================
+
+- M1 holds cell pins and rails only, at both levels. The partition's clock
+  layers come from run record R07.
+- The partition's abstract obstructs M1 to M5 over the whole partition and
+  has no shape on M6 or M7. The top's floorplan obstructs M1 to M5 over
+  each partition too, so the top crosses the partitions on M6 and M7 only.
+  Its horizontal buses run on M6 in the bus band, and M7 carries the
+  vertical routes and the straps (section Bus band).
+- The top's global route stage routes against a copy of the abstract
+  without its M5 obstruction and puts the abstract back before the
+  database is saved (section Bus band, run record R23). The congestion
+  estimate after placement and the ECO's incremental global route still use
+  the abstract, and so see only half of M6 over the partitions (run record
+  R23).
+- Ahead of the route, the top's signal wires are estimated with M6's
+  parasitics (12 ohm/um), the layer of its long buses, and its clock wires
+  with M5's (section Clocking).
 - SLVT cells are at most 28% of the cells at each level, measured on the
   final netlist by our own script. LVT is free.
 
