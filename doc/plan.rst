@@ -325,7 +325,7 @@ cycle     level      step
 ========  =========  ===========================================================
 0         partition  ``arb_demand`` registered
 1         top        demand input register, one wire cycle from the farthest
-                     partition (about 513 um)
+                     partition (about 400 um)
 2         top        aging pass, forced cells taken off demand, capacity and
                      remaining slots
 3 to 10   top        one priority per cycle, full grant when the demand fits
@@ -636,10 +636,11 @@ next, so that no link passes over a macro.
 
 The six partitions have 48 chains. We stitch them as 16 top chains of three
 rather than 12 of four, so the scan ports stay as they were (``scan_in[15:0]``
-on ``core_clk``, ``scan_in[17:16]`` on ``pt_clk``). Top chain ``c`` passes
-chain ``c mod 8`` of the three partitions in row ``c / 8``, from west to east,
-so that 16 x 3 covers all 48 partition chains. The top flops per chain are
-the 2,301 core flops of the synthesis figure (run record R01) spread over 16.
+on ``core_clk``, ``scan_in[17:16]`` on ``pt_clk``). Top chain ``c`` runs west
+to east along the row through chain ``c mod 8`` of every other partition,
+chains 0 to 7 through the even pipelines and 8 to 15 through the odd ones,
+so that 16 x 3 covers all 48 partition chains. The top flops are cut by
+height into one part per chain, 143 or 144 flops each (run record R19).
 A lockup latch follows each partition chain, because the partition's flops
 and the top's flops are on different branches of the tree. No chain mixes
 clock domains, and no chain ends on the first stage of a synchronizer.
