@@ -106,8 +106,9 @@ clock             pin   period                       uncertainty  timing referen
   at our pin. Their hold is closed inside the block by delay on the data
   ahead of the first stage (about 330 ps at FF on the ring's 65 bits,
   planned), because the first stages are clocked after our whole insertion
-  delay. The top's insertion delay is a budget of the specification (plan,
-  section Clocks, revised).
+  delay. The top's insertion delay is to become a budget of the
+  specification (plan, section Clocking); neither that delay nor the budget
+  is built yet.
 - South and north ports are timed from the mean clock arrival at our
   registers. The hand-off SDC names the register clock pin nearest that
   mean as the reference pin of each such port.
