@@ -66,7 +66,7 @@ $(PIPE_REDUCED)/base_chains.txt: $(PIPE_REDUCED)/stamps/base_chains
 	  $(OPENROAD) flow/scan_base_order.tcl,base_chains,$(PIPE_CHECKS))
 
 $(PIPE_REDUCED)/stamps/cts: FORCE | $(PIPE_REDUCED)/3_place.odb $(PIPE_REDUCED)/base_chains.txt
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/3_place.odb $(PIPE_REDUCED)/base_chains.txt flow/cts.tcl \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/3_place.odb $(PIPE_REDUCED)/base_chains.txt flow/cts.tcl flow/lib/repair.tcl \
 	  flow/scripts/scan_order.tcl flow/scripts/scan_keep.tcl $(LIBRARY) $(PIPE_REDUCED_SETUP) $(PIPE_REDUCED_CLOCK) \
 	  flow/ingress_pipe/tree.tcl flow/ingress_pipe_reduced/tree.tcl flow/lib/gates.tcl flow/lib/taps.tcl \
 	  $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
@@ -74,7 +74,7 @@ $(PIPE_REDUCED)/4_cts.odb: $(PIPE_REDUCED)/stamps/cts
 	$(call run,ingress_pipe_reduced,$(PIPE_SDC),,$(OPENROAD) flow/cts.tcl,4_cts,$(PIPE_CHECKS))
 
 $(PIPE_REDUCED)/stamps/grt: FORCE | $(PIPE_REDUCED)/4_cts.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/4_cts.odb flow/global_route.tcl $(LIBRARY) \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/4_cts.odb flow/global_route.tcl flow/lib/repair.tcl $(LIBRARY) \
 	  $(PIPE_REDUCED_SETUP) $(PIPE_REDUCED_CLOCK) $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE_REDUCED)/5_1_grt.odb: $(PIPE_REDUCED)/stamps/grt
 	$(call run,ingress_pipe_reduced,$(PIPE_SDC),,$(OPENROAD) flow/global_route.tcl,5_1_grt,$(PIPE_CHECKS))
@@ -85,7 +85,7 @@ $(PIPE_REDUCED)/5_route.odb: $(PIPE_REDUCED)/stamps/route
 	$(call run,ingress_pipe_reduced,$(PIPE_SDC),,$(OPENROAD) flow/detail_route.tcl,5_route,$(PIPE_CHECKS))
 
 $(PIPE_REDUCED)/stamps/eco: FORCE | $(PIPE_REDUCED)/5_route.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/eco.tcl \
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/repair.tcl flow/lib/eco.tcl \
 	  flow/ingress_pipe/eco.tcl flow/ingress_pipe_reduced/eco.tcl $(LIBRARY) $(PIPE_REDUCED_SETUP) $(PIPE_REDUCED_CLOCK) \
 	  $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE_REDUCED)/5_2_eco.odb: $(PIPE_REDUCED)/stamps/eco
@@ -177,14 +177,14 @@ $(TOP_REDUCED)/base_chains.txt: $(TOP_REDUCED)/stamps/base_chains
 	  $(OPENROAD) flow/scan_base_order.tcl,base_chains,$(TOP_CHECKS))
 
 $(TOP_REDUCED)/stamps/cts: FORCE | $(TOP_REDUCED)/3_place.odb $(TOP_REDUCED)/base_chains.txt
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/3_place.odb $(TOP_REDUCED)/base_chains.txt flow/cts.tcl flow/scripts/scan_keep.tcl \
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/3_place.odb $(TOP_REDUCED)/base_chains.txt flow/cts.tcl flow/lib/repair.tcl flow/scripts/scan_keep.tcl \
 	  $(LIBRARY) $(TOP_REDUCED_SETUP) $(TOP_REDUCED_CLOCK) flow/ingress_cluster/tree.tcl flow/ingress_cluster_reduced/tree.tcl \
 	  flow/lib/gates.tcl flow/lib/taps.tcl $(PIPE_REDUCED_EARLY)/ingress_pipe.ss.latency $(TOP_REDUCED_EARLY_VIEWS)
 $(TOP_REDUCED)/4_cts.odb: $(TOP_REDUCED)/stamps/cts
 	$(call run,ingress_cluster_reduced,$(TOP_SDC),,$(REDUCED_EARLY_VIEWS) $(OPENROAD) flow/cts.tcl,4_cts,$(TOP_CHECKS))
 
 $(TOP_REDUCED)/stamps/grt: FORCE | $(TOP_REDUCED)/4_cts.odb
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/4_cts.odb flow/global_route.tcl $(LIBRARY) $(TOP_REDUCED_SETUP) \
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/4_cts.odb flow/global_route.tcl flow/lib/repair.tcl $(LIBRARY) $(TOP_REDUCED_SETUP) \
 	  $(TOP_REDUCED_CLOCK) $(TOP_REDUCED_EARLY_VIEWS)
 $(TOP_REDUCED)/5_1_grt.odb: $(TOP_REDUCED)/stamps/grt
 	$(call run,ingress_cluster_reduced,$(TOP_SDC),,$(REDUCED_EARLY_VIEWS) $(OPENROAD) flow/global_route.tcl,5_1_grt,$(TOP_CHECKS))
@@ -195,7 +195,7 @@ $(TOP_REDUCED)/5_route.odb: $(TOP_REDUCED)/stamps/route
 	$(call run,ingress_cluster_reduced,$(TOP_SDC),,$(REDUCED_EARLY_VIEWS) $(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
 
 $(TOP_REDUCED)/stamps/eco: FORCE | $(TOP_REDUCED)/5_route.odb $(PIPE_REDUCED)/abstract/ingress_pipe.lef
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/5_route.odb flow/eco.tcl flow/ingress_cluster/eco.tcl flow/ingress_cluster_reduced/eco.tcl \
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/5_route.odb flow/eco.tcl flow/lib/repair.tcl flow/ingress_cluster/eco.tcl flow/ingress_cluster_reduced/eco.tcl \
 	  $(LIBRARY) $(TOP_REDUCED_SETUP) $(TOP_REDUCED_CLOCK) $(TOP_REDUCED_VIEWS)
 $(TOP_REDUCED)/5_2_eco.odb: $(TOP_REDUCED)/stamps/eco
 	@cmp -s $(PIPE_REDUCED_EARLY)/ingress_pipe.lef $(PIPE_REDUCED)/abstract/ingress_pipe.lef || { echo "the reduced \

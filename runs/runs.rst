@@ -288,6 +288,36 @@ ps. Area is placed cell area without macros.
      - not run
      - not run
      - not built; bench ``FIGURE write_gbps`` 2688.0, coverage 99.72% and 99.07% of lines, mutants 30 of 30 and 28 of 30
+   * - R18
+     - ingress_pipe, 143.2 x 322.1 um, run A
+     - e3b0dda (R16's flow with the chains balanced)
+     - global route
+     - -588.9
+     - -704,531
+     - -143.1
+     - 394
+     - not run
+     - 9,908.6, 49.9% (62,956 cells, 5,754 hold cells)
+   * - R18
+     - ingress_pipe, 143.2 x 322.1 um, run B
+     - 04b17e6 with the scheduler change of fcf334e (repair on held arrivals, gated leaves within 15 um, 50 congestion iterations), global route of 19f306f
+     - global route, repaired on written-back parasitics
+     - -769.2
+     - -565,067
+     - -100.5
+     - 21 before the repair
+     - not run
+     - 11,503.6, 53.4% (69,140 cells, 4,558 hold cells)
+   * - R18
+     - ingress_pipe, 143.2 x 322.1 um, run C
+     - run B's placement, the tree of fbe5c3d, global route of 8b6d11e (no repair on its parasitics)
+     - global route
+     - @@C_SS_WNS@@
+     - @@C_SS_TNS@@
+     - @@C_FF@@
+     - @@C_OVF@@
+     - not run
+     - @@C_AREA@@
    * - R21
      - ingress_pipe and ingress_cluster, RTL
      - 65a37ed (the bench's power-on clear, design review R22)
