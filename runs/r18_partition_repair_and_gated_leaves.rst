@@ -1,18 +1,18 @@
 R18: timing repair from the tree on, and gated leaves within 15 um
-=================================================================
+==================================================================
 
 R16 left the one-row partition at global route with 267 units of overflow
 and setup at SS of -514.0 ps, with no setup repair after placement because
 each move took about 5 s once the tree was built. This pass found why, and
 repaired setup after the tree and on the global route's parasitics. It also
-split the gated clock branches by location. Both runs are the partition
+split the gated clock branches by location. All runs are the partition
 alone at 8 threads, judged at global route; detailed routing was not
-started.
+started, since no global route was free of overflow and near timing.
 
 - Run A is R16's flow with the balanced scan chains, from an empty build,
   on the RTL of R16 (commit e3b0dda's tree).
-- Run B adds the changes below and the scheduler change of run record R17,
-  which changes the netlist (51,569 cells at synthesis in both).
+- Run B adds the changes below and the scheduler change of run record R17.
+- Run C is run B's placement with a lighter tree under the small gates.
 
 Why setup repair was slow
 -------------------------
@@ -117,27 +117,27 @@ global-route repair of the commit after it (the router's own parasitics).
    * - global route: overflow after the first route
      - 394 (10 iterations)
      - 21 (50 iterations)
-     - @@C_OVF@@
+     - 8 (50 iterations); 60 in the rerun
    * - global route: wire length (um)
      - 977,538
      - 1,020,368
-     - @@C_WIRE@@
+     - 1,003,811; 1,030,802 in the rerun
    * - global route: setup at SS before its repair
      - -588.9 (no repair)
      - -848.4
-     - @@C_PRE@@
+     - -542.3
    * - global route: setup at SS as the stage reports it
      - -588.9 (4,403)
      - -769.2 (4,080)
-     - @@C_SS@@
+     - -785.3 (3,862), rerun without the repair
    * - global route: hold at FF
      - -143.1 (1,011)
      - -100.5 (1,058)
-     - @@C_FF@@
+     - -110.7 (728), rerun
    * - global route: cells, utilization
      - 62,956, 49.9%
      - 69,140, 53.4%
-     - @@C_CELLS@@
+     - 63,787, 50.7%, rerun
 
 Run B's repair on the global route's parasitics did not hold. repair_design
 took setup from -848.4 to -561.3 ps, and the setup repair reported -101.7 ps
@@ -162,19 +162,53 @@ The ECO stage reads extracted parasitics over placement estimates in the
 same way, so its repair has the same weakness: its figures must be read
 after its own route and extraction.
 
-@@C_TEXT@@
+Run C's repair on the router's own parasitics stopped at once: in its
+first pass repair_design raised GRT-0229 (a vertical edge with a usage of
+65,535 against a limit of 2,600, an underflow in the incremental router),
+and the stage ended without a database. The partition's setup now leaves
+the repair out (``grt_repair_design 0``): slew and capacitance are repaired
+on placement parasitics before the route, and timing waits for the ECO. Run
+C was then routed again that way from the same tree database. That route
+ended with 60 units of overflow where the first one, without the repair
+ahead of it, had 8: 22 of the 57 that the report places lie in the channels
+and side columns, 16 in the middle band, 15 over row A and 4 over the link
+pair, so the count moves with small changes of the netlist and is not yet
+robustly zero.
+
+Setup at SS goes from -62.4 ps after the tree to -785.3 ps on the global
+route's parasitics. The worst path is the one-hot queue register of the
+ingress stage into a link macro's write data, as in R16, now through a
+chain of placement buffers whose last one drives 75.2 fF:
+
+::
+
+   clock network delay (propagated)   435.0  stage_hot[13]_reg/CLK
+   place7671/Y (BUFx2)                 956.9  7 loads, 75.2 fF, slew 394.6
+   _54612_/Y (OAI22x1)                1769.9  813.0 ps for the wire and the cell
+   u_link_bank0.u_macro/wd_in[17]     slack -785.3
+
+The placement estimates miss what the route does to the long nets between
+the ingress band and the link pair and row B by several hundred ps. No
+repair in this flow yet sees it before the ECO, and the ECO's repair has the
+weakness named above. That is the next cause to work on, before a detailed
+route: a repair on routed or globally routed parasitics that keeps them for
+every net it changes.
+
+The global route's picture of run C (``r18_ingress_pipe_grt.png``) shows the
+cell density over the die, north up, with row B at the top, the link pair
+on the right of the middle band and row A below.
 
 Not run or unchecked
 --------------------
 
 - Detailed routing, the ECO, extraction and sign-off of either run.
-- Hold repair on the global route's parasitics; hold is repaired after the
-  tree and in the ECO.
+- Any repair on the global route's parasitics that holds: the two tried are
+  described above. Hold is repaired after the tree and in the ECO.
 - The port-register window (design review DR6) and the SRAM input hold
   count were not measured.
-- A tree without buffers under the small gate copies (their registers lie
-  within 15 um, so the gate could drive them), which would give back most
-  of the area, was not tried.
+- Run C's tree stage ran in a scratch copy of the repository at the same
+  commit and thread count, and its database was put in the build folder
+  with the stamps written again, in place of a second make run.
 
 Floorplan check
 ---------------

@@ -312,12 +312,12 @@ ps. Area is placed cell area without macros.
      - ingress_pipe, 143.2 x 322.1 um, run C
      - run B's placement, the tree of fbe5c3d, global route of 8b6d11e (no repair on its parasitics)
      - global route
-     - @@C_SS_WNS@@
-     - @@C_SS_TNS@@
-     - @@C_FF@@
-     - @@C_OVF@@
+     - -785.3
+     - -609,988
+     - -110.7
+     - 60 (8 in a first route before slew repair)
      - not run
-     - @@C_AREA@@
+     - 10,257.7, 50.7% (63,787 cells, 4,635 hold cells)
    * - R21
      - ingress_pipe and ingress_cluster, RTL
      - 65a37ed (the bench's power-on clear, design review R22)

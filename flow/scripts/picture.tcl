@@ -14,8 +14,8 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/StdCells/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-# A routed stage shows its signal wires instead of the density map
-if {[string index $stage 0] >= 5} {
+# A detailed-routed stage shows its signal wires instead of the density map
+if {[string index $stage 0] >= 5 && $stage ne "5_1_grt"} {
   gui::set_display_controls "Nets/Signal" visible true
   gui::set_display_controls "Nets/Clock" visible true
 } else {
