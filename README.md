@@ -24,14 +24,16 @@ What changed since the first floorplan, in run records R16 to R23:
 
 - Both levels are placed, clocked and routed globally on one row of six
   (R16, R18, R19, R23). The partition's global route came down from 1,434
-  units of overflow (R15) to 21 with 50 congestion iterations (R18, run B),
+  units of overflow (R15) to between 8 and 60 with 50 congestion
+  iterations (R18),
   and the top's from 7,789 to 0 once the router was given a view of the
   partition without its M5 obstruction (R23). Neither level has been
   detailed-routed on the new floorplan, because neither global route is yet
   free of overflow and close to timing at once.
-- Setup is now repaired after the tree and on the global route's parasitics,
-  with the tree's arrivals held as ideal latencies, which took the repair
-  from about 8 s to 0.4 s a move (R18). After the tree the partition misses
+- Setup is now repaired after the tree, with the tree's arrivals held as
+  ideal latencies, which took the repair from about 8 s to 0.4 s a move
+  (R18). Two ways of repairing on the global route's parasitics failed and
+  that repair is off (below). After the tree the partition misses
   setup at SS by 53.7 ps at 380 endpoints, against 193.9 ps at 3,691. At
   global route it still misses by 785.3 ps (R18, run C), because the
   long nets between the ingress band, the link pair and row B are routed
@@ -101,7 +103,9 @@ Closed:
   and the base and reduced partition floorplans compare clean (R20).
 - Flow stages through clock tree, global and detailed routing, a scripted
   ECO, extraction, GDS and hand-off views, for the base and the reduced
-  outline.
+  outline. On the one-row floorplan they have run through global route
+  only (the reduced outline through its tree), and `make handoff` only on
+  R12's databases of the first floorplan.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
