@@ -194,6 +194,45 @@ weakness named above. That is the next cause to work on, before a detailed
 route: a repair on routed or globally routed parasitics that keeps them for
 every net it changes.
 
+A trial on the rerun's database (a session of its own, not a flow stage)
+repaired in rounds: the global route's parasitics written back over
+placement estimates, setup repair, and the incremental router on the
+changed nets, three times. The repair ended each round at -248.0, -180.9
+and -256.5 ps in its own view, and the route then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at SS before
+     - total negative slack before
+     - after the round's route
+   * - 1
+     - -785.3
+     - -609,988
+     - -750.6
+   * - 2
+     - -750.6
+     - -519,248
+     - -729.0
+   * - 3
+     - -729.0
+     - -435,877
+     - -721.0 (total -386,347)
+
+Each round takes about three minutes and gains little on the worst path,
+because the repair keeps taking the changed nets at their placement
+estimate. With the placement
+estimates of the changed nets doubled for the repair (``set_wire_rc
+-signal`` at twice the kit's resistance and capacitance; the route's own
+parasitics are unchanged), one round reached -647.4 ps (total -439,352) and
+a second -646.2 ps (total -432,542), where the repair's own view ended at
+-419.9 and -500.0 ps. Neither form closes the gap: the worst paths cross
+about 100 to 250 um from the ingress band to the link pair and row B, and
+their routed wires are what the repair would have to buffer. The next run
+should buffer those nets on their routed length, or shorten them in the
+floorplan, before it repairs by sizing.
+
 The global route's picture of run C (``r18_ingress_pipe_grt.png``) shows the
 cell density over the die, north up, with row B at the top, the link pair
 on the right of the middle band and row A below.

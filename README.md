@@ -121,7 +121,10 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   off: with read-back parasitics every net it touched fell back to its
   placement estimate (the repair read -101.7 ps where the route then gave
   -769.2 ps, run B), and in the incremental router it stopped on GRT-0229
-  (run C).
+  (run C). A trial in rounds, with the changed nets' estimates doubled,
+  reached -646.2 ps and stalled there: the worst paths run 100 to 250 um
+  from the ingress band to the link pair and row B, and need buffering on
+  their routed length or a shorter floorplan path.
 - The ECO stage's repair reads extracted parasitics over placement
   estimates, so it has the weakness found at global route in R18, and its
   result counts only after its own route and extraction.
