@@ -74,7 +74,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | IR drop | 1.5% at each level | not analysed on the new grids; first floorplan: partition 1.07%, top 40.2% on VSS | R13, R14 |
 | power | none set; recorded | partition 112.1 mW at TT on the workload test (first floorplan) | R13 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
-| CI | at most 30 minutes on 8 threads | 11 passed, 0 failed in 688 s (11.5 minutes), the mutant check included, on a clean clone of commit 4ba1c29 | `make ci` |
+| CI | at most 30 minutes on 8 threads | 11 passed, 0 failed in 647 s (10.8 minutes), the mutant check included, on a clean clone of commit 091979c | `make ci` |
 
 ## What is closed and what is open
 
@@ -167,10 +167,10 @@ The test command is `make ci`. It runs the landing checks, prints
 - the floorplan, scan-chain and SLVT checks on that copy,
 - the top's synthesis, and early sign-off of both levels.
 
-On a clean clone of commit 4ba1c29, with an empty home folder, `make ci`
-took 688 s (11.5 minutes) on 8 threads, 6 of them for the function checks
+On a clean clone of commit 091979c, with an empty home folder, `make ci`
+took 647 s (10.8 minutes) on 8 threads, 6 of them for the function checks
 beside the flow, and ended 11 passed, 0 failed. The mutant check is the
-longest step (669 s).
+longest step. Later commits change documents only.
 
 | command | what it builds |
 |---|---|
