@@ -1,9 +1,10 @@
 # MACROS
 # Two rows of facing pairs, with the middle band between them. Row A holds data slices 0
 # and 1, row B slices 2 and 3 over them, so that their channels line up. The link pair
-# stands in the middle band between slices 1 and 3, in line with them, so that it blocks
-# no horizontal track that the rows leave free and the queue manager's tables west of it
-# are not cut in two (run record R16). In each pair bank 0 is
+# stands in the middle band in the outer columns (run record R24): in line with slices 1
+# and 3 its channel carried slice 1's read data and the link logic at once, and every
+# wire from the west half reached it through the 15 um beside a link macro, where routes
+# detoured to seven times their length. In each pair bank 0 is
 # mirrored (FN, pins east) and faces bank 1 (N, pins west) across the logic channel that
 # holds the slice's write drivers, bank select and capture flops. The backs of the two
 # pairs of a row abut at the die's centre line.
@@ -68,7 +69,13 @@ foreach row {a b} first {0 2} {
 set link0 [dict get $pair_macros link 0]
 set row_a_top [expr {$row_a_bottom + [macro_height [dict get $pair_macros 0 0]]}]
 set link_y [expr {round(($row_a_top + $row_b_bottom - [macro_height $link0]) / 2.0 / $macro_grid) * $macro_grid}]
-place_pair $link0 [dict get $pair_macros link 1] $centre $link_y $channel_width
+# The link banks stand in the outer columns, over slice 0's bank 0 and under slice 3's
+# bank 1, and face each other across the whole middle band, so that the band's tables,
+# the queue manager and the two row channels meet in one open area.
+set link_x [ord::dbu_to_microns [[[dict get $pair_macros 0 0] getBBox] xMin]]
+set link_east [ord::dbu_to_microns [[[dict get $pair_macros 1 1] getBBox] xMin]]
+place_pair $link0 [dict get $pair_macros link 1] $link_x $link_y \
+  [expr {$link_east - $link_x - [macro_width $link0]}]
 
 # Column edges, west to east, from the placed data macros of row A
 set column_edges {}
