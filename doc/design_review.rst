@@ -390,7 +390,9 @@ found four faults, RV1 to RV4, now fixed in the plan.
        the 182 units that the report places remain there (267 in all).
        Run record R18: 394 units after 10 congestion iterations (117 of
        the 175 placed in the middle band and over the link pair), 21 after
-       50. Open until the overflow is zero.
+       50. Run record R24: with the link banks in the outer columns, facing
+       across the band, the first pass has no overflow. Closed at global
+       route.
    * - RV4
      - A 6 um north margin has 386 horizontal tracks against 510 ``arb_``
        and ``cfg_`` wires of pipelines 0 to 2, and a plain margin takes no

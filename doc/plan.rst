@@ -131,12 +131,17 @@ wires for each column against about 350 M5 tracks over a 16.72 um macro. The
 side columns west and east of the pairs, 18.1 um wide, carry the rest and
 part of the per-queue tables.
 
-The link pair faces across its own 20 um channel in the middle band, in
-line with slices 1 and 3. Its 42 um macros leave 15.4 um below and 14.2 um
-above them, about 30 um of M2 and M4 for the nets that pass beside the pair.
-At the centre of the band, the first placement of this floorplan, the wires
-between the tables on either side of the pair overflowed the global route
-over it and beside it (run record R16). The per-queue
+The link pair stands in the middle band in the outer columns, bank 0 over
+slice 0's bank 0 and bank 1 under slice 3's bank 1, and faces across the
+whole band (73.46 um between the macros). The queue manager, the per-queue
+tables and the ends of both row channels then share one open area, and the
+wires between them pass no macro. Two earlier positions failed at global
+route. At the centre of the band the wires between the tables on either
+side of the pair overflowed over it and beside it (run record R16). In line
+with slices 1 and 3 the pair's own channel also carried slice 1's read data,
+and every wire from the west half reached it through the 15 um beside a
+link macro, where routes detoured to up to seven times their bounding box
+(run record R24). The per-queue
 tables (tail words, pending store, free bitmaps, head, tail and count, pause
 timers) hold about half of the flops, about 4,800 um2 after repair, against
 about 7,800 um2 of rows in the middle band.

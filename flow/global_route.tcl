@@ -133,11 +133,12 @@ if {[info exists route_view_open_layers]} {
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Slew and capacitance first, then setup on the tree's arrivals (flow/lib/repair.tcl), with
-# every changed net routed again by the incremental router, so that the repair sees its
-# detours. With the global route's parasitics read back over placement estimates, each net
-# that a repair touched fell back to its placement estimate: the repair read -101.7 ps
-# where the route then gave -769.2 ps (run record R18). With 1,400 units of overflow this
-# repair had not finished in 40 minutes (run records R07 and R16). Hold waits for the ECO.
+# the router's parasitics for every net and each changed net routed again by the
+# incremental router, so that the repair sees its detours. Read back from a parasitics file
+# instead, each net that a repair touched fell back to its placement estimate (run record
+# R18). On a route with overflow this repair stopped on GRT-0229 or ran for hours (run
+# records R07, R16, R18); without overflow it took 15 minutes (run record R24). Hold waits
+# for the ECO.
 if {![info exists grt_repair_design] || $grt_repair_design} {
   source $::env(FLOW_ROOT)/flow/lib/repair.tcl
   estimate_parasitics -global_routing

@@ -368,3 +368,23 @@ ps. Area is placed cell area without macros.
      - 0 (R19: 7,789)
      - not run
      - 4,282.5 at global route (25,712 cells)
+   * - R24
+     - ingress_pipe, 143.2 x 322.1 um, link banks in the outer columns
+     - f6c6a62 (synthesis to global route, no repair there)
+     - global route
+     - -272.2
+     - -180,091
+     - -84.4 (FF)
+     - 0 (first pass)
+     - not run
+     - 10,301.1, 50.8% (63,864 cells)
+   * - R24
+     - ingress_pipe, as above, repair on the global route
+     - this record's commit (global route stage on f6c6a62's tree database)
+     - global route
+     - -128.1
+     - -8,478
+     - -93.4 (FF)
+     - 0 (first pass)
+     - not run
+     - 10,397.8, 51.0% (64,282 cells)

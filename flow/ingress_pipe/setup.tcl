@@ -21,7 +21,9 @@ set clock_spacing_rule 0                  ;# clock nets at plain spacing, see ru
 set setup_corner ss
 set cts_repair_setup 1                    ;# setup repair after the tree, on its arrivals, run record R18
 set cts_repair_setup_pct 100
-set grt_repair_design 0                   ;# repair before the route; on its parasitics it crashed (GRT-0229) or misread, run record R18
+set grt_repair_design 1                   ;# slew and setup repair on the global route, with the changed nets routed again, run record R24
+set grt_repair_setup 1
+set grt_repair_setup_pct 100
 set route_iterations 4                    ;# last router iteration (from 0), run records R06 and R07
 set eco_setup 1                           ;# timing ECO on the routed database, run record R14
 set eco_setup_sequence sizeup,swap,buffer
