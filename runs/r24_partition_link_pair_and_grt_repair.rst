@@ -96,10 +96,41 @@ The failing endpoints after the repair, grouped:
 
 Hold at FF is left to the ECO, as before.
 
+Detailed route
+--------------
+
+The repaired global route was routed in detail with the stage's five
+iterations (``route_iterations 4``) in 45 minutes 25 seconds at a peak of
+30.8 GB, against 1 hour 58 minutes and 3,291 violations left on the first
+floorplan (R12):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 31208.
+   [INFO DRT-0199]   Number of violations = 7655.
+   [INFO DRT-0199]   Number of violations = 6813.
+   [INFO DRT-0199]   Number of violations = 1706.
+   [INFO DRT-0199]   Number of violations = 925.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   CutSpcTbl            0      0      0      0     57      0     27      0
+   EOL                  0     26      0     36      0     20      0      4
+   Metal Spacing        5     29      0     53      0     23      0      4
+   Recheck              0      5      0     10      0      2      0      0
+   Short                0     81      9    112      1     56      3     11
+   eolKeepOut           0    102      0    108      0    120      0     21
+   Total wire length = 797550 um.
+
+The count still fell by about half an iteration when the stage stopped, so
+more iterations, or the ECO's own router pass (15 iterations), are expected
+to mend most of the rest.
+
 Not run
 -------
 
-Detailed route, ECO and sign-off follow in this record's next section once
-they have run. The reduced outline still has the old link position in its
-partition database (R20); its floorplan takes the same script, so it
-follows on its next build.
+Extraction, the ECO, the final stage and sign-off were not run on this
+routed database before this commit; the routed database is not committed
+and is rebuilt by ``make pipe-route``. The top was not rebuilt on these
+views.
+The reduced outline's partition database (R20) still has the old link
+position; its floorplan takes the same script, so it follows on its next
+build.

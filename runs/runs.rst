@@ -388,3 +388,13 @@ ps. Area is placed cell area without macros.
      - 0 (first pass)
      - not run
      - 10,397.8, 51.0% (64,282 cells)
+   * - R24
+     - ingress_pipe, as above, detailed route
+     - this record's commit
+     - detailed route, five iterations
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 925 router violations (R12: 3,291)
+     - 10,397.8, 51.0% (64,282 cells)

@@ -14,13 +14,22 @@ neighbour's 576-bit read bus on its own clock.
 
 **The design is not signed off.** Neither level has a `SIGNOFF PASS`. The
 floorplan of the plan's Revision 2 (one row of six partitions, each
-143.2 x 322.1 um) is built at both levels, but only as far as global route
-in this commit's runs; every sign-off figure below that comes from a whole
+143.2 x 322.1 um) is built at both levels. The partition is routed in
+detail (R24), the top only globally; every sign-off figure below that comes from a whole
 `signoff run` is still from the first floorplan (two rows, run records R12
 to R14). The reduced outline is built as a flow variant up to its clock
 tree, and its sign-off has not run.
 
-What changed since the first floorplan, in run records R16 to R23:
+What changed since the first floorplan, in run records R16 to R24:
+
+- The partition's link banks moved to the outer columns of the middle
+  band, facing across it (R24). Its global route has no overflow in the
+  first pass (60 after 50 congestion iterations before), and the repair on
+  the global route's parasitics works again: setup at SS at global route
+  is -128.1 ps (391 endpoints), against -785.3 ps (3,862) in R18's run C.
+  The detailed route's five iterations left 925 router violations in
+  45 minutes (R12: 3,291 in 2 hours). Extraction, the ECO and sign-off
+  have not run on it yet.
 
 - Both levels are placed, clocked and routed globally on one row of six
   (R16, R18, R19, R23). The partition's global route came down from 1,434
@@ -28,17 +37,15 @@ What changed since the first floorplan, in run records R16 to R23:
   iterations (R18),
   and the top's from 7,789 to 0 once the router was given a view of the
   partition without its M5 obstruction (R23). Neither level has been
-  detailed-routed on the new floorplan, because neither global route is yet
-  free of overflow and close to timing at once.
+  detailed-routed on the new floorplan in those runs; the partition is
+  since R24.
 - Setup is now repaired after the tree, with the tree's arrivals held as
   ideal latencies, which took the repair from about 8 s to 0.4 s a move
-  (R18). Two ways of repairing on the global route's parasitics failed and
-  that repair is off (below). After the tree the partition misses
+  (R18). After the tree the partition misses
   setup at SS by 53.7 ps at 380 endpoints, against 193.9 ps at 3,691. At
-  global route it still misses by 785.3 ps (R18, run C), because the
-  long nets between the ingress band, the link pair and row B are routed
-  far longer than placement estimates them, and no repair yet sees that
-  before the ECO.
+  global route it missed by 785.3 ps (R18, run C), because the long nets
+  between the ingress band, the link pair and row B detoured round the
+  link pair; R24 removed the cause.
 - Design review R15 is fixed in the scheduler, and every bench run passes at
   both levels, so coverage and the mutant check judge again (R17). The
   bench's reset monitor was fixed for random starts (R21).
@@ -53,7 +60,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | one row of six, global route: partition -785.3 ps (3,862 endpoints); top -463.1 ps on the partition's global-placement views. First floorplan, `signoff run`: partition -821.5 ps, top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps | R18, R23; R13, R14, R12 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | one row of six, global route: partition -128.1 ps (391 endpoints, TNS -8,478 ps); top -463.1 ps on the partition's global-placement views. First floorplan, `signoff run`: partition -821.5 ps, top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps | R24, R23; R13, R14, R12 |
 | pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route -74.1 ps on `pt_clk`, -194.6 ps on `pt_clk_out`; first floorplan, flat timing -268.2 ps | R23, R12 |
 | hold at SS and FF | no negative slack, 8 ps uncertainty | after the tree the partition meets hold at both corners (+8.5 ps at FF); at global route, before the ECO's hold repair, the partition -110.7 ps; top -289.1 ps at FF on its west inputs (design review R16). First floorplan, `signoff run`: partition -148.9 ps, top -886.5 ps | R18, R23, R13 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
@@ -70,7 +77,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | gate-level simulation | every test from three random starts and from all ones | passed at both levels on R12's netlists; not run on R17's RTL | R13 |
 | port-register window | 47.6 ps either side of the mean | not measured on the new floorplan; first floorplan: partition 153.0 ps, all six in flat timing 186.2 ps | R13, R12 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | first floorplan, flat timing: met at SS; at FF the ring misses hold by 9.0 ps | R12, R13 |
-| routing, DRC, LVS | no violation | not routed on the new floorplan; first floorplan: partition 3,291 router violations, top 10,574 after one iteration | R12, R13 |
+| routing, DRC, LVS | no violation | partition after the detailed route's five iterations: 925 router violations, before the ECO's router pass; top not routed. First floorplan: partition 3,291 router violations, top 10,574 after one iteration | R24; R12, R13 |
 | IR drop | 1.5% at each level | not analysed on the new grids; first floorplan: partition 1.07%, top 40.2% on VSS | R13, R14 |
 | power | none set; recorded | partition 112.1 mW at TT on the workload test (first floorplan) | R13 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
@@ -113,18 +120,17 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   `signoff run` of either level has been made on it, nor of the reduced
   outline. The figures of the whole runs in the table come from the first
   floorplan (R12 to R14).
-- Partition timing and overflow at global route (R18, run C): setup at SS
-  -785.3 ps (3,862 endpoints, worst from the ingress stage's one-hot queue
-  register into a link macro's write data), hold at FF -110.7 ps before
-  the ECO's hold repair, 60 units of overflow (8 in a first route without
-  the slew repair ahead of it). Repair on the global route's parasitics is
-  off: with read-back parasitics every net it touched fell back to its
-  placement estimate (the repair read -101.7 ps where the route then gave
-  -769.2 ps, run B), and in the incremental router it stopped on GRT-0229
-  (run C). A trial in rounds, with the changed nets' estimates doubled,
-  reached -646.2 ps and stalled there: the worst paths run 100 to 250 um
-  from the ingress band to the link pair and row B, and need buffering on
-  their routed length or a shorter floorplan path.
+- Partition timing at global route (R24): setup at SS -128.1 ps (391
+  endpoints) after the repair on the global route's parasitics, worst in
+  the SEC-DED syndrome of the read path, then row B's write data from the
+  ingress band and the pending store from the ingress stage's one-hot queue
+  register; hold at FF -93.4 ps (1,139 endpoints) before the ECO's hold
+  repair. After the tree the new floorplan reads -184.1 ps, because the
+  ingress stage's gated registers arrive about 120 ps before the mean
+  after the tree stage's gate moves (R24). Utilization is 51.0% at global
+  route, at the floorplan check's limit, with the ECO's cells to come.
+- Partition detailed route (R24): 925 router violations after five
+  iterations; extraction, ECO, final stage and sign-off not run on it.
 - The ECO stage's repair reads extracted parasitics over placement
   estimates, so it has the weakness found at global route in R18, and its
   result counts only after its own route and extraction.
