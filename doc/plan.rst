@@ -278,15 +278,20 @@ drivers.
   channel instead of from the centre, about 450 um away.
 - Each partition's 90 ``cfg_`` and ``arb_`` inputs (``cfg_valid``,
   ``cfg_write``, 7 address bits, 32 write data bits, ``arb_epoch`` and 48
-  grant bits) have a BUFx12 driver of their own in the nearest channel with
-  cells on the way to the centre. Pipelines 0 and 1 are driven from the
-  first pass-through channel, 2 and 3 from the centre and 4 and 5 from the
-  second pass-through channel, 180 drivers in each (run record R19).
+  grant bits) have a BUFx12 driver of their own in the channel beside the
+  partition on the way to the centre. Where that channel is plain, the
+  driver stands in the channel on the partition's other side, which is
+  about 75 um from the pins instead of 225 um. Pipelines 0 and 5 are
+  therefore driven from the edge channels, 1 from the first pass-through
+  channel, 2 and 3 from the centre and 4 from the second pass-through
+  channel (run record R25).
 - Every net from a unit, a partition or a west or east port to units in
   other channels gets one BUFx12 repeater in each channel with cells on the
   way, so that no wire runs over more than two partitions and a plain
-  channel. A partition output drives its own wire to its first repeater, up
-  to 240 um from its pins at the north centre. Run record R19 placed 3,167
+  channel. A partition output drives its own wire to its first repeater in
+  the channel beside it, and a partition whose neighbour on the way is
+  plain has its first repeater in the channel on its other side, about
+  75 um from its pins (run record R25). Run record R19 placed 3,167
   repeaters on 2,448 nets.
 - The south and north ports have no cell at the top. Each lies straight
   under or over the partition pin that it feeds, and the partition's own
@@ -511,16 +516,17 @@ Before the trees are built, each clock gate with more than 32 registers is
 copied (below). The builder then balances each clock's registers (root
 BUFx12, buffers BUFx4 to BUFx12, sinks clustered by location), and every
 cell it puts over a partition or in a plain channel is moved to the nearest
-row. The partitions' registers see their pin's arrival plus the partition's
-own tree, which the partition's timing views record. The top's register
-tree is delayed at its roots by chains of BUFx4 to that sum, and the stage
-stops if more than 30 of them would be needed (run record R19).
+row. Long clock wires are then buffered, before any trim, so that the
+trims see the tree that the stage keeps. The partitions' registers see their
+pin's arrival plus the partition's own tree, which the partition's timing
+views record. The top's register tree is delayed at its roots by chains of
+BUFx4 to the mean pin arrival plus that tree, and the stage stops if more
+than 30 of them would be needed (run records R19 and R25).
 
 ``core_clk_out`` and ``pt_clk_out`` each leave from the tree net whose
-arrival, with the 20 ps of their own buffer, matches the mean arrival at
-their domain's registers. That is the mean of all the domain's registers,
-not the point that clocks the east ring stage or the second pass-through
-stage.
+arrival is 80 ps ahead of the registers that launch the data beside them
+(``ring_out_*`` and ``pt_out_data*``), so that the forwarded clock reaches
+the pin about as the data leaves (run record R25).
 
 All figures below are at global route unless noted, and rest on the
 partition's global-placement views, which carry no clock latency. The

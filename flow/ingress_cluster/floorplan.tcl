@@ -55,13 +55,19 @@ proc channel {role} {
   error "no channel holds $role"
 }
 
-# The channel from which a partition's pins are driven: the nearest one with cells toward
-# the centre for its north pins, and for its west-edge pins the one west of it, or the one
-# east of it where that one is plain
+# The channel from which a partition's pins are driven: for its north pins the neighbour
+# toward the centre, or the outer neighbour where the inner one is plain, and else the
+# nearest one with cells toward the centre; for its west-edge pins the one west of it, or
+# the one east of it where that one is plain. An end partition's north pins are about 75 um
+# from the edge channel and 225 um from the next channel toward the centre.
 proc feed_channel {index side} {
   global channels pipelines
+  set inner [expr {$index < $pipelines / 2 ? $index + 1 : $index}]
+  set outer [expr {$index < $pipelines / 2 ? $index : $index + 1}]
   if {$side eq "west"} {
     set candidates [list $index [expr {$index + 1}]]
+  } elseif {[lindex $channels $inner 1] eq "plain" && [lindex $channels $outer 1] ne "plain"} {
+    return [lindex $channels $outer 1]
   } elseif {$index < $pipelines / 2} {
     set candidates {}
     for {set next [expr {$index + 1}]} {$next <= $pipelines / 2} {incr next} {
@@ -519,7 +525,9 @@ foreach net [$block getNets] {
   set buffer_driven [expr {[string match *dbITerm* $driver] && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
 
   # West and east of the driver the repeaters form one chain each, and the loads in a
-  # channel take the wire that arrives there
+  # channel take the wire that arrives there. A partition whose neighbour on the way is plain
+  # drives its first repeater in the channel on its other side, which is nearer its pins.
+  set from_block [expr {[string match *dbITerm* $driver] && [[[$driver getInst] getMaster] isBlock]}]
   foreach step {-1 1} {
     set farthest ""
     dict for {to terms} $by_slot {
@@ -532,7 +540,13 @@ foreach net [$block getNets] {
     }
     set source $net
     set chained 0
-    for {set slot $from} {$slot != $farthest + $step} {incr slot $step} {
+    set start $from
+    if {$from_block && $from - $step >= 0 && $from - $step < 2 * [llength $roles] - 1
+        && [lindex $roles [expr {($from + $step) / 2}]] eq "plain"
+        && [lindex $roles [expr {($from - $step) / 2}]] ne "plain"} {
+      set start [expr {$from - $step}]
+    }
+    for {set slot $start} {$slot != $farthest + $step} {incr slot $step} {
       if {$slot != $from && [dict exists $by_slot $slot]} {
         foreach term [dict get $by_slot $slot] {
           $term disconnect

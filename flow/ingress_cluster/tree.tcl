@@ -65,21 +65,24 @@ proc to_rows {x y} {
 # The registers stand in channels up to 950 um apart, and the builder puts some of its
 # buffers over the partitions or in the plain channels, where no row lies within the
 # legalizer's reach (DPL-0036). Each such cell is moved to the nearest row first.
+proc cells_to_rows {} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set target [to_rows $x $y]
+    if {$target ne [list $x $y]} {
+      $inst setLocation {*}$target
+      incr moved
+    }
+  }
+  return $moved
+}
 clock_tree_synthesis -root_buf $buffer -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] $buffer] \
   -sink_clustering_enable -balance_levels -dont_use_dummy_load
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set target [to_rows $x $y]
-  if {$target ne [list $x $y]} {
-    $inst setLocation {*}$target
-    incr moved
-  }
-}
-puts "Register trees: $moved cells moved to the channels' rows"
+puts "Register trees: [cells_to_rows] cells moved to the channels' rows"
 # PARTITION TREE
 # A trunk at the partitions' mid-height from the west pin to the root in the centre channel,
 # then one branch per partition of equal length and equal repeater count, so that the
@@ -149,6 +152,15 @@ foreach x $column_xs {
 detailed_placement
 estimate_parasitics -placement
 
+# LONG CLOCK WIRES
+# The clock stage buffers wires longer than its limit after this script. Done here
+# instead, so that the trims below see the buffered trees: after the stage's own pass the
+# top's registers arrived 250 ps earlier than the trims had set them.
+repair_clock_nets
+puts "Long clock wires: [cells_to_rows] buffers moved to the channels' rows"
+detailed_placement
+estimate_parasitics -placement
+
 # What the placement leaves unequal is trimmed with chains of buffers ahead of the earlier
 # column drivers. Two rounds, since a chain's delay is known only once it is placed.
 foreach round {1 2} {
@@ -179,8 +191,11 @@ foreach pin $partition_pins {
 set channel [open $::env(FLOW_BUILD)/ingress_pipe/[view_dir]/ingress_pipe.ss.latency]
 set inner [dict get [read $channel] core_clk]
 close $channel
-set pin_arrival [clock_arrival_at [sta_pin [lindex $partition_pins 0]] core_clk ss]
-set target [expr {$pin_arrival + $inner}]
+set pin_arrivals {}
+foreach pin $partition_pins {
+  lappend pin_arrivals [clock_arrival_at [sta_pin $pin] core_clk ss]
+}
+set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $inner}]
 set mean [mean_clock_arrival core_clk ss]
 set count [expr {round(($target - $mean) / $step_delay)}]
 puts [format "Top registers: mean %.1f ps, partition registers about %.1f ps, %d delay buffers" $mean $target $count]
@@ -204,15 +219,31 @@ puts [format "Top registers: mean %.1f ps after the delay" [mean_clock_arrival c
 report_clock_skew -digits 1
 
 # FORWARDED CLOCKS
-# Each forwarded clock leaves from the tree net whose arrival, with its own buffer, matches
-# the mean of the registers that launch the data beside it.
-set forward_delay 20.0
-foreach {pin net clock} [list $core_forward $core_net core_clk $pt_forward $pt_net pt_clk] {
-  set target [expr {[mean_clock_arrival $clock ss] - $forward_delay}]
+# Each forwarded clock leaves from the tree net whose arrival matches the registers that
+# launch the data beside it, less the forward delay. The forwarded clock then reaches the
+# pin about as the data leaves, which holds at FF and leaves most of the setup window at SS.
+# On the mean of all registers, core_clk_out left 450 ps after the ring's east stage and
+# missed hold by 560 ps at FF.
+proc launch_arrival {pattern clock} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && [string match $pattern [$inst getName]]} {
+      lappend arrivals [clock_arrival_at [sta_pin $clock_pin] $clock ss]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no register matches $pattern"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set forward_delay 80.0
+foreach {pin net clock pattern} [list $core_forward $core_net core_clk ring_out_* $pt_forward $pt_net pt_clk pt_out_data*] {
+  set target [expr {[launch_arrival $pattern $clock] - $forward_delay}]
   tap_clock_pins [list $pin] [clock_tree_nets $net $clock ss] $target
 }
 estimate_parasitics -placement
-foreach {pin clock} [list $core_forward core_clk $pt_forward pt_clk] {
-  puts [format "Forwarded clock: %s at %.1f ps, registers at %.1f ps" [$pin getName /] \
-    [clock_arrival_at [sta_pin $pin] $clock ss] [mean_clock_arrival $clock ss]]
+foreach {pin clock pattern} [list $core_forward core_clk ring_out_* $pt_forward pt_clk pt_out_data*] {
+  puts [format "Forwarded clock: %s at %.1f ps, launching registers at %.1f ps" [$pin getName /] \
+    [clock_arrival_at [sta_pin $pin] $clock ss] [launch_arrival $pattern $clock]]
 }
