@@ -380,7 +380,7 @@ ps. Area is placed cell area without macros.
      - 10,301.1, 50.8% (63,864 cells)
    * - R24
      - ingress_pipe, as above, repair on the global route
-     - this record's commit (global route stage on f6c6a62's tree database)
+     - cb2d3f3 (global route stage on f6c6a62's tree database)
      - global route
      - -128.1
      - -8,478
@@ -390,7 +390,7 @@ ps. Area is placed cell area without macros.
      - 10,397.8, 51.0% (64,282 cells)
    * - R24
      - ingress_pipe, as above, detailed route
-     - this record's commit
+     - cb2d3f3
      - detailed route, five iterations
      - not extracted
      - not extracted
@@ -398,3 +398,13 @@ ps. Area is placed cell area without macros.
      - 0
      - 925 router violations (R12: 3,291)
      - 10,397.8, 51.0% (64,282 cells)
+   * - R25
+     - ingress_cluster, 968.3 x 335.1 um, one row of six
+     - ef35089 (run A) and 03e15c8 (run B), 6 threads, views of R18 run C
+     - global route
+     - A -734.5, B -874.3 (core_clk)
+     - A -401,123, B -192,668 (core_clk)
+     - A -452.0, B -920.6 (core_clk, FF)
+     - 0
+     - not run
+     - A 4,208.3 (25,125 cells), B 4,377.7 (25,776 cells)
