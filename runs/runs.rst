@@ -408,3 +408,13 @@ ps. Area is placed cell area without macros.
      - 0
      - not run
      - A 4,208.3 (25,125 cells), B 4,377.7 (25,776 cells)
+   * - R27
+     - ingress_cluster, as R25, north margin blocked on M2 to M4 and delay ahead of the ring's west stage
+     - 03e15c8 with the record's patch, 8 threads, early views of R24
+     - global route
+     - -1,835.9 (core_clk, ring_in_*)
+     - -219,213 (core_clk)
+     - -283.8 (core_clk, FF)
+     - 122 (M6)
+     - not run
+     - 4,521.5 (27,200 cells)
