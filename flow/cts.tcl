@@ -24,11 +24,6 @@ detailed_placement
 if {[llength [info procs tree_after_repair]]} {
   estimate_parasitics -placement
   tree_after_repair
-
-  # The port budgets' reference register was picked before these moves, and the moves
-  # shifted it: in the partition the inputs then counted from 80 ps after the mean, so
-  # the repairs below are given the constraints again (run record R26)
-  read_constraints
 }
 
 # SCAN ORDER BY CLOCK ARRIVAL

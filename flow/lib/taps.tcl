@@ -96,29 +96,17 @@ proc insert_delay_chain {pin count master x y name} {
   return $count
 }
 
-# Tree nets that carry a moved gate, and how many, over every call of advance_gates
-set advanced_gate_nets {}
-
 # Moves each gate whose registers arrive later than lead ps before the mean at SS to an
 # earlier net of the tree, by as much as that lag and as its enable's setup slack, less a
 # margin, allows; a gate that would move by least ps or less stays. The gate keeps its
 # registers, so function is unchanged. Returns the number of gates moved.
-# The move is also bounded by the setup slack at the registers' data pins, since they
-# capture earlier by as much: the one-hot queue registers behind the ingress stage gates
-# decode in_data through ten cells, and a move of 70 ps left them 80 to 90 ps before the
-# mean and 128 ps short at global route (run record R26).
-# A tree net takes at most gates_per_net moved gates, and none beside an SRAM clock pin:
-# 21 gates on one net of the third level put the last of them 116 ps after the net's
-# driver, so that their registers missed the target by as much (run record R26).
-proc advance_gates {clock_net gates lead least margin {gates_per_net 3}} {
-  global advanced_gate_nets
+proc advance_gates {clock_net gates lead least margin} {
   set mean [mean_clock_arrival core_clk ss]
   set register_taps [clock_tree_nets $clock_net core_clk ss]
   set moves {}
   foreach gate $gates {
     set total 0.0
     set count 0
-    set data inf
     foreach tap [clock_tree_nets [[$gate findITerm GCLK] getNet] core_clk ss] {
       foreach term [[lindex $tap 0] getITerms] {
         set master [[$term getInst] getMaster]
@@ -126,13 +114,6 @@ proc advance_gates {clock_net gates lead least margin {gates_per_net 3}} {
             && ![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
           set total [expr {$total + [clock_arrival_at [sta_pin $term] core_clk ss]}]
           incr count
-          set pin [get_pins -quiet [[$term getInst] getName]/D]
-          if {[llength $pin]} {
-            set slack [get_property $pin slack_max]
-            if {[string is double -strict $slack]} {
-              set data [expr {min($data, $slack)}]
-            }
-          }
         }
       }
     }
@@ -145,47 +126,28 @@ proc advance_gates {clock_net gates lead least margin {gates_per_net 3}} {
       continue
     }
     set enable [get_property [get_pins [$gate getName]/ENA] slack_max]
-    set shift [expr {min($wanted, $enable - $margin, $data - $margin)}]
+    set shift [expr {min($wanted, $enable - $margin)}]
     if {$shift <= $least} {
-      puts [format "Gate kept: %s, registers %.1f ps after the mean, enable slack %.1f ps, data slack %.1f ps" \
-        [$gate getName] $lag $enable $data]
+      puts [format "Gate kept: %s, registers %.1f ps after the mean, enable slack %.1f ps" \
+        [$gate getName] $lag $enable]
       continue
     }
     set clock_pin [$gate findITerm CLK]
     set arrival [clock_arrival_at [sta_pin $clock_pin] core_clk ss]
-    puts [format "Gate moved: %s, registers %.1f ps after the mean, enable slack %.1f ps, data slack %.1f ps, clock %.1f ps earlier" \
-      [$gate getName] $lag $enable $data $shift]
+    puts [format "Gate moved: %s, registers %.1f ps after the mean, enable slack %.1f ps, clock %.1f ps earlier" \
+      [$gate getName] $lag $enable $shift]
     lappend moves [list $clock_pin [expr {$arrival - $shift}]]
   }
   foreach move $moves {
     lassign $move clock_pin target
     set taps {}
     foreach tap $register_taps {
-      set net [lindex $tap 0]
-      if {[lindex $tap 3] >= $target + 10.0} {
-        continue
-      }
-      if {[dict exists $advanced_gate_nets [$net getName]]
-          && [dict get $advanced_gate_nets [$net getName]] >= $gates_per_net} {
-        continue
-      }
-      set sram 0
-      foreach term [$net getITerms] {
-        if {[[[$term getInst] getMaster] isBlock]} {
-          set sram 1
-        }
-      }
-      if {!$sram} {
+      if {[lindex $tap 3] < $target + 10.0} {
         lappend taps $tap
       }
     }
-    if {![llength $taps]} {
-      puts "Gate kept: [[$clock_pin getInst] getName], no free tree net before [format %.1f $target] ps"
-      continue
-    }
     $clock_pin disconnect
     tap_clock_pins [list $clock_pin] $taps $target
-    dict incr advanced_gate_nets [[$clock_pin getNet] getName]
   }
   estimate_parasitics -placement
   return [llength $moves]
