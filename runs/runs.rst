@@ -408,6 +408,26 @@ ps. Area is placed cell area without macros.
      - 0
      - not run
      - A 4,208.3 (25,125 cells), B 4,377.7 (25,776 cells)
+   * - R26
+     - ingress_pipe, R24's tree database, global route again at 4 threads (baseline)
+     - 6da4bab (global route stage on R24's tree database)
+     - global route
+     - -128.1
+     - -8,478
+     - -93.4 (FF)
+     - 0 (first pass)
+     - not run
+     - 10,397.8, 51.0% (64,282 cells)
+   * - R26
+     - ingress_pipe, gate moves bounded by the registers' data slack, three to a tree net, constraints read again after the moves (reverted)
+     - 549330e (tree and global route stages on R24's placed database, 4 threads), reverted by d090802
+     - global route
+     - -175.1 (tree stage: -49.3, R24 -184.1)
+     - -34,383
+     - -65.6 (FF)
+     - 0 (first pass)
+     - not run
+     - 10,369.9, 50.9% (64,019 cells)
    * - R27
      - ingress_cluster, as R25, north margin blocked on M2 to M4 and delay ahead of the ring's west stage
      - 03e15c8 with the record's patch, 8 threads, early views of R24
