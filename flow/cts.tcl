@@ -16,7 +16,11 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
-repair_clock_nets
+if {[info exists clock_wire_limit]} {
+  repair_clock_nets -max_wire_length $clock_wire_limit
+} else {
+  repair_clock_nets
+}
 repair_design
 detailed_placement
 

@@ -61,10 +61,10 @@ proc to_rows {x y} {
   return [list $best $y]
 }
 
-# REGISTER TREES
-# The registers stand in channels up to 950 um apart, and the builder puts some of its
-# buffers over the partitions or in the plain channels, where no row lies within the
-# legalizer's reach (DPL-0036). Each such cell is moved to the nearest row first.
+# CELLS OVER THE PARTITIONS
+# The builder puts some of its buffers over the partitions or in the plain channels, where
+# no row lies within the legalizer's reach (DPL-0036). Each such cell is moved to the
+# nearest row first.
 proc cells_to_rows {} {
   set moved 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -80,14 +80,22 @@ proc cells_to_rows {} {
   }
   return $moved
 }
-clock_tree_synthesis -root_buf $buffer -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] $buffer] \
-  -sink_clustering_enable -balance_levels -dont_use_dummy_load
-puts "Register trees: [cells_to_rows] cells moved to the channels' rows"
-# PARTITION TREE
-# A trunk at the partitions' mid-height from the west pin to the root in the centre channel,
-# then one branch per partition of equal length and equal repeater count, so that the
-# branches match at every corner. The branch of the partition whose clock pin is at the root
-# runs east and back. Each branch's last driver feeds one partition's clock pin.
+
+# CHANNEL TREE
+# One buffer for each hop between channels, on the partitions' mid-height, in place of the
+# builder's tree from the port and a scripted tree of 90 um steps. The hops over the
+# partitions route on M6, and buffers stand only where a channel has rows, so every hop
+# runs from one such channel to the next. Stacked 90 um steps and the trims that they needed
+# had put the partition pins at 890 to 975 ps at SS (run record R25).
+#
+#   root          west channel, drives the three heads in the first pass-through channel
+#   west head     back to the west channel: pipeline 0 and the west registers
+#   loop head     to the centre channel and back: pipelines 1 and 2, the first channel's registers
+#   east head     to the centre channel and on to the second pass-through channel:
+#                 pipelines 3 to 5, the centre's and the second channel's registers, the east channel
+#
+# Each pin's path then crosses three hops of 150 to 170 um or two of 300 um after the root's,
+# which match at both corners, since the hops' wire delay is the same at SS and FF.
 # A net named like its driver makes the SPEF's node names ambiguous, so the net takes _out
 proc place_buffer {name master input x y} {
   set block [ord::get_db_block]
@@ -100,76 +108,161 @@ proc place_buffer {name master input x y} {
   return $output
 }
 
-set core_port [$block findBTerm core_clk]
-lassign [$core_port getFirstPinLocation] placed port_x port_y
-set spine_y [ord::dbu_to_microns $port_y]
+# Channels with rows, from west to east, as {x0 x1} in um
+set row_channels {}
+dict for {x0 x1} $row_spans {
+  lappend row_channels [list [ord::dbu_to_microns $x0] [ord::dbu_to_microns $x1]]
+}
+set row_channels [lsort -real -index 0 $row_channels]
+if {[llength $row_channels] != 5} {
+  error "the channel tree expects five channels with rows, found [llength $row_channels]"
+}
+proc channel_x {index side} {
+  lassign [lindex $::row_channels $index] x0 x1
+  return [dict get [list west [expr {$x0 + 1.0}] middle [expr {($x0 + $x1) / 2.0}] east [expr {$x1 - 3.0}]] $side]
+}
 set columns {}
 foreach pin $partition_pins {
   lassign [$pin getAvgXY] found x y
   dict lappend columns [ord::dbu_to_microns $x] $pin
 }
 set column_xs [lsort -real [dict keys $columns]]
-set root_x [lindex $column_xs [expr {[llength $column_xs] / 2}]]
-set branch_length 0.0
-foreach x $column_xs {
-  set branch_length [expr {max($branch_length, abs($x - $root_x))}]
+if {[llength $column_xs] != 6} {
+  error "the channel tree expects six partition columns, found [llength $column_xs]"
 }
-set segment 90.0
-set trunk_steps [expr {int(ceil(($root_x - [ord::dbu_to_microns $port_x]) / $segment))}]
-set branch_steps [expr {int(ceil($branch_length / $segment))}]
 
-set net $core_net
-for {set step 1} {$step <= $trunk_steps} {incr step} {
-  set x [expr {[ord::dbu_to_microns $port_x] + ($root_x - [ord::dbu_to_microns $port_x]) * $step / $trunk_steps}]
-  set net [place_buffer partition_clock_trunk$step $buffer $net $x $spine_y]
-}
-set root $net
+set core_port [$block findBTerm core_clk]
+lassign [$core_port getFirstPinLocation] placed port_x port_y
+set spine_y [ord::dbu_to_microns $port_y]
+set hop_buffer [kit_cell BUFx16f]
 
+set root [place_buffer clock_root $hop_buffer $core_net [channel_x 0 east] $spine_y]
+set west_head [place_buffer clock_west_head $hop_buffer $root [channel_x 1 west] $spine_y]
+set loop_head [place_buffer clock_loop_head $hop_buffer $root [channel_x 1 east] $spine_y]
+set east_head [place_buffer clock_east_head $hop_buffer $root [channel_x 1 east] $spine_y]
+set loop [place_buffer clock_loop $hop_buffer $loop_head [channel_x 2 west] $spine_y]
+set east [place_buffer clock_east $hop_buffer $east_head [channel_x 2 east] $spine_y]
+set ring_east [place_buffer clock_ring_east $hop_buffer $east [channel_x 3 east] $spine_y]
+
+# Pin drivers: {column input channel side}
 set drivers {}
-foreach x $column_xs {
-  set index [lsearch -exact $column_xs $x]
-  set net $root
-  for {set step 1} {$step <= $branch_steps} {incr step} {
-    set travelled [expr {$branch_length * $step / $branch_steps}]
-    if {$x == $root_x} {
-      set along [expr {$travelled <= $branch_length / 2 ? $travelled : $branch_length - $travelled}]
-      set branch_x [expr {$root_x + $along}]
-    } else {
-      set branch_x [expr {$root_x + ($x > $root_x ? 1 : -1) * $travelled}]
-    }
-    set name partition_clock_column${index}_$step
-    if {$step == $branch_steps} {
-      set name partition_clock_column$index
-      set branch_x [expr {$x - 2.0}]
-    }
-    set net [place_buffer $name $buffer $net $branch_x $spine_y]
-  }
-  foreach pin [dict get $columns $x] {
+foreach {column input channel side} [list 0 $west_head 0 east 1 $loop 1 west 2 $loop 1 east \
+    3 $east 3 west 4 $east 3 east 5 $east 3 east] {
+  set net [place_buffer partition_clock_column$column $hop_buffer $input [channel_x $channel $side] $spine_y]
+  foreach pin [dict get $columns [lindex $column_xs $column]] {
     $pin connect $net
   }
-  lappend drivers [$block findInst partition_clock_column$index]
+  lappend drivers [$block findInst partition_clock_column$column]
 }
+
+# Register taps, one for each channel, beside the pin drivers of that channel: {name input channel}
+set taps {}
+foreach {name input channel} [list west $west_head 0 first $loop 1 centre $east_head 2 \
+    second $east 3 east $ring_east 4] {
+  set side [expr {$channel == 4 ? "west" : "middle"}]
+  dict set taps $channel [place_buffer register_clock_$name $hop_buffer $input [channel_x $channel $side] $spine_y]
+}
+
+# Every other sink of the port net moves to the tap of its channel
+set moved 0
+foreach term [$core_net getITerms] {
+  set inst [$term getInst]
+  if {![$term isInputSignal] || [$inst getName] eq "clock_root"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set nearest 0
+  set distance ""
+  foreach channel [dict keys $taps] {
+    lassign [lindex $row_channels $channel] x0 x1
+    set away [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+    if {$distance eq "" || $away < $distance} {
+      set distance $away
+      set nearest $channel
+    }
+  }
+  $term disconnect
+  $term connect [dict get $taps $nearest]
+  incr moved
+}
+puts "Channel tree: $moved sinks moved to the register taps"
+
+# PASS-THROUGH CLOCK
+# pt_clk takes the same hops to a point in the centre channel, and from there one hop each to
+# the two pass-through stages, so that both stand at one depth from one point. Its other
+# sinks go to the nearer of the two taps. From the port the builder's root stood 550 um
+# away, and the stage's wire buffering put three buffers on that one net.
+set pt_port [$block findBTerm pt_clk]
+lassign [$pt_port getFirstPinLocation] placed pt_port_x pt_port_y
+set pt_y [ord::dbu_to_microns $pt_port_y]
+set pt_root [place_buffer pt_clock_root $hop_buffer $pt_net [channel_x 0 east] $pt_y]
+set pt_head [place_buffer pt_clock_head $hop_buffer $pt_root [channel_x 1 east] $pt_y]
+set pt_centre [place_buffer pt_clock_centre $hop_buffer $pt_head [channel_x 2 middle] $pt_y]
+set pt_taps [dict create 1 [place_buffer pt_clock_first $hop_buffer $pt_centre [channel_x 1 middle] $pt_y] \
+  3 [place_buffer pt_clock_second $hop_buffer $pt_centre [channel_x 3 middle] $pt_y]]
+set middle_x [expr {([channel_x 1 middle] + [channel_x 3 middle]) / 2.0}]
+foreach term [$pt_net getITerms] {
+  set inst [$term getInst]
+  if {![$term isInputSignal] || [$inst getName] eq "pt_clock_root"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $term disconnect
+  $term connect [dict get $pt_taps [expr {[ord::dbu_to_microns $x] < $middle_x ? 1 : 3}]]
+}
+
+# REGISTER TREES
+# The builder works only on the nets it is given. Without the list it buffers the channel
+# tree again, and a net behind a clock gate gets no tree unless it is listed. The names go
+# as one string split at spaces, so those with escaped brackets must not be braced.
+set tree_nets [lmap net [dict values $taps] {$net getName}]
+foreach net [dict values $pt_taps] {
+  lappend tree_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+clock_tree_synthesis -root_buf $buffer -buf_list [list [kit_cell BUFx4] [kit_cell BUFx8] $buffer] \
+  -sink_clustering_enable -dont_use_dummy_load -clk_nets [join $tree_nets]
+puts "Register trees: [cells_to_rows] cells moved to the channels' rows"
 detailed_placement
 estimate_parasitics -placement
 
 # LONG CLOCK WIRES
 # The clock stage buffers wires longer than its limit after this script. Done here
 # instead, so that the trims below see the buffered trees: after the stage's own pass the
-# top's registers arrived 250 ps earlier than the trims had set them.
-repair_clock_nets
+# top's registers arrived 250 ps earlier than the trims had set them. The limit, which the
+# stage uses too, stays above the channel tree's hops of about 300 um, which the tool
+# measured at up to 320 um, since a buffer over a partition has no row to stand in.
+set clock_wire_limit 400.0                ;# um
+repair_clock_nets -max_wire_length $clock_wire_limit
 puts "Long clock wires: [cells_to_rows] buffers moved to the channels' rows"
 detailed_placement
 estimate_parasitics -placement
 
 # What the placement leaves unequal is trimmed with chains of buffers ahead of the earlier
-# column drivers. Two rounds, since a chain's delay is known only once it is placed.
+# column drivers, on the arrival at the pins, since the drivers of pipelines 1 and 5 stand
+# 150 um from theirs. Two rounds, since a chain's delay is known only once it is placed.
+set step_delay 26.0
 foreach round {1 2} {
   set arrivals {}
   foreach driver $drivers {
-    lappend arrivals [clock_arrival_at [sta_pin [$driver findITerm Y]] core_clk ss]
+    set net [[$driver findITerm Y] getNet]
+    set pin ""
+    foreach term [$net getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        set pin $term
+      }
+    }
+    lappend arrivals [clock_arrival_at [sta_pin $pin] core_clk ss]
   }
   set latest [tcl::mathfunc::max {*}$arrivals]
-  set step_delay 22.0
   foreach driver $drivers arrival $arrivals {
     set count [expr {round(($latest - $arrival) / $step_delay)}]
     if {$count > 0} {
@@ -187,35 +280,117 @@ foreach pin $partition_pins {
 
 # TOP REGISTERS AGAINST THE PARTITIONS
 # The partitions' registers see the pin arrival plus their own tree, which the partition's
-# views record. The top's register tree is delayed at its root by the difference.
-set channel [open $::env(FLOW_BUILD)/ingress_pipe/[view_dir]/ingress_pipe.ss.latency]
-set inner [dict get [read $channel] core_clk]
-close $channel
-set pin_arrivals {}
-foreach pin $partition_pins {
-  lappend pin_arrivals [clock_arrival_at [sta_pin $pin] core_clk ss]
+# views record. Each channel's register tree is delayed at its tap by the difference.
+proc registers_below {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} {
+        set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[[$term getMTerm] getName] eq "CLK"} {
+        lappend found $term
+      }
+    }
+  }
+  return $found
 }
-set target [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $inner}]
-set mean [mean_clock_arrival core_clk ss]
-set count [expr {round(($target - $mean) / $step_delay)}]
-puts [format "Top registers: mean %.1f ps, partition registers about %.1f ps, %d delay buffers" $mean $target $count]
-if {$count > 30} {
-  error "the top's registers would need $count delay buffers: check the partition's views and latency"
+proc mean_arrival {terms corner} {
+  set total 0.0
+  foreach term $terms {
+    set total [expr {$total + [clock_arrival_at [sta_pin $term] core_clk $corner]}]
+  }
+  return [expr {$total / [llength $terms]}]
 }
-if {$count > 0} {
-  set chain 0
-  foreach term [$core_net getITerms] {
-    if {[$term isInputSignal] && ![string match partition_clock_* [[$term getInst] getName]]} {
-      lassign [[$term getInst] getLocation] x y
-      insert_delay_chain $term $count [[ord::get_db] findMaster $delay_buffer] \
-        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] top_clock_delay$chain
-      incr chain
+
+foreach corner {ss ff} {
+  set channel [open $::env(FLOW_BUILD)/ingress_pipe/[view_dir]/ingress_pipe.$corner.latency]
+  set inner [dict get [read $channel] core_clk]
+  close $channel
+  set pin_arrivals {}
+  foreach pin $partition_pins {
+    lappend pin_arrivals [clock_arrival_at [sta_pin $pin] core_clk $corner]
+  }
+  set partition_target($corner) [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals] + $inner}]
+}
+
+# The first round sets half of the delay at SS, at 26 ps a buffer. The second round takes
+# each tap's step at both corners from the first, and sets the count that leaves the
+# registers nearest the partitions' registers at the worse corner. The chains gain less on
+# the partitions' trees at FF, so that set at SS alone left the top's registers 47 ps early
+# at FF. Chains in a full channel spread out and gave up to 40 ps a buffer at SS.
+set first_means {}
+set first_counts {}
+foreach round {1 2} {
+  dict for {index net} $taps {
+    set registers [registers_below $net]
+    if {![llength $registers]} {
+      continue
+    }
+    set mean [mean_arrival $registers ss]
+    set mean_fast [mean_arrival $registers ff]
+    if {$round == 1} {
+      set count [expr {int(0.5 * ($partition_target(ss) - $mean) / $step_delay)}]
+      dict set first_means $index [list $mean $mean_fast]
+      dict set first_counts $index $count
+    } else {
+      lassign [dict get $first_means $index] first first_fast
+      set done [dict get $first_counts $index]
+      set step $step_delay
+      set step_fast [expr {$step_delay / 1.7}]
+      if {$done > 0} {
+        set step [expr {($mean - $first) / $done}]
+        set step_fast [expr {($mean_fast - $first_fast) / $done}]
+      }
+      set count 0
+      set best ""
+      for {set trial 0} {$trial <= 30} {incr trial} {
+        set miss [expr {max(abs($mean + $trial * $step - $partition_target(ss)), abs($mean_fast + $trial * $step_fast - $partition_target(ff)))}]
+        if {$best eq "" || $miss < $best} {
+          set best $miss
+          set count $trial
+        }
+      }
+    }
+    puts [format "Top registers, round %d: %d on %s, mean %.1f ps at SS and %.1f at FF, partition registers about %.1f and %.1f, %d delay buffers" \
+      $round [llength $registers] [$net getName] $mean $mean_fast $partition_target(ss) $partition_target(ff) $count]
+    if {$count > 30} {
+      error "[$net getName] would need $count delay buffers: check the partition's views and latency"
+    }
+    if {$count > 0} {
+      set tap ""
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set tap [$term getInst]
+        }
+      }
+      lassign [$tap getLocation] x y
+      insert_delay_chain [$tap findITerm A] $count [[ord::get_db] findMaster $delay_buffer] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$tap getName]_delay$round
     }
   }
   detailed_placement
   estimate_parasitics -placement
 }
-puts [format "Top registers: mean %.1f ps after the delay" [mean_clock_arrival core_clk ss]]
+dict for {index net} $taps {
+  set registers [registers_below $net]
+  if {[llength $registers]} {
+    puts [format "Top registers: %s at %.1f ps at SS and %.1f at FF after the delay" [$net getName] \
+      [mean_arrival $registers ss] [mean_arrival $registers ff]]
+  }
+}
+puts [format "Top registers: mean %.1f ps at SS and %.1f at FF after the delay" [mean_clock_arrival core_clk ss] \
+  [mean_clock_arrival core_clk ff]]
 report_clock_skew -digits 1
 
 # FORWARDED CLOCKS
@@ -247,3 +422,73 @@ foreach {pin clock pattern} [list $core_forward core_clk ring_out_* $pt_forward 
   puts [format "Forwarded clock: %s at %.1f ps, launching registers at %.1f ps" [$pin getName /] \
     [clock_arrival_at [sta_pin $pin] $clock ss] [launch_arrival $pattern $clock]]
 }
+
+# WEST INPUT DELAY
+# ring_in_* are timed at the pins, while the ring's west stage stands at the domain's mean
+# arrival with the partitions' registers. Each input gets a chain of SLVT BUFx4 ahead of its
+# first stage, sized for hold at FF. With the 5% derates, such a chain took 1.9 times as long
+# at SS as at FF, against 2.2 times for chains of HB4xp67 or of LVT BUFx2, and only it stayed
+# within the setup budget at SS. The stage's hold repair mends what the estimate leaves.
+proc ring_slack {port min_max corner} {
+  set paths [find_timing_paths -path_delay $min_max -scenes $corner -from [get_ports $port]]
+  if {![llength $paths]} {
+    error "no $min_max path from $port at $corner"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_[kit_vt_suffix SLVT]]
+set hold_target 12.0                      ;# ps at FF, above the hold repair's margin
+set cell_delay 14.0                       ;# ps at FF, first guess, measured after the first round
+set ring_ports {}
+foreach bterm [$block getBTerms] {
+  if {[string match ring_in_* [$bterm getName]]} {
+    lappend ring_ports $bterm
+  }
+}
+# Each input's chain stands at a height of its own in a band of the west channel around the
+# ring's pins. Placed at the inputs' drivers, the 2,800 buffers overflowed the channel's M3
+# beside the pins (30 units).
+set west_x [channel_x 0 middle]
+set pin_ys [lmap bterm $ring_ports {lindex [$bterm getFirstPinLocation] 2}]
+set band_height 150.0                     ;# um
+set west_bottom [expr {max([ord::dbu_to_microns $row_low], [ord::dbu_to_microns [tcl::mathop::+ {*}$pin_ys]] / [llength $pin_ys] - $band_height / 2.0)}]
+set west_height [expr {min($band_height, [ord::dbu_to_microns $row_high] - $west_bottom)}]
+foreach round {1 2} {
+  set slacks {}
+  set counts {}
+  set index 0
+  foreach bterm $ring_ports {
+    set slack [ring_slack [$bterm getName] min ff]
+    set count [expr {int(ceil(($hold_target - $slack) / $cell_delay))}]
+    if {$count > 60} {
+      error "[$bterm getName] would need $count delay buffers: check the tree's insertion delay"
+    }
+    set inserted 0
+    if {$count > 0} {
+      set load [lindex [[$bterm getNet] getITerms] 0]
+      set y [expr {$west_bottom + ($index + 0.5) * $west_height / [llength $ring_ports]}]
+      set inserted [insert_delay_chain $load $count $delay_cell $west_x $y \
+        [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_hold$round]
+    }
+    incr index
+    lappend slacks $slack
+    lappend counts $inserted
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set gained {}
+  foreach bterm $ring_ports slack $slacks count $counts {
+    if {$count > 0} {
+      lappend gained [expr {([ring_slack [$bterm getName] min ff] - $slack) / $count}]
+    }
+  }
+  if {[llength $gained]} {
+    set cell_delay [expr {[tcl::mathop::+ {*}$gained] / [llength $gained]}]
+  }
+  puts [format "West input delay, round %d: %d buffers on %d inputs, %.1f ps a buffer at FF, worst hold slack before %.1f ps" \
+    $round [tcl::mathop::+ {*}$counts] [llength $ring_ports] $cell_delay [tcl::mathfunc::min {*}$slacks]]
+}
+set hold_slacks [lmap bterm $ring_ports {ring_slack [$bterm getName] min ff}]
+set setup_slacks [lmap bterm $ring_ports {ring_slack [$bterm getName] max ss}]
+puts [format "West input delay: worst hold slack at FF %.1f ps, worst setup slack at SS %.1f ps" \
+  [tcl::mathfunc::min {*}$hold_slacks] [tcl::mathfunc::min {*}$setup_slacks]]
