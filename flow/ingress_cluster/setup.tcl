@@ -73,6 +73,10 @@ set grt_repair_design 0
 # the router then dropped the tree builder's double spacing one clock net at a time, with
 # ten more iterations of about three minutes after each (GRT-0273).
 set clock_spacing_rule 0
+# Clock nets on M4 to M7, nearer the tree stage's M5 estimate. On M2 to M7 the top's registers
+# arrived 52 ps later at global route than that estimate at SS, and 44 ps later on M4 to M7
+# (run record R29, runs B and C).
+set clock_routing_layers M4-M7
 set route_iterations 0                    ;# the first iteration only: 2 h 41 min on 7 threads, the second about 2 h (run record R08)
 set pin_layer_edge M4                     ;# resets, strap and scan on the west and east edges
 set pin_layer_bus M6                      ;# clocks, ring and pass-through on the west and east edges
