@@ -569,8 +569,13 @@ ahead of the first stage (about 330 ps at FF on   hold repair pads these inputs 
 the ring's 65 bits)                               hold path, and stopped at its margin with 3,973
                                                   cells and ``ring_in_data[56]`` at -409.7 ps at FF
                                                   (run record R19).
-top's insertion delay a budget of the             Not set. No figure is given.
-specification
+top's insertion delay a budget of the             Measured, not yet set. At global route the
+specification                                     partition pins are at 420 to 427 ps at SS and
+                                                  305 to 335 ps at FF, and the top's registers at
+                                                  863 and 562 ps on average (run record R29, run
+                                                  C). With SLVT BUFx4 chains on the ring's inputs,
+                                                  hold at FF and setup at SS can both be met while
+                                                  the west stage arrives within about 560 ps at FF.
 both pass-through stages on ``pt_clk`` at one     Not built. The builder balances the two stages as
 depth from one point between them                 it balances any other sinks.
 ================================================  ====================================================
