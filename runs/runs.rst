@@ -440,7 +440,7 @@ ps. Area is placed cell area without macros.
      - 4,521.5 (27,200 cells)
    * - R29
      - ingress_cluster, as R25, channel tree for core_clk and pt_clk, SLVT BUFx4 ahead of the ring's west stage, clock nets on M4 to M7 (run C)
-     - 5938574 (run C), 6e4de24 (run B), 4 threads, early views of R24
+     - 67dd6d9 (run C), 5c5da96 (run B), 4 threads, early views of R24
      - global route
      - A -686.2, B -684.4, C -672.1 (core_clk); C +35.5 (ring_in_*)
      - A -102,348, B -87,527, C -82,203 (core_clk)
