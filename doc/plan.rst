@@ -480,48 +480,35 @@ for the pass-through stages and its synchronizer.
 Partition tree
 ~~~~~~~~~~~~~~
 
-Each partition has its clock pin at mid-height of its west edge. A trunk
-runs from the west pin to a root at pipeline 3's clock pin, on the east side
-of the centre channel, and from there one branch goes to each partition.
-Every branch has the length of the longest one, that of pipeline 0, and the
-same number of BUFx12, at most 90 um apart, so that the branches match at
-every corner. A shorter branch runs on past its partition and back, and
-pipeline 3's branch, whose pin is at the root, runs east and back. Each
-branch's last buffer drives one partition's clock pin.
+Each partition has its clock pin at mid-height of its west edge. Buffers
+can stand only in the five channels that have rows, so the tree is built
+of hops between them, one BUFx16f a hop, at the partitions' mid-height. The
+root in the west channel drives three heads in the first pass-through
+channel. Pipeline 0 is reached over two 300 um hops (out and back),
+pipelines 1 and 2 through the centre channel and back, and pipelines 3 to
+5 through the centre channel to the second pass-through channel. The hops
+are mostly wire, whose delay is the same at SS and FF, and every pin's
+path crosses about the same length of wire, so the pins match at both
+corners. Each pin is trimmed by BUFx4 on its own arrival, since two
+drivers stand 150 um from their pins. Clock wires are buffered only above
+400 um, so each hop keeps one buffer (run record R29).
 
-===================================  ===========  ======
-part                                 length (um)  BUFx12
-===================================  ===========  ======
-trunk, west pin to root              about 502    6
-branch, root to each partition pin   about 487    6
-===================================  ===========  ======
-
-Trunk and branches run at the partitions' mid-height, and every buffer is
-placed at the nearest channel row, since no row lies over a partition or
-in a plain channel. The last buffers of pipelines 1 and 5 therefore stand
-about 143 um from their pins, because the channel west of each is plain
-(run record R19). What placement leaves unequal is trimmed, in two
-rounds, by chains of BUFx4 (about 22 ps each) ahead of the earlier
-branches' last buffers.
-
-A trunk along the row with a tap at each partition would not do. The taps
-of pipelines 0 and 5 would be about 795 um apart, about 160 ps at the slow
-corner at the rate given under DR6 in the Design review, far outside the
-port registers' window (below).
+The first tree of this floorplan placed a BUFx12 every 90 um, which
+stacked several steps in one channel, and took the pins to 899 to 988 ps
+at SS (run record R27). The hop tree takes them to 420 to 427 ps at SS and
+305 to 335 ps at FF at global route (run record R29, run C).
 
 Top registers and forwarded clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Before the trees are built, each clock gate with more than 32 registers is
-copied (below). The builder then balances each clock's registers (root
-BUFx12, buffers BUFx4 to BUFx12, sinks clustered by location), and every
-cell it puts over a partition or in a plain channel is moved to the nearest
-row. Long clock wires are then buffered, before any trim, so that the
-trims see the tree that the stage keeps. The partitions' registers see their
-pin's arrival plus the partition's own tree, which the partition's timing
-views record. The top's register tree is delayed at its roots by chains of
-BUFx4 to the mean pin arrival plus that tree, and the stage stops if more
-than 30 of them would be needed (run records R19 and R25).
+Each channel has one register tap beside its pin drivers. Every top
+register and clock gate moves to the tap of its channel, and the builder
+builds only the tap nets and the gated nets. Each tap is delayed by a BUFx4
+chain, set in two rounds so that the registers stand nearest the
+partitions' registers (pin arrival plus the partition's own tree, which
+its timing views record) at the worse of SS and FF. ``pt_clk`` takes the
+same hops to one point in the centre channel and one hop from there to
+each pass-through stage (run record R29).
 
 ``core_clk_out`` and ``pt_clk_out`` each leave from the tree net whose
 arrival is 80 ps ahead of the registers that launch the data beside them
@@ -561,14 +548,16 @@ RV2 fix                                           in the flow
 ================================================  ====================================================
 port registers on balanced clocks                 Built. The ring's west and east stages and both
                                                   pass-through stages are sinks of the builder's
-                                                  balanced trees, with no tap beside their pins.
-port registers within the window                  Not measured. The ``clocks`` check has not run on
-                                                  this top.
-west-input hold closed by delay on the data       Not built as a step of its own. The tree stage's
-ahead of the first stage (about 330 ps at FF on   hold repair pads these inputs with every other
-the ring's 65 bits)                               hold path, and stopped at its margin with 3,973
-                                                  cells and ``ring_in_data[56]`` at -409.7 ps at FF
-                                                  (run record R19).
+                                                  trees on their channels' register taps.
+port registers within the window                  Not met at global route. The top's mean stands
+                                                  44.3 ps after the partitions' registers at SS,
+                                                  and the west stage's latest register 59.7 ps
+                                                  after them (run record R29, run C). The
+                                                  ``clocks`` check has not run on this top.
+west-input hold closed by delay on the data       Built. Each ``ring_in_*`` input has a chain of SLVT
+ahead of the first stage (about 330 ps at FF on   BUFx4 ahead of the west stage, sized for hold at
+the ring's 65 bits)                               FF; at global route hold misses by 3.8 ps at FF with
+                                                  35.5 ps of setup at SS (run record R29, run C).
 top's insertion delay a budget of the             Measured, not yet set. At global route the
 specification                                     partition pins are at 420 to 427 ps at SS and
                                                   305 to 335 ps at FF, and the top's registers at
@@ -576,8 +565,8 @@ specification                                     partition pins are at 420 to 4
                                                   C). With SLVT BUFx4 chains on the ring's inputs,
                                                   hold at FF and setup at SS can both be met while
                                                   the west stage arrives within about 560 ps at FF.
-both pass-through stages on ``pt_clk`` at one     Not built. The builder balances the two stages as
-depth from one point between them                 it balances any other sinks.
+both pass-through stages on ``pt_clk`` at one     Built. Both stages take one hop from one point in
+depth from one point between them                 the centre channel (run record R29).
 ================================================  ====================================================
 
 At the global route of R23, where hold is not repaired, hold at FF on
@@ -590,8 +579,8 @@ Clock routing
 The H-tree's routing rule of the first floorplan, double width and spacing
 on M6 and M7, is not applied. The top's global route stage removes the
 builder's double spacing from every clock net (``clock_spacing_rule 0``),
-and the top names no clock layers, so clock nets route on M2 to M7 at plain
-width and spacing like any signal. On the one-row floorplan the router
+and the top's clock nets route on M4 to M7 at plain width and spacing
+(run record R29). On the one-row floorplan the router
 dropped the double spacing one clock net at a time when the route
 overflowed, with ten more iterations of about three minutes after each
 (GRT-0273). Ahead of the route, clock wires are estimated with M5's
@@ -725,7 +714,7 @@ level      signals          clocks          pins
 =========  ===============  ==============  ==============================================
 partition  M2 to M5         M4 and M5       M5 on the south and north edges, M4 on the
                                             west edge
-top        M2 to M7         M2 to M7        south and north on the partition pin's layer
+top        M2 to M7         M4 to M7        south and north on the partition pin's layer
                                             (M5), west and east on M6 (clocks, ring,
                                             pass-through) and M4 (resets, strap, scan)
 =========  ===============  ==============  ==============================================
