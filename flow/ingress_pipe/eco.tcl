@@ -41,9 +41,37 @@ if {$eco_hold} {
   eco_report "after hold repair"
 }
 
+# LEGALIZATION
+# Only new and resized cells move. Free, the legalizer moved 1,738 routed cells to make room
+# for the ECO's 1,106, and the router then could not mend their neighbourhoods (run record R28).
+set block [ord::get_db_block]
+set locked {}
+dict for {name state} $before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq [lindex $state 0]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 eco_report "legalized"
 puts "ECO: [eco_changes $before]"
-eco_route [eco_changed_nets $before] $routing_layers $eco_route_iterations $reports/eco_drc.rpt
+
+# ROUTE
+# Every signal wire is removed and routed again on the global route's guides, which the
+# database keeps and the incremental global route gives to the changed nets. With only the
+# changed nets' wires removed, the router stood at 13,613 violations after 15 iterations
+# (run record R28).
+set nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend nets [$net getName]
+  }
+}
+eco_route [lsort -unique [concat $nets [eco_changed_nets $before]]] $routing_layers $eco_route_iterations \
+  $reports/eco_drc.rpt
 check_antennas -report_file $reports/eco_antennas.txt
