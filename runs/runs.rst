@@ -448,3 +448,13 @@ ps. Area is placed cell area without macros.
      - A 30 (M3, M5, M7), B 0, C 0
      - not run
      - C 4,250.5 (25,778 cells)
+   * - R28
+     - ingress_pipe, R24's route, ECO with every signal wire routed again, final stage and sign-off
+     - 3025289 (ECO on R24's routed database, 8 threads)
+     - signed off (SIGNOFF FAIL: ir, drc row; open: routing, lvs, slack, clocks, electrical)
+     - -1,254.3 (ECO's own figure before its route: -144.2)
+     - -441,400
+     - -26.6 (FF)
+     - 0 (first pass)
+     - 148 routing markers, 11 shorts, 0 judged DRC markers
+     - 10,522.4, 51.3%

@@ -18,16 +18,17 @@ ingress_cluster,timed_endpoints,29850
 ingress_cluster,wire_length_um,1.96443e+06
 ingress_pipe,bench_grant_loop_cycles,18
 ingress_pipe,bench_pipelines,6
+ingress_pipe,bench_slot_loss_pct,8
 ingress_pipe,bench_write_gbps,2688
-ingress_pipe,cell_area_um2,9920.09
-ingress_pipe,core_area_um2,42420.4
-ingress_pipe,die_area_um2,42923.1
+ingress_pipe,cell_area_um2,10522.4
+ingress_pipe,core_area_um2,45627.4
+ingress_pipe,die_area_um2,46128.7
 ingress_pipe,excepted_endpoints,0
 ingress_pipe,exceptions,4
-ingress_pipe,hold_slack_ns,-0.148873
+ingress_pipe,hold_slack_ns,-0.026606
 ingress_pipe,period_ns,0.952
-ingress_pipe,power_mw,112.063
-ingress_pipe,setup_slack_ns,-0.821466
-ingress_pipe,synth_cells,51715
-ingress_pipe,timed_endpoints,47934
-ingress_pipe,wire_length_um,821757
+ingress_pipe,power_mw,118.236
+ingress_pipe,setup_slack_ns,-1.2543
+ingress_pipe,synth_cells,51662
+ingress_pipe,timed_endpoints,51956
+ingress_pipe,wire_length_um,816883

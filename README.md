@@ -10,18 +10,40 @@ max-min fair share inside a priority and an aging guarantee. The top,
 `ingress_cluster`, also serves a 64-bit configuration ring and carries a
 neighbour's 576-bit read bus on its own clock.
 
-![ingress_pipe on the one-row floorplan at global route: cell density, row B at the top, the link pair in the middle band, row A below (run record R18, run C)](runs/r18_ingress_pipe_grt.png)
+![ingress_pipe routed on the one-row floorplan after its ECO: row B at the top, the link pair in the middle band, row A below (run record R28)](runs/r28_ingress_pipe_final.png)
 
 **The design is not signed off.** Neither level has a `SIGNOFF PASS`. The
 floorplan of the plan's Revision 2 (one row of six partitions, each
-143.2 x 322.1 um) is built at both levels. The partition is routed in
-detail (R24), the top only globally; every sign-off figure below that comes from a whole
-`signoff run` is still from the first floorplan (two rows, run records R12
-to R14). The reduced outline is built as a flow variant up to its clock
-tree, and its sign-off has not run.
+143.2 x 322.1 um) is built at both levels. The partition has been taken
+through its route, ECO, final stage and a whole `signoff run` on it
+(R28, commit 3025289): `SIGNOFF FAIL`, with 21 checks passed, `ir` failed
+at 1.52% on VSS, and routing, LVS, slack, clocks and electrical open. The
+`drc` failure of that run came from a pending row with nothing left under
+it, which is removed. The top is built only to global route on the new
+floorplan (R29), and its sign-off figures in the table are still from the
+first floorplan (two rows, run records R12 to R14). The reduced outline
+is built as a flow variant up to its clock tree, and its sign-off has not
+run.
 
-What changed since the first floorplan, in run records R16 to R24:
+What changed since the first floorplan, in run records R16 to R29:
 
+- The partition's ECO now routes every signal wire again on the kept
+  guides, with only new and resized cells moving in legalization (R28).
+  With only the changed nets' wires removed the router stood at 13,613
+  violations after 15 iterations; the full re-route ends at 145. The
+  sign-off run on it has 148 routing markers and 11 shorts (R12: 4,373
+  and 328), hold at FF -26.6 ps (R12: -148.9 ps), 369 slew violations
+  (R12: 2,693), and passes gatesim, equivalence, DRC in its windows and
+  the SRAM input hold. Setup at SS reads -1,254.3 ps: the changed nets took
+  the incremental global route's congested guides and detoured (R28).
+- The top's clock is built of one buffer a channel hop, with register
+  taps by channel, and its insertion delay at the partition pins fell from
+  899 to 988 ps at SS to 420 to 427 ps (R29); the ring's west inputs then
+  come within 3.8 ps of closing hold at FF with 35.5 ps of setup at SS.
+  Blocking the top's north margin and delay chains at the old insertion
+  delay were tried and left out (R27).
+- Bounding the partition tree stage's gate moves gave -49.3 ps after the
+  tree but -175.1 ps at global route, and was reverted (R26).
 - The partition's link banks moved to the outer columns of the middle
   band, facing across it (R24). Its global route has no overflow in the
   first pass (60 after 50 congestion iterations before), and the repair on
@@ -60,28 +82,28 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | one row of six, global route: partition -128.1 ps (391 endpoints, TNS -8,478 ps); top -463.1 ps on the partition's global-placement views. First floorplan, `signoff run`: partition -821.5 ps, top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps | R24, R23; R13, R14, R12 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the new floorplan: -1,254.3 ps (4,423 endpoints); at its global route -128.1 ps. Top at global route -672.1 ps (599 endpoints). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps | R28, R24, R29; R13, R14, R12 |
 | pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route -74.1 ps on `pt_clk`, -194.6 ps on `pt_clk_out`; first floorplan, flat timing -268.2 ps | R23, R12 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | after the tree the partition meets hold at both corners (+8.5 ps at FF); at global route, before the ECO's hold repair, the partition -110.7 ps; top -289.1 ps at FF on its west inputs (design review R16). First floorplan, `signoff run`: partition -148.9 ps, top -886.5 ps | R18, R23, R13 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.6 ps at FF (83 endpoints), -6.8 ps at SS (2). Top at global route -136.7 ps at FF, before the ECO's hold repair. First floorplan, `signoff run`: top -886.5 ps | R28, R29, R13 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload, R17 |
 | slot loss with every slot owned | none set; measured | 8.0% (test=slot_loss) | R17 |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
 | partition outline | die at most 46,500 um2 (goal) | 143.208 x 322.11 um, 46,128 um2 | R16 |
 | top outline | about 3:1; at most 56,000 um2 a pipeline (goal) | 968.33 x 335.07 um, 2.89:1, 54,076 um2 a pipeline | R19 |
-| partition utilization | 50% (floorplan check: at most 51%) | 47.6% placed; after the tree 53.2% (run B) and 50.7% (run C); 50.7% (run C) at global route | R18 |
-| SLVT share | at most 28% | partition 16.4% after the tree (run B), 12.9% placed in CI; first floorplan, routed: 13.5% and 3.4% | R18, R12 |
+| partition utilization | 50% (floorplan check: at most 51%) | 51.3% on the final database; 51.0% at global route | R28, R24 |
+| SLVT share | at most 28% | partition 19.2% on the final database; first floorplan, top 3.4% | R28, R12 |
 | plain channels | at most 12 um | partition 0.02 um; top 6.26 um | CI, R23 |
 | coverage | 90% of lines and branches | 99.72% and 97.70% (partition), 99.07% and 97.03% (top) | R17, R21 |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 (partition), 28 of 30 and 20 of 20 (top) | R17, R21 |
-| gate-level simulation | every test from three random starts and from all ones | passed at both levels on R12's netlists; not run on R17's RTL | R13 |
-| port-register window | 47.6 ps either side of the mean | not measured on the new floorplan; first floorplan: partition 153.0 ps, all six in flat timing 186.2 ps | R13, R12 |
+| gate-level simulation | every test from three random starts and from all ones | partition: `gatesim` passes (20 of 20) on the final netlist of R28; top: passed on R12's netlists, not run on R17's RTL | R28, R13 |
+| port-register window | 47.6 ps either side of the mean | partition 156.8 ps at SS (1,062 of 1,935 port registers over); top at global route: its mean 44.3 ps after the partitions' registers, the west stage's latest 59.7 ps; first floorplan, all six in flat timing 186.2 ps | R28, R29, R12 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | first floorplan, flat timing: met at SS; at FF the ring misses hold by 9.0 ps | R12, R13 |
-| routing, DRC, LVS | no violation | partition after the detailed route's five iterations: 925 router violations, before the ECO's router pass; top not routed. First floorplan: partition 3,291 router violations, top 10,574 after one iteration | R24; R12, R13 |
-| IR drop | 1.5% at each level | not analysed on the new grids; first floorplan: partition 1.07%, top 40.2% on VSS | R13, R14 |
-| power | none set; recorded | partition 112.1 mW at TT on the workload test (first floorplan) | R13 |
+| routing, DRC, LVS | no violation | partition: 148 routing markers, 11 shorts, no judged DRC marker in the 99 windows drawn; top not routed on the new floorplan. First floorplan: top 10,574 router violations after one iteration | R28; R12, R13 |
+| IR drop | 1.5% at each level | partition 1.52% on VSS (static, ideal supplies on its M5 pins); top not analysed on the new grid, first floorplan 40.2% on VSS | R28, R14 |
+| power | none set; recorded | partition 118.2 mW at TT on the workload test | R28 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
-| CI | at most 30 minutes on 8 threads | 11 passed, 0 failed in 647 s (10.8 minutes), the mutant check included, on a clean clone of commit 091979c | `make ci` |
+| CI | at most 30 minutes on 8 threads | 11 passed, 0 failed in 677 s (11.3 minutes), the mutant check included, on a clean clone of commit 3025289 | `make ci` |
 
 ## What is closed and what is open
 
@@ -110,50 +132,48 @@ Closed:
   and the base and reduced partition floorplans compare clean (R20).
 - Flow stages through clock tree, global and detailed routing, a scripted
   ECO, extraction, GDS and hand-off views, for the base and the reduced
-  outline. On the one-row floorplan they have run through global route
-  only (the reduced outline through its tree), and `make handoff` only on
+  outline. On the one-row floorplan the partition has run through all of
+  them to a whole `signoff run` (R28), the top through global route (R29),
+  the reduced outline through its tree; `make handoff` has run only on
   R12's databases of the first floorplan.
+- On the partition's final database (R28): `gatesim`, `equiv`, `rtl`,
+  bench, coverage and mutants pass in the `signoff run`, DRC has no judged
+  marker in the windows drawn, the scan chains shift (8 chains, 10,875
+  flops), the SLVT share is 19.2% and the SRAM inputs meet hold at FF.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Sign-off on the new floorplan: no detailed route, ECO, extraction or
-  `signoff run` of either level has been made on it, nor of the reduced
-  outline. The figures of the whole runs in the table come from the first
-  floorplan (R12 to R14).
-- Partition timing at global route (R24): setup at SS -128.1 ps (391
-  endpoints) after the repair on the global route's parasitics, worst in
-  the SEC-DED syndrome of the read path, then row B's write data from the
-  ingress band and the pending store from the ingress stage's one-hot queue
-  register; hold at FF -93.4 ps (1,139 endpoints) before the ECO's hold
-  repair. After the tree the new floorplan reads -184.1 ps, because the
-  ingress stage's gated registers arrive about 120 ps before the mean
-  after the tree stage's gate moves (R24). Utilization is 51.0% at global
-  route, at the floorplan check's limit, with the ECO's cells to come.
-- Partition detailed route (R24): 925 router violations after five
-  iterations; extraction, ECO, final stage and sign-off not run on it.
-- The ECO stage's repair reads extracted parasitics over placement
-  estimates, so it has the weakness found at global route in R18, and its
-  result counts only after its own route and extraction.
-- Partition area: splitting the gated branches to 15 um added 2,032 gate
-  copies. With a tree under each small branch utilization reached 53.2%
-  after the tree (R18, run B), over the floorplan check's 51%; with the
-  small gates driving their registers directly it is 50.7% (run C), with
-  the ECO's cells still to come.
-- Top (R19, R23, views from the partition's global placement): setup at SS
-  -463.1 ps on `core_clk`, -74.1 ps on `pt_clk` and -194.6 ps on
-  `pt_clk_out`; hold at FF -289.1 ps, the worst on the west inputs (design
-  review R16 and RV2); partition clock pins 848.7 to 881.5 ps at SS. The
-  partition's `scan_en` pin carries the load of every scan flop in the
-  global-placement views (13.3 ns of slew). The top's placement congestion
-  estimate and its ECO route still see the partition's M5 obstruction.
-- The top's clock structure of design review RV2 (balanced port registers,
-  west-input hold closed by delay, an insertion-delay budget) is not built,
-  and the H-tree's routing rule is not applied.
-- IR drop on the new grids of both levels has not been analysed.
+- Partition sign-off (R28, `SIGNOFF FAIL`): setup at SS -1,254.3 ps
+  (4,423 endpoints) after the ECO's re-route, whose changed nets took the
+  incremental global route's congested guides and detoured; hold at FF
+  -26.6 ps (83 endpoints) on `in_data` into the ingress stage's gated
+  registers; 369 slew violations; port registers up to 156.8 ps from the
+  mean (design review DR6), the ingress stage's registers behind gates
+  that the tree stage moves onto shared tree nets (R26); 148 routing
+  markers and 11 shorts at two channel mouths above row A; static drop
+  1.52% on VSS; utilization 51.3% against the floorplan check's 51%.
+- The next ECO (written down in R28, not run): a fresh global route of the
+  whole block after the edits instead of the incremental one, and setup
+  repaired again on the final extraction.
+- The tree stage's gate moves (R26): bounded by the registers' data slack
+  they trade the ingress inputs for `stage_hot`'s fan-out; giving moved
+  gates taps of their own is untried.
+- Top at global route (R29, run C, the partition's early views of R24):
+  `core_clk` setup at SS -672.1 ps (599 endpoints), the worst on the hops
+  from the top's registers to pipeline 0 over the north margin's M2
+  (`cfg_addr`, `cfg_wdata`, `arb_grant`) and the `arb_demand` returns;
+  hold at FF -136.7 ps, mostly `in_data` into the partitions, before any
+  hold repair at the top's ECO. The top's clock of design review RV2 is
+  built (R29), but its registers stand 44.3 ps after the partitions' at
+  SS, and the west stage's latest 59.7 ps, outside the 47.6 ps window;
+  `ring_in_*` misses hold at FF by 3.8 ps. No detailed route, ECO or
+  sign-off of the top on this floorplan. The H-tree's routing rule is not
+  applied.
+- IR drop on the top's new grid has not been analysed.
 - test=reset sends PFC messages from four of the six pipelines before a core
   reset, so a lost reset of the PFC fields in pipeline 1 or 2 passes from
   zero starts (R21).
-- The gate-level simulation has not run on the RTL of R17.
+- The top's gate-level simulation has not run on the RTL of R17.
 - The reduced outline: built to the partition's tree; its top, its
   `[frozen]` check and its sign-off have not run, and the pin comparison of
   the two tops waits for both.
@@ -173,10 +193,10 @@ The test command is `make ci`. It runs the landing checks, prints
 - the floorplan, scan-chain and SLVT checks on that copy,
 - the top's synthesis, and early sign-off of both levels.
 
-On a clean clone of commit 091979c, with an empty home folder, `make ci`
-took 647 s (10.8 minutes) on 8 threads, 6 of them for the function checks
+On a clean clone of commit 3025289, with an empty home folder, `make ci`
+took 677 s (11.3 minutes) on 8 threads, 6 of them for the function checks
 beside the flow, and ended 11 passed, 0 failed. The mutant check is the
-longest step. Later commits change documents only.
+longest step.
 
 | command | what it builds |
 |---|---|
