@@ -360,7 +360,8 @@ found four faults, RV1 to RV4, now fixed in the plan.
        R18, with the gated branches split to 15 um: 53.2% with a tree
        under every gate, 50.7% with the small gates driving their
        registers. The reduced partition: 52.1% after its tree (run record
-       R20). Not yet measured after routing.
+       R20). After the ECO on the routed partition: 51.3% against the
+       floorplan check's 51% (run record R28), a miss listed as pending.
    * - RV2
      - The ring's west stage on a clock tap near its pin is clocked about
        415 ps ahead of the top's registers at SS, against the port-register
@@ -372,10 +373,16 @@ found four faults, RV1 to RV4, now fixed in the plan.
        of the first stage, and the top's insertion delay becomes a budget.
        Both pass-through stages take ``pt_clk`` at one depth from one point
        between them.
-     - Open. The top's clock structure for it is not built. At the top's
-       global route on the new floorplan (run record R23) hold at FF
-       misses by 289.1 ps on the west inputs; the ``clocks`` check has not
-       run.
+     - Open. The structure is built (run record R29): a tree of one
+       buffer a channel hop, register taps by channel, both pass-through
+       stages from one point, and SLVT BUFx4 chains ahead of the west
+       stage. At global route the partition pins are at 420 to 427 ps at
+       SS, ``ring_in_*`` misses hold at FF by 3.8 ps with 35.5 ps of setup
+       left at SS, and the top's registers stand 44.3 ps after the
+       partitions' at SS (the west stage's latest 59.7 ps), outside the
+       window. A delay chain at the old insertion delay cannot close both
+       checks (run record R27). The ``clocks`` check has not run on the
+       top.
    * - RV3
      - A 50 um middle band has about 5,750 um2 of rows beside the link pair,
        and the per-queue tables hold 5,248 flops, about 4,800 um2 after
@@ -407,5 +414,7 @@ found four faults, RV1 to RV4, now fixed in the plan.
        over the partitions for vias to their M5 obstruction (7,789 units of
        overflow, 6,995 on M6); given a view without it, the top routes with
        no overflow, and the buses take 56% of the band's M6 tracks at the
-       worst cut. Open: the IR drop of both levels has not run on the new
-       grids.
+       worst cut. Blocking M2 to M4 over the north margin overflowed M6
+       by 122 and was left out (run record R27). Open: the partition's
+       static drop is 1.52% on VSS against 1.5% (run record R28), and the
+       top's has not run on its new grid.
