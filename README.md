@@ -103,7 +103,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | IR drop | 1.5% at each level | partition 1.52% on VSS (static, ideal supplies on its M5 pins); top not analysed on the new grid, first floorplan 40.2% on VSS | R28, R14 |
 | power | none set; recorded | partition 118.2 mW at TT on the workload test | R28 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
-| CI | at most 30 minutes on 8 threads | 11 passed, 0 failed in 677 s (11.3 minutes), the mutant check included, on a clean clone of commit 3025289 | `make ci` |
+| CI | at most 30 minutes on 8 threads | 11 passed, 0 failed in 651 s (10.9 minutes), the mutant check included, on a clean clone of commit a474219 | `make ci` |
 
 ## What is closed and what is open
 
@@ -193,10 +193,10 @@ The test command is `make ci`. It runs the landing checks, prints
 - the floorplan, scan-chain and SLVT checks on that copy,
 - the top's synthesis, and early sign-off of both levels.
 
-On a clean clone of commit 3025289, with an empty home folder, `make ci`
-took 677 s (11.3 minutes) on 8 threads, 6 of them for the function checks
+On a clean clone of commit a474219, with an empty home folder, `make ci`
+took 651 s (10.9 minutes) on 8 threads, 6 of them for the function checks
 beside the flow, and ended 11 passed, 0 failed. The mutant check is the
-longest step.
+longest step. Later commits change documents only.
 
 | command | what it builds |
 |---|---|
