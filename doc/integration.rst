@@ -153,27 +153,11 @@ Resets
 
 Each domain has its own asynchronous, active-low reset pin, synchronized by
 two flops in that domain. The partitions get a synchronous ``rst_n`` from a
-top flop, because the kit's scan flops have no asynchronous reset.
-
-=============  ==============  =====================================================
-domain         pin             behaviour
-=============  ==============  =====================================================
-``core_clk``   ``core_rst_n``  Within four cycles of the falling edge, ``in_ready``,
-                               ``out_valid``, ``pfc_valid`` and ``ring_out_valid``
-                               are 0 until the reset ends, and no port accepts a
-                               transfer. Cells held in the buffer and ring words in
-                               flight are lost. The pass-through keeps running.
-``pt_clk``     ``pt_rst_n``    Both pass-through stages clear, so ``pt_out_data`` is
-                               0 within four ``pt_clk`` cycles of the falling edge.
-                               The core keeps running.
-=============  ==============  =====================================================
-
-After a core reset every pipeline raises ``in_ready`` for the first time in
-the same cycle, and epoch 0 starts in it. A cell offered in that cycle is
-accepted, and a ring word that arrives in it is served. ``cluster_id`` is a
-strap and must be stable before the core reset ends. The reset and strap
-pins have no hold check. The exact behaviour is in the Interface document,
-section Resets.
+top flop, because the kit's scan flops have no asynchronous reset. What each
+reset does at the ports, how long ``core_rst_n`` must stay low, and the first
+cycles after each reset are given in the Interface document, section Resets.
+``cluster_id`` is a strap and must be stable before the core reset ends. The
+reset and strap pins have no hold check.
 
 Configuration ring
 ------------------

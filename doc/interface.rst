@@ -203,7 +203,9 @@ Cell format
    * - 542:517
      - descriptor, carried unchanged
    * - 543
-     - at ingress reserved and ignored; at egress set when the data had an uncorrectable error
+     - at ingress reserved and ignored; at egress set when the data had an uncorrectable error.
+       The data of a half with an uncorrectable error is undefined, and the other half and the
+       metadata leave exact.
 
 Queue number ``q = {priority, port}`` (5 bits). The 32 metadata bits 543:512
 are stored with the cell and leave unchanged except bit 543.
@@ -215,7 +217,9 @@ A cell is accepted in every cycle in which ``in_valid`` and ``in_ready`` are
 both high. ``in_ready`` comes from a flop and does not depend on ``in_valid``
 in the same cycle. The buffer is lossless: every accepted cell leaves on
 ``out_*`` exactly once unless a core reset intervenes. ``in_ready`` is low
-while the core is in reset and while the buffer could not store a cell.
+while the core is in reset and while the buffer could not store a cell. It
+also falls while the bank that the egress does not read in that cycle has no
+free cell, so it can be low with free cells in the other bank.
 
 Egress handshake (ready latency one)
 ------------------------------------
@@ -237,9 +241,12 @@ high. Every pipeline raises ``in_ready`` for the first time in the same
 cycle, and epoch 0 begins in it. Epoch ``k`` begins in cycle ``F + 20k`` and
 its phases are 0 to 19.
 
-* At the end of phase 0 every pipeline registers its demand: per priority,
-  the cells that it holds (accepted and not yet sent) minus the cells already
-  granted to it and not yet sent, clamped at 0 and saturated at 63.
+* At the end of phase 0 every pipeline registers its demand from its counts
+  as they stand in phase 0: per priority, the cells that it holds (accepted
+  and not yet sent) minus the cells already granted to it and not yet sent,
+  clamped at 0 and saturated at 63. An accepted cell counts as held from the
+  second cycle after its acceptance, and a sent cell no longer counts from
+  the cycle after it leaves.
 * The arbiter turns the demands of all pipelines into grants. The grant is
   loaded by the pipeline at the end of phase 17 of the same epoch, 18 cycles
   after the demand was registered (cycles 0 to 17).
@@ -264,16 +271,20 @@ its phases are 0 to 19.
   window that follows one with a lost slot may start with one cell of that
   window while ``out_ready`` stays high.
 * Owned slots are used in time order, so a window that wraps (``s+G > 20``)
-  starts with slot 0. A cell counts as sent when it leaves on ``out_*``, so
-  cells read into the egress FIFO are still held for demand and occupancy.
+  starts with slot 0. Cells read into the egress FIFO are still held for
+  demand and occupancy.
 * Within a window the pipeline sends first one cell of every granted
   priority, lowest priority first, then the rest of the grant in strict
   priority order, and within a priority round robin over the four ports.
-  A slot lost late in the window therefore falls on a cell of the highest
-  granted priority, which is granted again first. A forced cell is sent
-  within the first eight owned slots of its window, and is lost only when
-  one of those slots is lost (for example to ``out_ready`` low); the
-  arbiter has then reset its age, which climbs to the limit again.
+  A priority with no readable cell at its turn is passed over, and its cell
+  is read later in the window. Each priority keeps one round-robin pointer
+  across windows, cleared to port 0 by a core reset. The next port is the
+  first after the pointer with a readable cell. A slot lost late in the
+  window therefore falls on a cell of the highest granted priority, which is
+  granted again first. A forced cell is sent within the first eight owned
+  slots of its window, and is lost only when one of those slots is lost (for
+  example to ``out_ready`` low); the arbiter has then reset its age, which
+  climbs to the limit again.
 
 Grant and demand formats (48 bits each):
 
@@ -336,8 +347,9 @@ accounting here is our own.
 PFC
 ---
 
-Each pipeline tracks the occupancy of its 32 queues (cells accepted and not
-yet sent). For queue (port, priority p):
+Each pipeline tracks the occupancy of its 32 queues, which counts the cells
+held as demand does (section Epochs, demand and grants). For queue (port,
+priority p):
 
 * When the occupancy reaches ``XOFF_THRESHOLD[p]`` while the queue is not
   paused, the queue becomes paused and an XOFF message is sent: ``pfc_port``
@@ -355,12 +367,20 @@ the refresh period plus the 40-cycle message bound, or a MAC can resume
 between refreshes (the reset values give about 352,000 cycles of pause
 against 1,064).
 
+``XON_THRESHOLD[p]`` must be below ``XOFF_THRESHOLD[p]``, and
+``PAUSE_REFRESH`` at least 1. The pause state changes only at an acceptance
+or a send of the queue, so a threshold write acts at the queue's next one. A
+``PAUSE_REFRESH`` write applies at once, counted from each paused queue's
+last XOFF.
+
 A message is one cycle of ``pfc_valid`` high. Between messages ``pfc_port``,
 ``pfc_class`` and ``pfc_quanta`` hold the values of the latest message, and
 they are 0 after a core reset. At most one message leaves per cycle, chosen round robin over the 32 queues, so a message may wait up to 32
 cycles. It leaves at most 40 cycles after the occupancy change that caused
 it. Cells in flight after an XOFF are still accepted while ``in_ready`` is
-high.
+high. Thresholds act per queue, and ``in_ready`` protects the shared buffer.
+When the XOFF thresholds of the 32 queues add up to more than 512,
+``in_ready`` can fall before any queue pauses.
 
 Configuration ring
 ------------------
@@ -391,9 +411,9 @@ and, for a read, the register value in ``data``.
 A word that enters on ``ring_in_*`` in cycle ``t`` is served in cycle
 ``t+2`` for a top register and ``t+3`` for a pipeline register (the pipeline
 sees ``cfg_valid`` then, and its read data is merged into the word in cycle
-``t+6``). ``LAST_DEMAND`` and ``LAST_GRANT`` change in phase 17 of each
-epoch, and ``AGE_LIMIT`` is sampled in phase 15 for the aging pass of the
-next epoch.
+``t+6``). ``LAST_DEMAND`` and ``LAST_GRANT`` take their new values in
+phase 17 of each epoch (a read served in phase 17 returns them), and
+``AGE_LIMIT`` is sampled in phase 15 for the aging pass of the next epoch.
 
 A word for this cluster with an unused target or address is returned with
 ``done`` set and, for a read, zero data. A write takes effect in the cycle
@@ -402,6 +422,8 @@ by a later word. Where a ring write and an internal update hit one register
 in the same cycle, the ring write wins and the internal update of that
 cycle is lost (a counter misses that one event). While the core is in reset
 ``ring_out_valid`` is 0, and words that arrive or were in flight are lost.
+Words that arrive after the reset ends and before cycle ``F`` may be lost. A
+word that leaves has been served as usual.
 
 Top registers (target 15)
 -------------------------
@@ -471,8 +493,11 @@ Pipeline registers (target i)
      - RW
      - 0
      - bits 8:0 data bit index, bit 9 arm a single-bit error, bit 10 arm a
-       double-bit error (index and index XOR 1); the next cell stored gets
-       the error and the arm bits clear
+       double-bit error (index and index XOR 1). Both arm bits give the
+       double-bit error. The first cell written into the buffer after the
+       cycle in which the write takes effect gets the error, and the arm bits
+       clear (a cell is written in the cycle after its acceptance, later while
+       the buffer has no free cell for it, in acceptance order).
    * - 0x13
      - ``ECC_CORRECTED``
      - RW
@@ -487,12 +512,13 @@ Pipeline registers (target i)
      - ``BUFFER_FREE``
      - RO
      - 512
-     - free cell buffers
+     - free cell buffers. A cell's buffer is free once the cell has been read
+       for its slot.
    * - 0x20 + q
      - ``QUEUE_COUNT[q]``
      - RO
      - 0
-     - occupancy of queue q, 10 bits
+     - occupancy of queue q as section PFC counts it, 10 bits
 
 Read data is zero-extended to 48 bits. Writes to read-only registers are
 ignored.
@@ -507,7 +533,8 @@ Resets
 ------
 
 ``core_rst_n`` and ``pt_rst_n`` are asynchronous at the pins and are
-synchronized in their own domains. A core reset alone clears every core
+synchronized in their own domains. ``core_rst_n`` must stay low across at
+least four rising edges of ``core_clk``. A core reset alone clears every core
 register and the buffer's tables: cells held are lost, ``in_ready``,
 ``out_valid``, ``pfc_valid`` and ``ring_out_valid`` are 0 from at most four
 cycles after ``core_rst_n`` falls until the end of reset, and no port accepts
@@ -515,10 +542,14 @@ a transfer. The four cycles are the two synchronizer flops, the top's reset
 flop and the synchronous reset of the registers behind it. The pass-through
 keeps running. A pass-through reset alone clears both pass-through stages
 (``pt_out_data`` is 0 from at most four ``pt_clk`` cycles after ``pt_rst_n``
-falls) and leaves the core running.
+falls) and leaves the core running. After ``pt_rst_n`` rises,
+``pt_out_data`` may stay 0 for up to four rising edges of ``pt_clk`` before
+it follows ``pt_in_data``.
+
 After a core reset ends, the first cycle of ``in_ready`` high is cycle ``F``
-above; a cell offered then is accepted, and a ring word arriving in that
-cycle is served.
+above. Cycle ``F`` begins at the fourth rising edge of ``core_clk`` after
+``core_rst_n`` rises. A cell offered in it is accepted, and a ring word
+arriving in it is served.
 
 Clocks
 ------

@@ -874,12 +874,15 @@ them, and the Design review gives the case behind each.
 - Egress slots. A pipeline raises ``out_valid`` only in cycles of its own
   granted slots. A cell held by ``out_ready`` waits in the egress FIFO for
   the pipeline's next owned slot (R10).
-- Send order. In each window a pipeline first sends one cell of every
-  granted priority, lowest priority first, then the rest in strict priority
-  order with round robin over the ports (R11).
+- Send order. Each window opens with one cell of every granted priority,
+  lowest priority first (R11). The Interface gives the whole order, section
+  Epochs, demand and grants.
 - Read-ahead. Cells are read ahead of their send slots into the egress FIFO,
-  so a cycle spent draining a pending link word uses a read cycle that the
-  pipeline does not need (R12).
+  so a cycle spent draining a pending link word uses a spare read cycle
+  while the pipeline has one (R12). A pipeline that owns every slot on two
+  to four queues has none, and loses up to about 9% of its owned slots to
+  drain cycles (R15). The bench measures 8.0% in that case (test=slot_loss,
+  run record R17).
 - Pending link words. A queue's pending entry is cleared in the cycle its
   cell is dequeued, so a stale word never reaches a reused address (R13).
   The buffer pipeline model (``make model``) checks this.
