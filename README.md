@@ -82,9 +82,9 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the new floorplan: -1,254.3 ps (4,423 endpoints); at its global route -128.1 ps. Top at global route -672.1 ps (599 endpoints). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps | R28, R24, R29; R13, R14, R12 |
-| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route -74.1 ps on `pt_clk`, -194.6 ps on `pt_clk_out`; first floorplan, flat timing -268.2 ps | R23, R12 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.6 ps at FF (83 endpoints), -6.8 ps at SS (2). Top at global route -136.7 ps at FF, before the ECO's hold repair. First floorplan, `signoff run`: top -886.5 ps | R28, R29, R13 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the new floorplan: -1,254.3 ps (4,423 endpoints, estimate); at its global route -128.1 ps (estimate). Top at global route -672.1 ps (599 endpoints, estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps (estimate) | R28, R24, R29; R13, R14, R12 |
+| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route -74.1 ps on `pt_clk` (estimate), -194.6 ps on `pt_clk_out` (estimate); first floorplan, flat timing -268.2 ps | R23, R12 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.6 ps at FF (83 endpoints, estimate), -6.8 ps at SS (2 endpoints, estimate). Top at global route -136.7 ps at FF (estimate), before the ECO's hold repair. First floorplan, `signoff run`: top -886.5 ps | R28, R29, R13 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload, R17 |
 | slot loss with every slot owned | none set; measured | 8.0% (test=slot_loss) | R17 |
@@ -97,13 +97,17 @@ Figures name the run record (`runs/`) that made them, and the run table
 | coverage | 90% of lines and branches | 99.72% and 97.70% (partition), 99.07% and 97.03% (top) | R17, R21 |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 (partition), 28 of 30 and 20 of 20 (top) | R17, R21 |
 | gate-level simulation | every test from three random starts and from all ones | partition: `gatesim` passes (20 of 20) on the final netlist of R28; top: passed on R12's netlists, not run on R17's RTL | R28, R13 |
-| port-register window | 47.6 ps either side of the mean | partition 156.8 ps at SS (1,062 of 1,935 port registers over); top at global route: its mean 44.3 ps after the partitions' registers, the west stage's latest 59.7 ps; first floorplan, all six in flat timing 186.2 ps | R28, R29, R12 |
+| port-register window | 47.6 ps either side of the mean | partition 156.8 ps at SS (1,062 of 1,935 port registers over, estimate); top at global route: its mean 44.3 ps after the partitions' registers (estimate), the west stage's latest 59.7 ps (estimate); first floorplan, all six in flat timing 186.2 ps (estimate) | R28, R29, R12 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | first floorplan, flat timing: met at SS; at FF the ring misses hold by 9.0 ps | R12, R13 |
 | routing, DRC, LVS | no violation | partition: 148 routing markers, 11 shorts, no judged DRC marker in the 99 windows drawn; top not routed on the new floorplan. First floorplan: top 10,574 router violations after one iteration | R28; R12, R13 |
 | IR drop | 1.5% at each level | partition 1.52% on VSS (static, ideal supplies on its M5 pins); top not analysed on the new grid, first floorplan 40.2% on VSS | R28, R14 |
 | power | none set; recorded | partition 118.2 mW at TT on the workload test | R28 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
-| CI | at most 30 minutes on 8 threads | 11 passed, 0 failed in 651 s (10.9 minutes), the mutant check included, on a clean clone of commit a474219 | `make ci` |
+| CI | aims at 20 minutes | 11 passed, 0 failed in 651 s (10.9 minutes), the mutant check included, on a clean clone of commit a474219 | `make ci` |
+
+Figures marked estimate rest on the kit's SRAM timing views, which are
+typical only and carried to SS and FF with a 10% derate, or, for the top on
+the one-row floorplan, on the partition's early abstract views.
 
 ## What is closed and what is open
 
