@@ -24,10 +24,15 @@ if {[info exists clock_wire_limit]} {
 repair_design
 detailed_placement
 
-# Block steps that read slack on the repaired nets, such as gates moved along the tree
+# Block steps that read slack on the repaired nets, such as gates moved along the tree.
+# The port budgets count from the mean of the tree as these steps leave it, so the
+# constraints are read again: read before the ingress gates moved, they left every input
+# about 80 ps late to the repairs below (run record R26).
 if {[llength [info procs tree_after_repair]]} {
   estimate_parasitics -placement
   tree_after_repair
+  read_constraints
+  estimate_parasitics -placement
 }
 
 # SCAN ORDER BY CLOCK ARRIVAL

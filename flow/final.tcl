@@ -49,6 +49,7 @@ define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
+read_constraints
 
 # REPORTS
 report_stage_timing final

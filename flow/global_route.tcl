@@ -137,11 +137,12 @@ if {[info exists route_view_open_layers]} {
 # incremental router, so that the repair sees its detours. Read back from a parasitics file
 # instead, each net that a repair touched fell back to its placement estimate (run record
 # R18). On a route with overflow this repair stopped on GRT-0229 or ran for hours (run
-# records R07, R16, R18); without overflow it took 15 minutes (run record R24). Hold waits
-# for the ECO.
+# records R07, R16, R18); without overflow it took 15 minutes (run record R24). Hold
+# follows, where the block's setup asks for it.
 if {![info exists grt_repair_design] || $grt_repair_design} {
   source $::env(FLOW_ROOT)/flow/lib/repair.tcl
   estimate_parasitics -global_routing
+  read_constraints
   report_worst_slack -max -digits 1
   global_route -start_incremental
   set held {}
@@ -160,6 +161,16 @@ if {![info exists grt_repair_design] || $grt_repair_design} {
     # Buffer removal merges nets, which the incremental router cannot follow (GRT-0013)
     repair_setup_on_arrivals $setup_corner -skip_pin_swap -skip_buffer_removal -repair_tns $grt_repair_setup_pct -verbose
   }
+
+  # Hold on the router's parasitics, so that the detailed route carries the delay cells.
+  # Left to the ECO, 1,106 cells went in after the route and every wire was routed again
+  # (run record R28).
+  if {[info exists grt_repair_hold] && $grt_repair_hold} {
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $grt_hold_margin -verbose
+    set_dont_use $delay_cells
+  }
   detailed_placement
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt -allow_congestion
@@ -169,6 +180,7 @@ save_stage 5_1_grt
 
 # REPORTS
 estimate_parasitics -global_routing
+read_constraints
 report_stage_timing grt
 report_cells grt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/grt_electrical.txt

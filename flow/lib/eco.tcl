@@ -1,8 +1,7 @@
 # ECO ON A ROUTED DATABASE
 # One round: the routed wires' parasitics from a separate extraction (flow/extract.tcl), the
-# repairs, legalization, and the detailed router again on every net whose pins changed. The
-# incremental global route is opened before the first edit and closed after the last, so
-# that it gives guides to the new and changed nets only.
+# repairs, legalization, and the detailed router again on every net whose pins changed,
+# on guides from the incremental global route or from a fresh one.
 
 # The extracted parasitics stand over placement estimates, which then serve each net that a
 # repair changes. Without the estimates the resizer falls back to wire-load models
@@ -13,6 +12,7 @@ proc eco_read_parasitics {spef} {
   foreach corner $kit_corners {
     read_spef -corner $corner $spef
   }
+  read_constraints
 }
 
 # {instance {master location orientation {pin net ...}}} for every instance
@@ -96,9 +96,23 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# Each changed net loses its wires, the incremental global route gives it guides, and the
-# detailed router routes it and mends what it finds around it
-proc eco_route {nets routing_layers iterations drc_report} {
+# A fresh global route of the whole block, with the route stage's layers and capacity
+proc eco_global_route {} {
+  global routing_layers route_adjustment route_congestion_iterations reports
+  if {[info exists ::clock_routing_layers]} {
+    set_routing_layers -signal $routing_layers -clock $::clock_routing_layers
+  } else {
+    set_routing_layers -signal $routing_layers
+  }
+  set_global_routing_layer_adjustment $routing_layers $route_adjustment
+  global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations $route_congestion_iterations \
+    -allow_congestion -verbose
+}
+
+# Each changed net loses its wires, the global route gives it guides, and the detailed
+# router routes it and mends what it finds around it. The global route is the incremental
+# one opened before the edits, or with global fresh a new route of the whole block.
+proc eco_route {nets routing_layers iterations drc_report {global incremental}} {
   set block [ord::get_db_block]
   set destroyed 0
   foreach name $nets {
@@ -113,7 +127,11 @@ proc eco_route {nets routing_layers iterations drc_report} {
     }
   }
   puts "ECO: wires of $destroyed changed nets removed"
-  global_route -end_incremental -allow_congestion
+  if {$global eq "fresh"} {
+    eco_global_route
+  } else {
+    global_route -end_incremental -allow_congestion
+  }
   set_routing_layers -signal $routing_layers
 
   # The router can stop on a pin left without an access point (DRT-1231) on a net that no

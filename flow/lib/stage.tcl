@@ -47,6 +47,10 @@ proc read_corners {{corners {}}} {
 }
 
 # The functional constraints are the flow's, with scan_en and test_mode held at 0
+# Port budgets count from the register nearest the mean clock arrival when the constraints
+# are read. Read before any parasitics, that register's clock came 77 ps after the mean once
+# the global route's were loaded, and the repairs there saw every input that much late, so
+# the stages read the constraints again after loading parasitics.
 proc read_constraints {} {
   global kit_dir
   read_sdc $::env(FLOW_SDC)
