@@ -8,7 +8,6 @@ source $::env(FLOW_ROOT)/flow/lib/eco.tcl
 eco_read_parasitics $out/5_route.spef
 eco_report "routed"
 set before [eco_snapshot]
-global_route -start_incremental
 
 # Slew and capacitance, with the case values of scan_en and test_mode lifted as in the
 # earlier repairs, so that the test nets are mended too
@@ -62,10 +61,10 @@ eco_report "legalized"
 puts "ECO: [eco_changes $before]"
 
 # ROUTE
-# Every signal wire is removed and routed again on the global route's guides, which the
-# database keeps and the incremental global route gives to the changed nets. With only the
-# changed nets' wires removed, the router stood at 13,613 violations after 15 iterations
-# (run record R28).
+# Every signal wire is removed, the whole block is routed globally afresh, and then in
+# detail. With only the changed nets' wires removed, the router stood at 13,613 violations
+# after 15 iterations; on the incremental global route's guides the changed nets took
+# congested paths and setup fell from -144.2 to -1,254.3 ps (run record R28).
 set nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -73,5 +72,5 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 eco_route [lsort -unique [concat $nets [eco_changed_nets $before]]] $routing_layers $eco_route_iterations \
-  $reports/eco_drc.rpt
+  $reports/eco_drc.rpt fresh
 check_antennas -report_file $reports/eco_antennas.txt

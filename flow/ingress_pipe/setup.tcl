@@ -24,7 +24,9 @@ set cts_repair_setup_pct 100
 set grt_repair_design 1                   ;# slew and setup repair on the global route, with the changed nets routed again, run record R24
 set grt_repair_setup 1
 set grt_repair_setup_pct 100
-set route_iterations 4                    ;# last router iteration (from 0), run records R06 and R07
+set grt_repair_hold 1                     ;# hold repair on the global route, with the kit's delay cells
+set grt_hold_margin 10                    ;# ps, as after the tree
+set route_iterations 2                    ;# last router iteration (from 0): the ECO routes every wire again, run record R28
 set eco_setup 1                           ;# timing ECO on the routed database, run record R14
 set eco_setup_sequence sizeup,swap,buffer
 set eco_setup_endpoints_pct 2              ;# the worst 2% of the failing endpoints

@@ -128,8 +128,10 @@ puts "Late gated branches: $moved gates moved to earlier tree nets"
 # The ingress gates' enables come through nets that repair_design buffers: before it their
 # slack read about -640 ps and after it +23 to +66 ps, so these gates move once the tree's
 # repair has run (flow/cts.tcl calls this procedure then)
+# Each group of moved gates within 20 um, six at most, gets a branch buffer of its own, on
+# a tree net within 60 um
 proc tree_after_repair {} {
   global clock_net input_gates input_register_lead gate_enable_margin
-  set moved [advance_gates $clock_net $input_gates $input_register_lead 5.0 $gate_enable_margin]
-  puts "Input registers ahead: $moved of [llength $input_gates] ingress gates moved to earlier tree nets"
+  set moved [branch_gates $clock_net $input_gates $input_register_lead 5.0 $gate_enable_margin 20.0 6 20.0 60.0]
+  puts "Input registers ahead: $moved of [llength $input_gates] ingress gates moved to branches of their own"
 }
