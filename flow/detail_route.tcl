@@ -8,6 +8,12 @@ open_stage 5_1_grt
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
+# A block's setup may route it globally afresh first (route_fresh_global): after the repairs
+# of the global route stage, the incremental router's guides took changed nets through
+# congested gcells, and a fresh route gave 38.7 ps more setup slack (run record R30)
+if {[info exists route_fresh_global] && $route_fresh_global} {
+  fresh_global_route route
+}
 # A block's setup may set the router's last iteration (route_iterations, counted from 0),
 # so that a first pass reaches extraction, GDS and sign-off with the violations it leaves.
 set_routing_layers -signal $routing_layers

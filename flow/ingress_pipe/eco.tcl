@@ -4,6 +4,12 @@
 # buffers and swaps pins on the routed parasitics, repairs hold, legalizes, and routes the
 # changed nets again, with the router's later iterations also mending the violations that
 # the route stage left (run record R14).
+# With eco_edits 0 the routed database goes on unchanged: the repairs are made at global
+# route, and the route stage routes every wire (run record R30)
+if {[info exists eco_edits] && !$eco_edits} {
+  puts "ECO: no edits"
+  return
+}
 source $::env(FLOW_ROOT)/flow/lib/eco.tcl
 eco_read_parasitics $out/5_route.spef
 eco_report "routed"

@@ -26,7 +26,9 @@ set grt_repair_setup 1
 set grt_repair_setup_pct 100
 set grt_repair_hold 1                     ;# hold repair on the global route, with the kit's delay cells
 set grt_hold_margin 10                    ;# ps, as after the tree
-set route_iterations 2                    ;# last router iteration (from 0): the ECO routes every wire again, run record R28
+set route_fresh_global 1                  ;# global route afresh ahead of the detailed route, run record R30
+set route_iterations 15                   ;# last router iteration (from 0): 925 violations after 4, 145 after 15, run records R24 and R28
+set eco_edits 0                           ;# the repairs are made at global route, run record R30
 set eco_setup 1                           ;# timing ECO on the routed database, run record R14
 set eco_setup_sequence sizeup,swap,buffer
 set eco_setup_endpoints_pct 2              ;# the worst 2% of the failing endpoints

@@ -96,19 +96,6 @@ proc eco_report {label} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# A fresh global route of the whole block, with the route stage's layers and capacity
-proc eco_global_route {} {
-  global routing_layers route_adjustment route_congestion_iterations reports
-  if {[info exists ::clock_routing_layers]} {
-    set_routing_layers -signal $routing_layers -clock $::clock_routing_layers
-  } else {
-    set_routing_layers -signal $routing_layers
-  }
-  set_global_routing_layer_adjustment $routing_layers $route_adjustment
-  global_route -congestion_report_file $reports/eco_congestion.rpt -congestion_iterations $route_congestion_iterations \
-    -allow_congestion -verbose
-}
-
 # Each changed net loses its wires, the global route gives it guides, and the detailed
 # router routes it and mends what it finds around it. The global route is the incremental
 # one opened before the edits, or with global fresh a new route of the whole block.
@@ -128,7 +115,7 @@ proc eco_route {nets routing_layers iterations drc_report {global incremental}} 
   }
   puts "ECO: wires of $destroyed changed nets removed"
   if {$global eq "fresh"} {
-    eco_global_route
+    fresh_global_route eco
   } else {
     global_route -end_incremental -allow_congestion
   }

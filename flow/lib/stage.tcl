@@ -181,3 +181,20 @@ proc report_cells {stage} {
   }
   close $channel
 }
+
+# A global route of the whole block afresh, with the global route stage's layers and
+# capacity, for a stage after it
+proc fresh_global_route {label} {
+  global routing_layers route_adjustment route_congestion_iterations reports
+  if {[info exists ::clock_routing_layers]} {
+    set_routing_layers -signal $routing_layers -clock $::clock_routing_layers
+  } else {
+    set_routing_layers -signal $routing_layers
+  }
+  set_global_routing_layer_adjustment $routing_layers $route_adjustment
+  if {![info exists route_congestion_iterations]} {
+    set route_congestion_iterations 10
+  }
+  global_route -congestion_report_file $reports/${label}_congestion.rpt -congestion_iterations $route_congestion_iterations \
+    -allow_congestion -verbose
+}
