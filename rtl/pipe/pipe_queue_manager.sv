@@ -30,8 +30,7 @@ module pipe_queue_manager (
 
   logic [9:0]   occupancy [QUEUES];
   logic [31:0]  paused_q;
-  logic [31:0]  xoff_pending_q;
-  logic [31:0]  xon_pending_q;
+  logic [31:0]  xoff_sent_q;           // last message sent was an XOFF
   logic [10:0]  rounds [QUEUES];      // visits since the last XOFF
   logic [31:0]  rounds_clock;
 
@@ -51,14 +50,12 @@ module pipe_queue_manager (
   logic [31:0]  visit_hot;
   logic [31:0]  ahead_hot;             // queue visited in the next cycle
   logic         visit_paused;
-  logic         visit_xoff;
-  logic         visit_xon;
+  logic         visit_xoff_sent;
   logic [10:0]  ahead_rounds;
   logic [10:0]  rounds_next_q;         // timer of the visited queue plus one
   logic         rounds_due_q;
   logic [11:0]  refresh_rounds;
   logic         refresh_due;
-  logic         xoff_wanted;
   logic         send_xoff;
   logic         send_xon;
   logic [10:0]  rounds_d;
@@ -109,13 +106,11 @@ module pipe_queue_manager (
 
   always_comb begin
     visit_paused = 1'b0;
-    visit_xoff = 1'b0;
-    visit_xon = 1'b0;
+    visit_xoff_sent = 1'b0;
     ahead_rounds = '0;
     for (int queue = 0; queue < QUEUES; queue++) begin
       visit_paused = visit_paused | (paused_q[queue] & visit_hot[queue]);
-      visit_xoff = visit_xoff | (xoff_pending_q[queue] & visit_hot[queue]);
-      visit_xon = visit_xon | (xon_pending_q[queue] & visit_hot[queue]);
+      visit_xoff_sent = visit_xoff_sent | (xoff_sent_q[queue] & visit_hot[queue]);
       ahead_rounds = ahead_rounds | (rounds[queue] & {11{ahead_hot[queue]}});
     end
   end
@@ -127,12 +122,11 @@ module pipe_queue_manager (
     rounds_next_q <= (ahead_rounds == 11'h7ff) ? ahead_rounds : ahead_rounds + 11'd1;
   end
 
+  // A turn compares the pause state with the last message sent, so a pause
+  // and release between two turns send nothing.
   assign refresh_due = visit_paused & rounds_due_q;
-  assign xoff_wanted = visit_xoff | refresh_due;
-
-  // with both messages waiting the older goes first
-  assign send_xoff = xoff_wanted & ~(visit_xon & visit_paused);
-  assign send_xon = visit_xon & ~send_xoff;
+  assign send_xoff = (visit_paused & ~visit_xoff_sent) | refresh_due;
+  assign send_xon = ~visit_paused & visit_xoff_sent;
   assign rounds_d = send_xoff ? 11'd0 : rounds_next_q;
 
   // PER-QUEUE STATE
@@ -168,8 +162,7 @@ module pipe_queue_manager (
       if (!rst_n) begin
         occupancy[queue] <= 10'd0;
         paused_q[queue] <= 1'b0;
-        xoff_pending_q[queue] <= 1'b0;
-        xon_pending_q[queue] <= 1'b0;
+        xoff_sent_q[queue] <= 1'b0;
       end else begin
         if (accept_here) begin
           occupancy[queue] <= accept_occupancy;
@@ -177,8 +170,9 @@ module pipe_queue_manager (
           occupancy[queue] <= send_occupancy;
         end
         paused_q[queue] <= (paused_q[queue] | pause_here) & ~release_here;
-        xoff_pending_q[queue] <= pause_here | (xoff_pending_q[queue] & ~(visit_here & send_xoff));
-        xon_pending_q[queue] <= release_here | (xon_pending_q[queue] & ~(visit_here & send_xon));
+        if (visit_here & (send_xoff | send_xon)) begin
+          xoff_sent_q[queue] <= send_xoff;
+        end
       end
     end
   end
