@@ -46,18 +46,32 @@ module pipe_scheduler (
   logic [4:0]             next_total_q;
   logic [7:0][4:0]        read_current_q;  // grants not yet read
   logic [7:0][4:0]        read_next_q;
-  logic [7:0][4:0]        sent_current_q;  // grants not yet sent
+  logic [7:0][4:0]        sent_current_q;  // grants not yet sent or lost
   logic [7:0][4:0]        sent_next_q;
+  logic [7:0]             unsent_first_current_q; // first cell of the priority not yet sent
+  logic [7:0]             unsent_first_next_q;
+  logic [7:0][2:0]        inflight_current_q; // cells read and not yet sent
+  logic [7:0][2:0]        inflight_next_q;
   logic [7:0][2:0]        carried_q;       // cells of ended windows still in the read path
-  logic [7:0][2:0]        carried_d;
-  logic [7:0][2:0]        carried_base;    // as it ends the window, without this cycle's read
-  logic [7:0]             issue_current;
   logic [7:0]             first_current_q; // one cell of each granted priority first
   logic [7:0]             first_next_q;
   logic [7:0][4:0]        read_current_d;
   logic [7:0][4:0]        read_next_d;
   logic [7:0][4:0]        sent_current_d;
   logic [7:0][4:0]        sent_next_d;
+  logic [7:0]             unsent_first_current_d;
+  logic [7:0]             unsent_first_next_d;
+  logic [7:0][2:0]        inflight_current_d;
+  logic [7:0][2:0]        inflight_next_d;
+  logic [7:0][2:0]        carried_d;
+  logic [7:0][2:0]        uncovered;       // cells read for this window whose grants were lost
+  logic                   next_granted;
+  logic                   future_granted;
+  logic                   own_send;
+  logic                   grant_lost;
+  logic [7:0]             later_left;      // grants left behind the first cell
+  logic [7:0]             first_left;
+  logic [2:0]             lost_level;
   logic [7:0]             first_current_d;
   logic [7:0]             first_next_d;
   logic [7:0]             first_current_after;
@@ -152,6 +166,26 @@ module pipe_scheduler (
     return chosen;
   endfunction
 
+  // The last grant in the send order is the one that a lost slot takes.
+  function automatic logic [2:0] last_grant(input logic [7:0] later, input logic [7:0] first);
+    logic [2:0] chosen;
+    chosen = 3'd0;
+    if (|later) begin
+      for (int level = 0; level < 8; level++) begin
+        if (later[level]) begin
+          chosen = 3'(level);
+        end
+      end
+    end else begin
+      for (int level = 7; level >= 0; level--) begin
+        if (first[level]) begin
+          chosen = 3'(level);
+        end
+      end
+    end
+    return chosen;
+  endfunction
+
   // round robin over the four ports, starting after the last one served
   function automatic logic [1:0] next_port(input logic [3:0] ports, input logic [1:0] last);
     logic [1:0] port;
@@ -201,12 +235,17 @@ module pipe_scheduler (
   assign ending_tag = current_tag_q;
 
   // DEMAND
-  // A cell read for a window that ended unsent still leaves in the next owned
-  // slot, so it stays counted as granted until it is sent. Counting it as demand
-  // again would grant its priority a cell that does not exist.
+  // A cell that was read and missed its window leaves first in the next owned
+  // slot. It counts as granted while such a slot is already granted, and as
+  // demand once none is.
+  assign next_granted = |sent_next_q;
+  assign future_granted = next_granted | (|sent_current_q);
+
   always_comb begin
     for (int level = 0; level < 8; level++) begin
-      granted_unsent[level] = {1'b0, sent_current_q[level]} + {1'b0, sent_next_q[level]} + 6'(carried_q[level]);
+      uncovered[level] = (5'(inflight_current_q[level]) > sent_current_q[level]) ? 3'(5'(inflight_current_q[level]) - sent_current_q[level]) : 3'd0;
+      granted_unsent[level] = {1'b0, sent_current_q[level]} + {1'b0, sent_next_q[level]}
+                            + 6'(uncovered[level] & {3{next_granted}}) + 6'(carried_q[level] & {3{future_granted}});
       if (held[level] <= 10'(granted_unsent[level])) begin
         demand_d[level] = 6'd0;
       end else if (held[level] - 10'(granted_unsent[level]) > 10'd63) begin
@@ -226,7 +265,22 @@ module pipe_scheduler (
   end
 
   // BUDGETS
+  // An owned slot that passes without a cell of its own window's grant (lost,
+  // or taken by a cell that missed an earlier window) takes the last grant of
+  // the window's send order, so that the cell left out counts as demand again
+  // at once.
   assign issue_priority = request_queue[4:2];
+  assign own_send = send & send_side[1] & (send_side[0] == current_tag_q) & (sent_current_q[send_priority] != 5'd0);
+  assign grant_lost = slot_owned & ~own_send;
+
+  always_comb begin
+    for (int level = 0; level < 8; level++) begin
+      later_left[level] = (sent_current_q[level] > 5'(unsent_first_current_q[level]));
+      first_left[level] = unsent_first_current_q[level] & (sent_current_q[level] != 5'd0);
+    end
+  end
+
+  assign lost_level = last_grant(later_left, first_left);
 
   always_comb begin
     for (int level = 0; level < 8; level++) begin
@@ -237,31 +291,43 @@ module pipe_scheduler (
       first_next_d[level] = first_next_q[level];
       sent_current_d[level] = sent_current_q[level];
       sent_next_d[level] = sent_next_q[level];
+      unsent_first_current_d[level] = unsent_first_current_q[level];
+      unsent_first_next_d[level] = unsent_first_next_q[level];
+      inflight_current_d[level] = inflight_current_q[level];
+      inflight_next_d[level] = inflight_next_q[level];
+      carried_d[level] = carried_q[level];
       if (issue && issue_priority == 3'(level)) begin
         if (request_window_q) begin
           read_next_d[level] = read_next_q[level] - 5'd1;
           first_next_d[level] = 1'b0;
+          inflight_next_d[level] = inflight_next_q[level] + 3'd1;
         end else begin
           read_current_d[level] = read_current_q[level] - 5'd1;
           first_current_d[level] = 1'b0;
+          inflight_current_d[level] = inflight_current_q[level] + 3'd1;
         end
       end
-      issue_current[level] = issue & (issue_priority == 3'(level)) & ~request_window_q;
-      carried_d[level] = carried_q[level];
-      if (send && !send_side[1] && send_priority == 3'(level) && carried_q[level] != 3'd0) begin
-        carried_d[level] = carried_q[level] - 3'd1;
-      end
-      // a cell read for a window that has ended is not counted again
-      if (send && send_side[1] && send_priority == 3'(level)) begin
-        if (send_side[0] == current_tag_q) begin
-          if (sent_current_q[level] != 5'd0) begin
-            sent_current_d[level] = sent_current_q[level] - 5'd1;
-          end
-        end else if (sent_next_q[level] != 5'd0) begin
-          sent_next_d[level] = sent_next_q[level] - 5'd1;
+      if (send && send_priority == 3'(level)) begin
+        if (!send_side[1]) begin
+          carried_d[level] = carried_q[level] - 3'd1;
+        end else if (send_side[0] == current_tag_q) begin
+          inflight_current_d[level] = inflight_current_d[level] - 3'd1;
+        end else begin
+          inflight_next_d[level] = inflight_next_d[level] - 3'd1;
         end
       end
-      carried_base[level] = carried_d[level] + 3'(sent_current_d[level] - read_current_q[level]);
+      if (own_send && send_priority == 3'(level)) begin
+        sent_current_d[level] = sent_current_q[level] - 5'd1;
+        unsent_first_current_d[level] = 1'b0;
+      end
+      if (grant_lost && lost_level == 3'(level) && sent_current_q[level] != 5'd0) begin
+        sent_current_d[level] = sent_current_q[level] - 5'd1;
+        unsent_first_current_d[level] = unsent_first_current_q[level] & (|later_left);
+      end
+      if (send && send_side[1] && send_side[0] != current_tag_q && send_priority == 3'(level) && sent_next_q[level] != 5'd0) begin
+        sent_next_d[level] = sent_next_q[level] - 5'd1;
+        unsent_first_next_d[level] = 1'b0;
+      end
     end
   end
 
@@ -285,11 +351,17 @@ module pipe_scheduler (
       sent_next_q <= '0;
       first_current_q <= '0;
       first_next_q <= '0;
+      unsent_first_current_q <= '0;
+      unsent_first_next_q <= '0;
+      inflight_current_q <= '0;
+      inflight_next_q <= '0;
       carried_q <= '0;
     end else begin
       for (int level = 0; level < 8; level++) begin
-        carried_q[level] <= switch_window ? carried_base[level] + 3'(issue_current[level]) : carried_d[level];
+        carried_q[level] <= carried_d[level] + (switch_window ? inflight_current_d[level] : 3'd0);
       end
+      inflight_current_q <= switch_window ? inflight_next_d : inflight_current_d;
+      inflight_next_q <= switch_window ? '0 : inflight_next_d;
       if (switch_window) begin
         current_tag_q <= ~current_tag_q;
         current_start_q <= next_start_q;
@@ -298,6 +370,8 @@ module pipe_scheduler (
         read_next_q <= '0;
         sent_current_q <= sent_next_d;
         sent_next_q <= '0;
+        unsent_first_current_q <= unsent_first_next_d;
+        unsent_first_next_q <= '0;
         first_current_q <= first_next_d;
         first_next_q <= '0;
         next_total_q <= 5'd0;
@@ -307,6 +381,8 @@ module pipe_scheduler (
         read_next_q <= arb_grant[39:0];
         sent_current_q <= sent_current_d;
         sent_next_q <= arb_grant[39:0];
+        unsent_first_current_q <= unsent_first_current_d;
+        unsent_first_next_q <= grant_nonzero;
         first_current_q <= first_current_d;
         first_next_q <= grant_nonzero;
       end else begin
@@ -314,6 +390,8 @@ module pipe_scheduler (
         read_next_q <= read_next_d;
         sent_current_q <= sent_current_d;
         sent_next_q <= sent_next_d;
+        unsent_first_current_q <= unsent_first_current_d;
+        unsent_first_next_q <= unsent_first_next_d;
         first_current_q <= first_current_d;
         first_next_q <= first_next_d;
         if (total_load) begin
@@ -384,8 +462,7 @@ module pipe_scheduler (
   // at least four cycles ahead of the issue (the read latency to a send), and
   // none once a read for the next window has been made. Otherwise the cell
   // would land in the next window, ahead of that window's own cells. The
-  // current window's unread grants are then lost slots and count as demand
-  // again after the window ends.
+  // current window's unread grants are then lost slots.
   always_comb begin
     for (int level = 0; level < 8; level++) begin
       taken[level] = request_valid && issue_priority == 3'(level);
@@ -479,6 +556,8 @@ module pipe_scheduler (
     !issue || ((request_window_q ? read_next_q[issue_priority] : read_current_q[issue_priority]) != 5'd0));
   a_carried_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(send && !send_side[1]) || carried_q[send_priority] != 3'd0);
+  a_inflight_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !(send && send_side[1]) || (send_side[0] == current_tag_q ? inflight_current_q[send_priority] : inflight_next_q[send_priority]) != 3'd0);
   a_grant_fits: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !total_load || sum_total <= 8'd20);
 
 endmodule
