@@ -115,6 +115,9 @@ module pipe_scheduler (
   logic [7:0]             first_next_assumed;
   logic [2:0]             outstanding_assumed;
   logic                   hold;
+  logic                   request_dropped; // a request for the ending window, never issued
+  logic                   request_kept;
+  logic [31:0]            choice_available;
   logic [7:0]             priority_available;
   logic [7:0]             eligible_current;
   logic [7:0]             eligible_next;
@@ -437,7 +440,7 @@ module pipe_scheduler (
   // Cells read and not sent may cover the owned slots of the next HORIZON
   // cycles and no more, which also bounds the egress FIFO.
   // The margin is kept in a register, so the read pace is a sign test.
-  assign go = (room_q > 4'sd0) | ((room_q == 4'sd0) & send);
+  assign go = ((room_q > 4'sd0) | ((room_q == 4'sd0) & send)) & ~request_dropped;
   assign outstanding_d = outstanding_q + 3'(issue) - 3'(send);
   assign room_base = $signed({1'b0, ones_of(owned_d[HORIZON:1])}) - $signed({1'b0, outstanding_q}) + $signed({3'd0, send});
 
@@ -454,18 +457,23 @@ module pipe_scheduler (
   // NEXT REQUEST
   // The next choice is made as if the present request were issued, and
   // assumes that a cell waiting for an owned slot is sent. A request held back
-  // by the read pace or by a steal is presented again unchanged, except that
-  // one for a window that ends is dropped. A read for the next window waits
-  // until every slot left in the current one is covered, so a window never
-  // sends a cell of the next one.
+  // by the read pace or by a steal is presented again unchanged. A request for
+  // the window that ends is dropped in the switch cycle, where it may not
+  // issue, so the choice of that cycle does not count it as served. A read
+  // for the next window waits until every slot left in the current one is
+  // covered, so a window never sends a cell of the next one.
   // A read for the current window is chosen only while one of its slots is
   // at least four cycles ahead of the issue (the read latency to a send), and
   // none once a read for the next window has been made. Otherwise the cell
   // would land in the next window, ahead of that window's own cells. The
   // current window's unread grants are then lost slots.
+  assign request_dropped = request_valid & ~request_window_q & switch_window;
+  assign request_kept = request_valid & ~request_dropped;
+  assign choice_available = available | (request_hot & {32{request_dropped}});
+
   always_comb begin
     for (int level = 0; level < 8; level++) begin
-      taken[level] = request_valid && issue_priority == 3'(level);
+      taken[level] = request_kept && issue_priority == 3'(level);
       last_port_d[level] = (issue && issue_priority == 3'(level)) ? request_queue[1:0] : last_port_q[level];
       last_port_assumed[level] = taken[level] ? request_queue[1:0] : last_port_q[level];
       taken_current[level] = taken[level] & ~request_window_q;
@@ -474,7 +482,7 @@ module pipe_scheduler (
       read_next_assumed[level] = read_next_q[level] - 5'(taken_next[level]);
       first_current_assumed[level] = first_current_q[level] & ~taken_current[level];
       first_next_assumed[level] = first_next_q[level] & ~taken_next[level];
-      priority_available[level] = |available[4 * level +: 4];
+      priority_available[level] = |choice_available[4 * level +: 4];
       if (switch_window) begin
         read_current_after[level] = read_next_assumed[level];
         first_current_after[level] = first_next_assumed[level];
@@ -488,7 +496,7 @@ module pipe_scheduler (
       end
       eligible_current[level] = (read_current_after[level] != 5'd0) & priority_available[level];
       eligible_next[level] = (read_next_after[level] != 5'd0) & priority_available[level];
-      port_choice[level] = next_port(available[4 * level +: 4], last_port_assumed[level]);
+      port_choice[level] = next_port(choice_available[4 * level +: 4], last_port_assumed[level]);
     end
   end
 
@@ -496,7 +504,7 @@ module pipe_scheduler (
   assign choice_next = pick(eligible_next, first_next_after);
   assign owned_current_next = ones_of(owned_d[HORIZON:1] & ~later_d[HORIZON:1]);
   assign owned_later_next = ones_of(owned_d[HORIZON:1] & later_d[HORIZON:1]);
-  assign outstanding_assumed = outstanding_q + 3'(request_valid) - 3'(send);
+  assign outstanding_assumed = outstanding_q + 3'(request_kept) - 3'(send);
   assign outstanding_expected = outstanding_assumed - 3'(owned_d[0] & (outstanding_assumed != 3'd0));
   assign current_covered = (outstanding_expected >= owned_current_next);
   assign current_reachable = (owned_d[4] & ~later_d[4]) | (owned_d[5] & ~later_d[5]);
@@ -504,7 +512,7 @@ module pipe_scheduler (
                         | (~switch_window & (next_started_q | (request_valid & request_window_q)));
   assign use_current = (|eligible_current) & ~current_closed;
   assign use_next = current_closed & (|eligible_next) & (owned_later_next != 3'd0);
-  assign hold = request_valid & ~issue & ~(switch_window & ~request_window_q);
+  assign hold = request_kept & ~issue;
 
   // Both candidates are decoded before the window choice, which comes late.
   assign queue_current = {choice_current, port_choice[choice_current]};
