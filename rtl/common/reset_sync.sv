@@ -6,8 +6,9 @@ module reset_sync (
 );
 
   // The kit's scan flops have no asynchronous reset, so assertion is
-  // synchronized as well as release. A reset must therefore be held low for at
-  // least two clock edges, with the clock running, to be seen.
+  // synchronized as well as release, and the clock must run during a reset.
+  // A core reset takes effect at the ports with the fourth rising edge of
+  // core_clk, so core_rst_n must stay low across at least four of them.
   logic meta_n;
 
   always_ff @(posedge clk) begin
