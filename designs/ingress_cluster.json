@@ -71,7 +71,8 @@
       "+test=ring",
       "+test=reset",
       "+test=held_over",
-      "+test=slot_loss"
+      "+test=slot_loss",
+      "+test=port_round_robin"
     ]
   },
   "spec": "doc/interface.rst",

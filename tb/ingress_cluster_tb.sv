@@ -160,9 +160,11 @@ module ingress_cluster_tb;
   int probe_pipeline = 0;                        // departures of one queue, for PFC boundaries
   int probe_queue = 31;
   int probe_out [$];
+  int accepted_at [int unsigned];                // serial -> cycle accepted
   int max_out_per_cycle = 0;
   int last_port_sent [PIPELINES][PRIORITIES];    // -1 after a core reset
   int port_checks = 0;
+  int turns_after_loss = 0;                      // first departure of a priority after a window with a lost slot
 
   // ECC expectations by serial: 1 single-bit, 2 double-bit
   int ecc_kind [int unsigned];
@@ -202,6 +204,7 @@ module ingress_cluster_tb;
 
   // window records of the window being sent
   int window_number = -1;
+  bit sent_last_window [PIPELINES];
   int window_slots [PIPELINE_ROWS][$];
   int window_priorities [PIPELINE_ROWS][$];
 
@@ -387,6 +390,7 @@ module ingress_cluster_tb;
       demand_epoch[n] = -1;
       demand_seen[n] = 0;
     end
+    accepted_at.delete();
     foreach (snapshot_late[n, i, p]) begin
       snapshot_late[n][i][p] = 0;
       snapshot_early[n][i][p] = 0;
@@ -399,6 +403,8 @@ module ingress_cluster_tb;
       window_priorities[i].delete();
     end
     window_number = -1;
+    foreach (sent_last_window[i])
+      sent_last_window[i] = 1'b0;
     foreach (shortfall_window[n])
       shortfall_window[n] = -1;
     foreach (idle_carry[i]) begin
@@ -700,6 +706,7 @@ module ingress_cluster_tb;
           first_cycle_accepts++;
         queue = offer_queue[i];
         tracker.push(i, queue, offer_serial[i]);
+        accepted_at[offer_serial[i]] = cycle;
         accepted_count[i][queue / 4]++;
         occupancy[i]++;
         queue_occupancy[i][queue]++;
@@ -724,26 +731,56 @@ module ingress_cluster_tb;
   endtask
 
   // EGRESS MONITOR
-  // Ports of a priority take turns only while all four queues have cells to read. A cell may be read long
-  // before it is sent while out_ready is low, so the order is judged only after a long run of out_ready high.
+  // Cells leave in the order in which they were read, so consecutive departures at one priority are
+  // consecutive reads at it, and the port that left last stands for the round-robin pointer. While out_ready
+  // stays high, every cell of a window but its first is read after that window's grant was loaded, 30 cycles
+  // before the window starts at the earliest, and the first is read after the previous window's grant when
+  // that window sent a cell. A queue whose head was accepted 30 cycles before that could have been read
+  // in its place.
+  function automatic bit head_waiting(int pipeline, int queue, int limit);
+    int unsigned serial;
+    if (tracker.expected[pipeline][queue].size() == 0)
+      return 1'b0;
+    serial = tracker.expected[pipeline][queue][0];
+    return accepted_at.exists(serial) && accepted_at[serial] < limit;
+  endfunction
+
   function automatic void check_port_order(int pipeline, int queue);
     int level;
     int port;
-    bit backlogged;
+    int last;
+    int skipped;
+    int oldest;
+    int window;
+    bit first;
+    bit fresh;
     level = queue / 4;
     port = queue % 4;
-    backlogged = synced && ready_high(pipeline, cycle - 60, cycle - 1);
-    for (int c = cycle - OCCUPANCY_HISTORY + 1; c < cycle && backlogged; c++)
-      for (int k = 0; k < 4; k++)
-        if (c < first_ready || queue_history[c % OCCUPANCY_HISTORY][pipeline][4 * level + k] < 4)
-          backlogged = 1'b0;
-    if (backlogged && last_port_sent[pipeline][level] >= 0) begin
-      port_checks++;
-      if (port != (last_port_sent[pipeline][level] + 1) % 4)
-        fail($sformatf("pipeline %0d priority %0d sent port %0d after port %0d with every port backlogged", pipeline, level,
-                       port, last_port_sent[pipeline][level]));
-    end
+    last = last_port_sent[pipeline][level];
     last_port_sent[pipeline][level] = port;
+    first = window_slots[pipeline].size() == 0;
+    if (!synced || last < 0 || cycle < window_start(1) || (first && !sent_last_window[pipeline])
+        || !ready_high(pipeline, cycle - 4 * EPOCH, cycle - 1))
+      return;
+    window = (cycle - window_start(0)) / EPOCH;
+    oldest = window_start(window) - (first ? 4 : 3) * EPOCH;
+    port_checks++;
+    fresh = shortfall_window[(window + 7) % 8] == window - 1 && window_shortfall[(window + 7) % 8][pipeline] > 0;
+    foreach (window_priorities[pipeline][n])
+      if (window_priorities[pipeline][n] == level)
+        fresh = 1'b0;
+    if (fresh)
+      turns_after_loss++;
+    for (int k = 1; k < 4; k++) begin
+      skipped = (last + k) % 4;
+      if (skipped == port)
+        break;
+      if (head_waiting(pipeline, 4 * level + skipped, oldest)) begin
+        fail($sformatf("pipeline %0d priority %0d sent port %0d after port %0d while queue %0d held a cell accepted in cycle %0d",
+                       pipeline, level, port, last, 4 * level + skipped, accepted_at[tracker.expected[pipeline][4 * level + skipped][0]]));
+        break;
+      end
+    end
   endfunction
 
   function automatic void check_cell(int pipeline, logic [CELL_BITS-1:0] word);
@@ -787,6 +824,7 @@ module ingress_cluster_tb;
     end
 
     check_port_order(pipeline, queue);
+    accepted_at.delete(serial);
     if (pipeline == probe_pipeline && queue == probe_queue)
       probe_out.push_back(cycle);
     sent_count[pipeline][queue / 4]++;
@@ -1342,6 +1380,8 @@ module ingress_cluster_tb;
       if (window_number >= 0)
         finish_window(window_number);
       window_number = window;
+      foreach (sent_last_window[i])
+        sent_last_window[i] = window_slots[i].size() != 0;
       foreach (window_slots[i]) begin
         window_slots[i].delete();
         window_priorities[i].delete();
@@ -2664,6 +2704,40 @@ module ingress_cluster_tb;
     drain();
   endtask
 
+  // Round robin over ports within a priority, judged by check_port_order on every departure. Every pipeline
+  // offers a cell in every cycle to two to four queues of its own, pipelines 1 to 5 at priorities 6 and 7, so
+  // pipeline 0 owns every slot and reads in every cycle. It takes queues 3, 17 and 19, and its queue-3 cells
+  // arrive in phases 2 to 6. Their link words then cost read cycles just as the window's last reads at
+  // priority 4 fall due, and some of those reads miss the window.
+  task automatic test_port_round_robin();
+    int routes [6][4] = '{'{3, 17, 19, 0}, '{28, 29, 0, 0}, '{30, 31, 25, 26}, '{24, 27, 29, 0}, '{26, 27, 0, 0}, '{24, 25, 30, 31}};
+    int widths [6] = '{3, 2, 4, 3, 2, 4};
+    int checks_before;
+    int turns_before;
+    int queue;
+    out_ready_base = '1;
+    checks_before = port_checks;
+    turns_before = turns_after_loss;
+    for (int n = 0; n < 150 * EPOCH; n++) begin
+      for (int i = 0; i < PIPELINES; i++)
+        if (explicit_cells[i].size() == 0) begin
+          if (i == 0 && phase_of(cycle + 1) >= 2 && phase_of(cycle + 1) <= 6)
+            queue = 3;
+          else
+            queue = routes[i % 6][$urandom_range(widths[i % 6] - 1)];
+          send_cell(i, queue / 4, queue % 4);
+        end
+      step();
+    end
+    drain(6000);
+    $display("INFO port order judged on %0d departures, %0d of them the first of their priority after a window with a lost slot",
+             port_checks - checks_before, turns_after_loss - turns_before);
+    if (port_checks - checks_before < 5000)
+      fail($sformatf("port order judged on only %0d departures", port_checks - checks_before));
+    if (turns_after_loss - turns_before < 50)
+      fail($sformatf("only %0d turns judged after a window with a lost slot", turns_after_loss - turns_before));
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2718,6 +2792,7 @@ module ingress_cluster_tb;
       "reset": test_reset();
       "held_over": test_held_over();
       "slot_loss": test_slot_loss();
+      "port_round_robin": test_port_round_robin();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
