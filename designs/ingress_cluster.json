@@ -72,6 +72,7 @@
       "+test=reset",
       "+test=held_over",
       "+test=slot_loss",
+      "+test=lost_slot",
       "+test=port_round_robin"
     ]
   },

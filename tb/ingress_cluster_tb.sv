@@ -158,8 +158,10 @@ module ingress_cluster_tb;
   int stalled_with_room = 0;
   int first_cycle_accepts = 0;
   int probe_pipeline = 0;                        // departures of one queue, for PFC boundaries
-  int probe_queue = 31;
+  int probe_queue = 31;                          // -1 for every queue of the pipeline
   int probe_out [$];
+  int probe_queues [$];
+  int unsigned probe_serials [$];
   int accepted_at [int unsigned];                // serial -> cycle accepted
   int max_out_per_cycle = 0;
   int last_port_sent [PIPELINES][PRIORITIES];    // -1 after a core reset
@@ -193,6 +195,8 @@ module ingress_cluster_tb;
   logic [47:0] age_limit_value [$];
   bit monitor_arbiter = 1'b1;
   int grant_reads = PIPELINES;                   // LAST_GRANT reads per epoch, from phase 9
+  logic [47:0] grant_read [8][PIPELINES];        // LAST_GRANT as read, by the epoch of the grant
+  int grant_read_epoch [8][PIPELINES];
 
   int window_shortfall [8][PIPELINES];
   int idle_carry [PIPELINES];                    // cells that may still be held over from the latest window with slots
@@ -390,6 +394,8 @@ module ingress_cluster_tb;
       demand_epoch[n] = -1;
       demand_seen[n] = 0;
     end
+    foreach (grant_read_epoch[n, i])
+      grant_read_epoch[n][i] = -1;
     accepted_at.delete();
     foreach (snapshot_late[n, i, p]) begin
       snapshot_late[n][i][p] = 0;
@@ -825,8 +831,11 @@ module ingress_cluster_tb;
 
     check_port_order(pipeline, queue);
     accepted_at.delete(serial);
-    if (pipeline == probe_pipeline && queue == probe_queue)
+    if (pipeline == probe_pipeline && (queue == probe_queue || probe_queue < 0)) begin
       probe_out.push_back(cycle);
+      probe_queues.push_back(queue);
+      probe_serials.push_back(serial);
+    end
     sent_count[pipeline][queue / 4]++;
     occupancy[pipeline]--;
     queue_occupancy[pipeline][queue]--;
@@ -959,6 +968,7 @@ module ingress_cluster_tb;
     int slack;
     int begun_low;
     int begun_high;
+    int served;
     data = word[47:0];
     if (word[63:48] != expectation.word[63:48]) begin
       fail($sformatf("ring word from cycle %0d left as %h, expected header %h", expectation.entry_cycle, word, expectation.word[63:48]));
@@ -993,6 +1003,12 @@ module ingress_cluster_tb;
           fail($sformatf("LAST_GRANT[%0d] reserved bits are %b", expectation.pipeline, data[47:45]));
         if (synced && !expectation.optional)
           grant_checks.push_back(check);
+        // served two cycles after entry, before phase 17 changes it: the grant of the previous epoch
+        served = expectation.entry_cycle + 2;
+        if (synced && !expectation.optional && served >= first_ready + EPOCH && phase_of(served) < 17) begin
+          grant_read[(epoch_of(served) - 1) % 8][expectation.pipeline] = data;
+          grant_read_epoch[(epoch_of(served) - 1) % 8][expectation.pipeline] = epoch_of(served) - 1;
+        end
       end
       RING_EPOCH: begin
         begun_low = (expectation.entry_cycle >= first_ready) ? epoch_of(expectation.entry_cycle) : 0;
@@ -1693,6 +1709,58 @@ module ingress_cluster_tb;
     for (int i = 0; i < PIPELINES; i++)
       for (int q = 0; q < QUEUES; q++)
         ring_read(i, 32 + q);
+  endfunction
+
+  // A core reset, optionally with one cell offered through it, which is then accepted in cycle F.
+  task automatic restart_core(int pipeline = -1, int queue = 0);
+    ring_wait();
+    core_reset_request_n = 1'b0;
+    step(8);
+    if (!reset_cleared)
+      fail("core reset had not acted after eight cycles");
+    if (pipeline >= 0) begin
+      send_cell(pipeline, queue / 4, queue % 4);
+      offer_during_reset = 1'b1;
+    end
+    step(2);
+    core_reset_request_n = 1'b1;
+    wait_synced();
+    offer_during_reset = 1'b0;
+  endtask
+
+  function automatic string cycles_after(int cycles [$], int base);
+    string text;
+    text = "none";
+    foreach (cycles[n])
+      text = (n == 0) ? $sformatf("F+%0d", cycles[n] - base) : $sformatf("%s F+%0d", text, cycles[n] - base);
+    return text;
+  endfunction
+
+  // LAST_DEMAND of an epoch, from the reads that feed the reference model
+  function automatic void expect_demand(int epoch, int pipeline, logic [47:0] expected, string label);
+    int slot;
+    logic [47:0] word;
+    slot = epoch % 8;
+    if (demand_epoch[slot] != epoch || demand_seen[slot] != PIPELINES) begin
+      fail($sformatf("%s: LAST_DEMAND of epoch %0d was not read", label, epoch));
+      return;
+    end
+    word = '0;
+    for (int p = 0; p < PRIORITIES; p++)
+      word[6*p +: 6] = 6'(demand_value[slot][pipeline][p]);
+    if (word != expected)
+      fail($sformatf("%s: LAST_DEMAND[%0d] of epoch %0d read %h, expected %h", label, pipeline, epoch, word, expected));
+  endfunction
+
+  // LAST_GRANT of an epoch, read back in the next one
+  function automatic void expect_grant(int epoch, int pipeline, logic [47:0] expected, string label);
+    int slot;
+    slot = epoch % 8;
+    if (grant_read_epoch[slot][pipeline] != epoch)
+      fail($sformatf("%s: LAST_GRANT[%0d] of epoch %0d was not read", label, pipeline, epoch));
+    else if (grant_read[slot][pipeline] != expected)
+      fail($sformatf("%s: LAST_GRANT[%0d] of epoch %0d read %h, expected %h", label, pipeline, epoch,
+                     grant_read[slot][pipeline], expected));
   endfunction
 
   // TESTS
@@ -2704,6 +2772,141 @@ module ingress_cluster_tb;
     drain();
   endtask
 
+  // Rule M3 of the model check and its counterexample MC2. A cell whose granted slot is lost to out_ready low
+  // counts as demand again at the next registration, and leaves in the window granted from it.
+  task automatic test_lost_slot();
+    int weights [PRIORITIES];
+    int levels [5] = '{6, 3, 3, 1, 1};
+    int held [PRIORITIES];
+    int base;
+    int epoch;
+    int window;
+    int count;
+    int registration;
+    int unsigned first_serial;
+    logic [47:0] demand;
+    logic [47:0] grant;
+    out_ready_base = '1;
+    probe_pipeline = 2;
+    probe_queue = -1;
+
+    // one cell of queue 9 accepted in cycle F, its slot in cycle F+48 lost
+    restart_core(2, 9);
+    base = first_ready;
+    if (queue_occupancy[2][9] != 1)
+      fail("the cell offered through the core reset was not accepted in cycle F");
+    probe_out.delete();
+    probe_queues.delete();
+    probe_serials.delete();
+    drop_ready(base + 47, pipeline_bit(2));
+    while (cycle < base + 7 * EPOCH + 12)
+      step();
+    $display("INFO one cell with its slot F+48 lost left in %s", cycles_after(probe_out, base));
+    if (probe_out.size() != 1 || probe_out[0] != base + 88)
+      fail($sformatf("one cell with its slot F+48 lost left in %s, expected F+88", cycles_after(probe_out, base)));
+    for (int k = 1; k <= 6; k++) begin
+      expect_demand(k, 2, (k == 1 || k == 3) ? 48'(1) << 12 : 48'(0), "one cell with its slot F+48 lost");
+      if (k <= 5)
+        expect_grant(k, 2, (k == 1 || k == 3) ? 48'(1) << 10 : 48'(0), "one cell with its slot F+48 lost");
+    end
+
+    // five cells in one window, out_ready low in the cycles before its slots 1 to 3
+    restart_core();
+    until_phase(2);
+    epoch = epoch_of(cycle + 1) + 1;
+    window = epoch + 1;
+    first_serial = next_serial;
+    foreach (levels[n])
+      send_cell(2, levels[n], n % 2);
+    for (int j = 0; j < 3; j++)
+      drop_ready(window_start(window) + j, pipeline_bit(2));
+    probe_out.delete();
+    probe_queues.delete();
+    probe_serials.delete();
+    registration = first_ready + EPOCH * (window + 1);
+    while (cycle < registration)
+      step();
+    held = '{default: 0};
+    foreach (levels[n])
+      held[levels[n]]++;
+    foreach (probe_queues[n])
+      if (probe_serials[n] >= first_serial)
+        held[probe_queues[n] / 4]--;
+    while (cycle < first_ready + EPOCH * (epoch + 6) + 12)
+      step();
+    $display("INFO five cells with slots 1 to 3 of window %0d lost left in %s", window,
+             cycles_after(probe_out, first_ready));
+    demand = '0;
+    grant = '0;
+    foreach (levels[n]) begin
+      demand[6 * levels[n] +: 6] += 1'b1;
+      grant[5 * levels[n] +: 5] += 1'b1;
+    end
+    expect_demand(epoch, 2, demand, "five cells");
+    expect_grant(epoch, 2, grant, "five cells");
+    expect_demand(epoch + 1, 2, '0, "five cells, all granted and not sent");
+    expect_grant(epoch + 1, 2, '0, "five cells, all granted and not sent");
+    demand = '0;
+    grant = '0;
+    for (int p = 0; p < PRIORITIES; p++) begin
+      demand[6 * p +: 6] = 6'(held[p]);
+      grant[5 * p +: 5] = 5'(held[p]);
+    end
+    expect_demand(epoch + 2, 2, demand, "five cells, held after the lost slots");
+    expect_grant(epoch + 2, 2, grant, "five cells, held after the lost slots");
+    for (int k = epoch + 3; k <= epoch + 5; k++) begin
+      expect_demand(k, 2, '0, "five cells, held cells granted");
+      if (k <= epoch + 4)
+        expect_grant(k, 2, '0, "five cells, held cells granted");
+    end
+    count = 0;
+    foreach (probe_out[n])
+      if (probe_serials[n] < first_serial)
+        fail($sformatf("five cells: a cell accepted before them left in cycle F+%0d", probe_out[n] - first_ready));
+      else if (probe_out[n] < window_start(window + 1)) begin
+        if (probe_out[n] != window_start(window) && probe_out[n] != window_start(window) + 4)
+          fail($sformatf("five cells: a cell left in slot %0d of window %0d, where only slots 0 and 4 can be used",
+                         probe_out[n] - window_start(window), window));
+      end else if (probe_out[n] < window_start(window + 2))
+        fail($sformatf("five cells: a cell left in slot %0d of window %0d, which has no grant",
+                       probe_out[n] - window_start(window + 1), window + 1));
+      else if (probe_out[n] < window_start(window + 3))
+        count++;
+      else
+        fail($sformatf("five cells: a held cell left in slot %0d of window %0d, after the window granted from the demand of epoch %0d",
+                       probe_out[n] - window_start(window + 3), window + 3, epoch + 2));
+    if (held.sum() != 3)
+      fail($sformatf("five cells: %0d of them still held after window %0d, where slots 0 and 4 send two", held.sum(), window));
+    if (count != held.sum())
+      fail($sformatf("five cells: %0d held cells after the lost slots, %0d left in window %0d granted from the demand of epoch %0d",
+                     held.sum(), count, window + 2, epoch + 2));
+
+    // steady traffic with one cycle of out_ready low an epoch, then no traffic: every cell leaves
+    restart_core();
+    weights = '{1, 1, 1, 1, 1, 1, 1, 1};
+    set_traffic(2, 40, weights);
+    for (int n = 0; n < 16; n++) begin
+      until_phase(SEND_OFFSET + (7 * n) % 12);
+      drop_ready(cycle + 1, pipeline_bit(2));
+      step();
+    end
+    stop_traffic();
+    while (offer_valid[2])
+      step();
+    registration = epoch_of(cycle) + 2;
+    while (cycle < window_start(registration + 2))
+      step();
+    if (tracker.outstanding(2) != 0)
+      fail($sformatf("steady traffic with lost slots: %0d cells still held after window %0d, granted from the second demand after the last arrival",
+                     tracker.outstanding(2), registration + 1));
+    while (cycle < first_ready + EPOCH * (registration + 3) + 12)
+      step();
+    expect_demand(registration + 1, 2, '0, "steady traffic with lost slots, after the last cell");
+    expect_demand(registration + 2, 2, '0, "steady traffic with lost slots, after the last cell");
+    ring_read(2, 21);
+    ring_wait();
+  endtask
+
   // Round robin over ports within a priority, judged by check_port_order on every departure. Every pipeline
   // offers a cell in every cycle to two to four queues of its own, pipelines 1 to 5 at priorities 6 and 7, so
   // pipeline 0 owns every slot and reads in every cycle. It takes queues 3, 17 and 19, and its queue-3 cells
@@ -2792,6 +2995,7 @@ module ingress_cluster_tb;
       "reset": test_reset();
       "held_over": test_held_over();
       "slot_loss": test_slot_loss();
+      "lost_slot": test_lost_slot();
       "port_round_robin": test_port_round_robin();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
