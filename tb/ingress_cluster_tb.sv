@@ -2907,6 +2907,94 @@ module ingress_cluster_tb;
     ring_wait();
   endtask
 
+  // Rule M1 of the model check: PFC messages follow the pause state, not its changes. Queue 18 of pipeline 0
+  // (priority 4, port 2) changes its state twice within a few cycles after a core reset. The first cell is
+  // accepted in cycle F+32 and leaves in its slot in cycle F+68.
+  task automatic pfc_short_case(string label, int xoff, int xon, int second, int expected [3], output int base);
+    int changes [$];
+    int occupied;
+    restart_core();
+    base = first_ready;
+    ring_write(0, 4, xoff);
+    ring_write(0, 8 + 4, xon);
+    ring_write(0, 17, 64);
+    clear_pfc_log();
+    probe_pipeline = 0;
+    probe_queue = 18;
+    probe_out.delete();
+    probe_queues.delete();
+    probe_serials.delete();
+    while (cycle < base + 10 * EPOCH) begin
+      if (cycle == base + 31 || cycle == base + second - 1)
+        send_cell(0, 4, 2);
+      occupied = queue_occupancy[0][18];
+      step();
+      if (queue_occupancy[0][18] > occupied)
+        changes.push_back(cycle - base);
+      else if (queue_occupancy[0][18] < occupied)
+        changes.push_back(base - cycle);
+    end
+    if (changes.size() < 3 || changes[0] != expected[0] || changes[1] != expected[1] || changes[2] != expected[2])
+      fail($sformatf("%s: queue 18 grew and shrank (negative) in cycles F+%p, the case needs %p", label, changes, expected));
+  endtask
+
+  function automatic string pfc_messages_after(int base);
+    string text;
+    string message;
+    text = "none";
+    foreach (pfc_log_cycle[n]) begin
+      message = $sformatf("pipeline %0d queue %0d in F+%0d", pfc_log_pipeline[n], pfc_log_queue[n], pfc_log_cycle[n] - base);
+      message = (pfc_log_quanta[n] == 0) ? {"XON for ", message} : {"XOFF for ", message};
+      text = (n == 0) ? message : {text, ", ", message};
+    end
+    return text;
+  endfunction
+
+  task automatic test_pfc_state();
+    int base;
+    int turn;
+    int xoff_at;
+    int xon_at;
+    int left;
+    bit stray;
+    out_ready_base = '1;
+
+    // short pause: the queue pauses with a second cell in F+65 and is released as the first leaves in F+68
+    pfc_short_case("short pause", 2, 1, 65, '{32, 65, -68}, base);
+    $display("INFO short pause: %s", pfc_messages_after(base));
+    if (pfc_log_cycle.size() != 0)
+      fail($sformatf("short pause: the XOFF had not left when the queue was released, yet PFC sent %s", pfc_messages_after(base)));
+
+    // short release: the queue is released as its cell leaves in F+68 and paused again by a cell in F+69
+    pfc_short_case("short release", 1, 0, 69, '{32, -68, 69}, base);
+    $display("INFO short release: %s; the second cell left in %s", pfc_messages_after(base), cycles_after(probe_out, base));
+    left = (probe_out.size() >= 2) ? probe_out[1] : base + 10 * EPOCH;
+    xoff_at = -1;
+    xon_at = -1;
+    stray = 1'b0;
+    foreach (pfc_log_cycle[n]) begin
+      if (pfc_log_pipeline[n] == 0 && pfc_log_queue[n] == 18 && pfc_log_quanta[n] != 0 && xoff_at < 0 && pfc_log_cycle[n] < base + 68)
+        xoff_at = pfc_log_cycle[n];
+      else if (pfc_log_pipeline[n] == 0 && pfc_log_queue[n] == 18 && pfc_log_quanta[n] == 0 && xon_at < 0 && pfc_log_cycle[n] >= left)
+        xon_at = pfc_log_cycle[n];
+      else
+        stray = 1'b1;
+    end
+    if (xoff_at < 0)
+      fail("short release: no XOFF left between the first pause in F+32 and the release in F+68");
+    if (stray || xon_at < 0 || xon_at > left + 40)
+      fail($sformatf("short release: PFC sent %s; the last message was an XOFF and the queue paused until its cell left in F+%0d, then one XON",
+                     pfc_messages_after(base), left - base));
+
+    // The short pause needs queue 18's turn in the rotation, seen from the XOFF above, outside F+65 to F+68.
+    if (xoff_at >= 0) begin
+      turn = (xoff_at - base) % 32;
+      $display("INFO queue 18 takes its PFC turn in cycles F+%0d modulo 32", turn);
+      if (turn >= 65 % 32 && turn <= 68 % 32)
+        fail($sformatf("short pause: queue 18's PFC turn at F+%0d modulo 32 falls inside the pause, so the case does not apply", turn));
+    end
+  endtask
+
   // Round robin over ports within a priority, judged by check_port_order on every departure. Every pipeline
   // offers a cell in every cycle to two to four queues of its own, pipelines 1 to 5 at priorities 6 and 7, so
   // pipeline 0 owns every slot and reads in every cycle. It takes queues 3, 17 and 19, and its queue-3 cells
@@ -2941,8 +3029,19 @@ module ingress_cluster_tb;
       fail($sformatf("only %0d turns judged after a window with a lost slot", turns_after_loss - turns_before));
   endtask
 
+  function automatic void split_names(string list, ref string names [$]);
+    int from;
+    from = 0;
+    for (int n = 0; n <= list.len(); n++)
+      if (n == list.len() || list[n] == "+") begin
+        names.push_back(list.substr(from, n - 1));
+        from = n + 1;
+      end
+  endfunction
+
   // MAIN
   initial begin
+    string names [$];
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -2984,21 +3083,25 @@ module ingress_cluster_tb;
     wait_synced();
     step(2);
 
-    case (test_name)
-      "workload": test_workload();
-      "arbiter": test_arbiter();
-      "buffer": test_buffer();
-      "backpressure": test_backpressure();
-      "pfc": test_pfc();
-      "ecc": test_ecc();
-      "ring": test_ring();
-      "reset": test_reset();
-      "held_over": test_held_over();
-      "slot_loss": test_slot_loss();
-      "lost_slot": test_lost_slot();
-      "port_round_robin": test_port_round_robin();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // The sign-off bench takes at most twelve runs, so one run may chain tests joined by '+'.
+    split_names(test_name, names);
+    foreach (names[n])
+      case (names[n])
+        "workload": test_workload();
+        "arbiter": test_arbiter();
+        "buffer": test_buffer();
+        "backpressure": test_backpressure();
+        "pfc": test_pfc();
+        "ecc": test_ecc();
+        "ring": test_ring();
+        "reset": test_reset();
+        "held_over": test_held_over();
+        "slot_loss": test_slot_loss();
+        "lost_slot": test_lost_slot();
+        "pfc_state": test_pfc_state();
+        "port_round_robin": test_port_round_robin();
+        default: fail($sformatf("unknown test %s", names[n]));
+      endcase
 
     // closing checks on a quiet cluster
     drain();
