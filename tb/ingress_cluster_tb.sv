@@ -2912,6 +2912,7 @@ module ingress_cluster_tb;
   // accepted in cycle F+32 and leaves in its slot in cycle F+68.
   task automatic pfc_short_case(string label, int xoff, int xon, int second, int expected [3], output int base);
     int changes [$];
+    int needed [$];
     int occupied;
     restart_core();
     base = first_ready;
@@ -2934,9 +2935,20 @@ module ingress_cluster_tb;
       else if (queue_occupancy[0][18] < occupied)
         changes.push_back(base - cycle);
     end
+    foreach (expected[n])
+      needed.push_back(expected[n]);
     if (changes.size() < 3 || changes[0] != expected[0] || changes[1] != expected[1] || changes[2] != expected[2])
-      fail($sformatf("%s: queue 18 grew and shrank (negative) in cycles F+%p, the case needs %p", label, changes, expected));
+      fail($sformatf("%s: the occupancy of queue 18 changed in cycles%s after F (negative where it fell), the case needs%s",
+                     label, number_list(changes), number_list(needed)));
   endtask
+
+  function automatic string number_list(int values [$]);
+    string text;
+    text = "";
+    foreach (values[n])
+      text = $sformatf("%s %0d", text, values[n]);
+    return text;
+  endfunction
 
   function automatic string pfc_messages_after(int base);
     string text;
