@@ -220,11 +220,12 @@ $(TOP)/5_route.odb: $(TOP)/stamps/route
 	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_VIEW_DIR=abstract_early $(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
 
 $(TOP)/stamps/eco: FORCE | $(TOP)/5_route.odb $(PIPE)/abstract/ingress_pipe.lef
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/eco.tcl flow/lib/repair.tcl flow/ingress_cluster/eco.tcl $(LIBRARY) $(TOP_SETUP) \
-	  flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/eco.tcl flow/ingress_cluster/eco.tcl $(LIBRARY) \
+	  $(TOP_SETUP) flow/ingress_cluster/clock.tcl $(TOP_VIEWS)
 $(TOP)/5_2_eco.odb: $(TOP)/stamps/eco
 	@cmp -s $(EARLY)/ingress_pipe.lef $(PIPE)/abstract/ingress_pipe.lef || { echo "the partition's LEF differs \
 	  between its early views, which the top was placed and routed against, and its final views"; exit 1; }
+	$(call run,ingress_cluster,$(TOP_SDC),,FLOW_EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,5_2_extract,$(TOP_CHECKS))
 	$(call run,ingress_cluster,$(TOP_SDC),,$(OPENROAD) flow/eco.tcl,5_2_eco,$(TOP_CHECKS))
 
 $(TOP)/stamps/final: FORCE | $(TOP)/5_2_eco.odb

@@ -195,11 +195,12 @@ $(TOP_REDUCED)/5_route.odb: $(TOP_REDUCED)/stamps/route
 	$(call run,ingress_cluster_reduced,$(TOP_SDC),,$(REDUCED_EARLY_VIEWS) $(OPENROAD) flow/detail_route.tcl,5_route,$(TOP_CHECKS))
 
 $(TOP_REDUCED)/stamps/eco: FORCE | $(TOP_REDUCED)/5_route.odb $(PIPE_REDUCED)/abstract/ingress_pipe.lef
-	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/5_route.odb flow/eco.tcl flow/lib/repair.tcl flow/ingress_cluster/eco.tcl flow/ingress_cluster_reduced/eco.tcl \
-	  $(LIBRARY) $(TOP_REDUCED_SETUP) $(TOP_REDUCED_CLOCK) $(TOP_REDUCED_VIEWS)
+	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/eco.tcl flow/ingress_cluster/eco.tcl \
+	  flow/ingress_cluster_reduced/eco.tcl $(LIBRARY) $(TOP_REDUCED_SETUP) $(TOP_REDUCED_CLOCK) $(TOP_REDUCED_VIEWS)
 $(TOP_REDUCED)/5_2_eco.odb: $(TOP_REDUCED)/stamps/eco
 	@cmp -s $(PIPE_REDUCED_EARLY)/ingress_pipe.lef $(PIPE_REDUCED)/abstract/ingress_pipe.lef || { echo "the reduced \
 	  partition's LEF differs between its early views, which the top was placed and routed against, and its final views"; exit 1; }
+	$(call run,ingress_cluster_reduced,$(TOP_SDC),,FLOW_EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,5_2_extract,$(TOP_CHECKS))
 	$(call run,ingress_cluster_reduced,$(TOP_SDC),,$(REDUCED_VIEWS) $(OPENROAD) flow/eco.tcl,5_2_eco,$(TOP_CHECKS))
 
 $(TOP_REDUCED)/stamps/final: FORCE | $(TOP_REDUCED)/5_2_eco.odb

@@ -78,6 +78,8 @@ set clock_spacing_rule 0
 # (run record R29, runs B and C).
 set clock_routing_layers M4-M7
 set route_iterations 0                    ;# the first iteration only: 2 h 41 min on 7 threads, the second about 2 h (run record R08)
+set eco_hold_margin 5                     ;# ps, a margin for flat timing across the partitions' boundary
+set eco_route_iterations 0                ;# as the route stage
 set pin_layer_edge M4                     ;# resets, strap and scan on the west and east edges
 set pin_layer_bus M6                      ;# clocks, ring and pass-through on the west and east edges
 set driver_band 8.0                       ;# partition pin drivers, under the partitions' north edge
