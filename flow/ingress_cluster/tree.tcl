@@ -424,71 +424,184 @@ foreach {pin clock pattern} [list $core_forward core_clk ring_out_* $pt_forward 
 }
 
 # WEST INPUT DELAY
-# ring_in_* are timed at the pins, while the ring's west stage stands at the domain's mean
-# arrival with the partitions' registers. Each input gets a chain of SLVT BUFx4 ahead of its
-# first stage, sized for hold at FF. With the 5% derates, such a chain took 1.9 times as long
-# at SS as at FF, against 2.2 times for chains of HB4xp67 or of LVT BUFx2, and only it stayed
-# within the setup budget at SS. The stage's hold repair mends what the estimate leaves.
-proc ring_slack {port min_max corner} {
+# ring_in_* and pt_in_data are timed at the pins, while their first stages stand at their
+# domain's mean arrival. Each input gets a chain of buffers ahead of its first stage, sized
+# for hold at FF but no longer than its setup slack at SS allows, in two rounds, since a
+# chain's delay is known only once it is placed.
+proc input_slack {port min_max corner} {
   set paths [find_timing_paths -path_delay $min_max -scenes $corner -from [get_ports $port]]
   if {![llength $paths]} {
     error "no $min_max path from $port at $corner"
   }
   return [get_property [lindex $paths 0] slack]
 }
-set delay_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_[kit_vt_suffix SLVT]]
-set hold_target 12.0                      ;# ps at FF, above the hold repair's margin
-set cell_delay 14.0                       ;# ps at FF, first guess, measured after the first round
+
+# inputs: {port pin x y} with the pin that the chain goes ahead of and the chain's place;
+# hold_delay and setup_delay are first guesses of a cell's delay at FF and at SS, and
+# setup_margin the setup slack at SS that the chains leave. The first round spends at most
+# three quarters of an input's setup slack. The second takes the mean delay at FF from the
+# first, and each input's own delay at SS, since a chain placed away from its pin adds a
+# detour of its own.
+proc pad_inputs {label inputs master hold_delay setup_delay setup_margin max_count} {
+  set hold_target 12.0                    ;# ps at FF, above the hold repair's margin
+  set losses [lrepeat [llength $inputs] $setup_delay]
+  foreach round {1 2} share {0.75 1.0} {
+    set before {}
+    set counts {}
+    set capped 0
+    foreach input $inputs loss $losses {
+      lassign $input port pin x y
+      set hold [input_slack $port min ff]
+      set setup [input_slack $port max ss]
+      set count [expr {int(ceil(($hold_target - $hold) / $hold_delay))}]
+      set allowed [expr {int(floor($share * ($setup - $setup_margin) / $loss))}]
+      if {$count > $allowed} {
+        set count $allowed
+        incr capped
+      }
+      if {$count > $max_count} {
+        error "$port would need $count delay cells: check the tree's insertion delay"
+      }
+      set inserted 0
+      if {$count > 0} {
+        set inserted [insert_delay_chain $pin $count $master $x $y [regsub -all {[^A-Za-z0-9_]} $port _]_hold$round]
+      }
+      lappend before [list $hold $setup]
+      lappend counts $inserted
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set gains {}
+    set measured {}
+    foreach input $inputs slacks $before count $counts loss $losses {
+      if {$count > 0} {
+        set port [lindex $input 0]
+        lappend gains [expr {([input_slack $port min ff] - [lindex $slacks 0]) / $count}]
+        set loss [expr {max(1.0, ([lindex $slacks 1] - [input_slack $port max ss]) / $count)}]
+      }
+      lappend measured $loss
+    }
+    set losses $measured
+    if {[llength $gains]} {
+      set hold_delay [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    }
+    puts [format "%s input delay, round %d: %d cells on %d inputs, %d held to their setup slack, %.1f ps a cell at FF and %.1f at SS, worst hold slack before %.1f ps" \
+      $label $round [tcl::mathop::+ {*}$counts] [llength $inputs] $capped $hold_delay \
+      [expr {[tcl::mathop::+ {*}$losses] / [llength $losses]}] [tcl::mathfunc::min {*}[lmap slacks $before {lindex $slacks 0}]]]
+  }
+  set hold_slacks [lmap input $inputs {input_slack [lindex $input 0] min ff}]
+  set setup_slacks [lmap input $inputs {input_slack [lindex $input 0] max ss}]
+  puts [format "%s input delay: worst hold slack at FF %.1f ps, worst setup slack at SS %.1f ps" \
+    $label [tcl::mathfunc::min {*}$hold_slacks] [tcl::mathfunc::min {*}$setup_slacks]]
+}
+
+# Ring: SLVT BUFx4. With the 5% derates, such a chain took 1.9 times as long at SS as at FF,
+# against 2.2 times for chains of HB4xp67 or of LVT BUFx2, and only it stayed within the
+# setup budget at SS. Each input's chain stands at a height of its own in a band of the west
+# channel around the ring's pins. Placed at the inputs' drivers, the 2,800 buffers
+# overflowed the channel's M3 beside the pins (30 units). The stage's hold repair mends what
+# the estimate leaves.
 set ring_ports {}
 foreach bterm [$block getBTerms] {
   if {[string match ring_in_* [$bterm getName]]} {
     lappend ring_ports $bterm
   }
 }
-# Each input's chain stands at a height of its own in a band of the west channel around the
-# ring's pins. Placed at the inputs' drivers, the 2,800 buffers overflowed the channel's M3
-# beside the pins (30 units).
 set west_x [channel_x 0 middle]
 set pin_ys [lmap bterm $ring_ports {lindex [$bterm getFirstPinLocation] 2}]
 set band_height 150.0                     ;# um
 set west_bottom [expr {max([ord::dbu_to_microns $row_low], [ord::dbu_to_microns [tcl::mathop::+ {*}$pin_ys]] / [llength $pin_ys] - $band_height / 2.0)}]
 set west_height [expr {min($band_height, [ord::dbu_to_microns $row_high] - $west_bottom)}]
-foreach round {1 2} {
-  set slacks {}
-  set counts {}
-  set index 0
-  foreach bterm $ring_ports {
-    set slack [ring_slack [$bterm getName] min ff]
-    set count [expr {int(ceil(($hold_target - $slack) / $cell_delay))}]
-    if {$count > 60} {
-      error "[$bterm getName] would need $count delay buffers: check the tree's insertion delay"
-    }
-    set inserted 0
-    if {$count > 0} {
-      set load [lindex [[$bterm getNet] getITerms] 0]
-      set y [expr {$west_bottom + ($index + 0.5) * $west_height / [llength $ring_ports]}]
-      set inserted [insert_delay_chain $load $count $delay_cell $west_x $y \
-        [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]_hold$round]
-    }
-    incr index
-    lappend slacks $slack
-    lappend counts $inserted
-  }
-  detailed_placement
-  estimate_parasitics -placement
-  set gained {}
-  foreach bterm $ring_ports slack $slacks count $counts {
-    if {$count > 0} {
-      lappend gained [expr {([ring_slack [$bterm getName] min ff] - $slack) / $count}]
-    }
-  }
-  if {[llength $gained]} {
-    set cell_delay [expr {[tcl::mathop::+ {*}$gained] / [llength $gained]}]
-  }
-  puts [format "West input delay, round %d: %d buffers on %d inputs, %.1f ps a buffer at FF, worst hold slack before %.1f ps" \
-    $round [tcl::mathop::+ {*}$counts] [llength $ring_ports] $cell_delay [tcl::mathfunc::min {*}$slacks]]
+set ring_inputs {}
+set index 0
+foreach bterm $ring_ports {
+  set y [expr {$west_bottom + ($index + 0.5) * $west_height / [llength $ring_ports]}]
+  lappend ring_inputs [list [$bterm getName] [lindex [[$bterm getNet] getITerms] 0] $west_x $y]
+  incr index
 }
-set hold_slacks [lmap bterm $ring_ports {ring_slack [$bterm getName] min ff}]
-set setup_slacks [lmap bterm $ring_ports {ring_slack [$bterm getName] max ss}]
-puts [format "West input delay: worst hold slack at FF %.1f ps, worst setup slack at SS %.1f ps" \
-  [tcl::mathfunc::min {*}$hold_slacks] [tcl::mathfunc::min {*}$setup_slacks]]
+pad_inputs Ring $ring_inputs [[ord::get_db] findMaster BUFx4_ASAP7_75t_[kit_vt_suffix SLVT]] 14.0 27.0 25.0 60
+
+# Pass-through: LVT HB4xp67, the kit's delay cell, with twice a BUFx4's delay in the same
+# area. The first stage is clocked about 455 ps after the pin at FF and 550 ps at SS, and
+# only chains that take at most 2.2 times as long at SS as at FF could meet hold at FF
+# within setup at SS: SLVT buffers, about 15,000 of them, beyond the SLVT limit. The chains
+# are therefore as long as setup allows, and hold stays short (run record R30). They leave
+# 150 ps of setup at SS, since the global route takes about 135 ps of it from this
+# estimate: pt_clk arrives earlier on M4 to M7 than on the M5 estimate, and the 300 um
+# wires are slower.
+# The chains go in after the stage's slew repair has buffered those wires. Sized on their
+# slews before it, some inputs kept 350 ps of setup and missed hold at SS by 90 ps. Each
+# chain stands ahead of its first stage's gate, spread from 30 um below the gates to the
+# highest in their order, since all at the gates they overfilled the rows (DPL-0036).
+# The nets from each port to its first-stage register are then kept from the stage's hold
+# repair, which on these inputs put delay cells behind the west repeaters and between the
+# gates and registers, and took setup at SS to -221 ps.
+proc tree_after_repair {} {
+  set block [ord::get_db_block]
+  set pass_inputs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match pt_in_data* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {1} {
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+        }
+      }
+      if {[llength $loads] != 1} {
+        error "[$bterm getName] reaches [llength $loads] loads, not one first-stage gate"
+      }
+      set load [lindex $loads 0]
+      set inst [$load getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set net [[$inst findITerm Y] getNet]
+    }
+    lassign [$inst getLocation] x y
+    lappend pass_inputs [list [$bterm getName] $load [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set pass_inputs [lsort -real -index 3 $pass_inputs]
+  set top [lindex $pass_inputs end 3]
+  set bottom [expr {[lindex $pass_inputs 0 3] - 30.0}]
+  set spread {}
+  set index 0
+  foreach input $pass_inputs {
+    lset input 3 [expr {$bottom + ($index + 0.5) * ($top - $bottom) / [llength $pass_inputs]}]
+    lappend spread $input
+    incr index
+  }
+  pad_inputs Pass-through $spread [[ord::get_db] findMaster HB4xp67_ASAP7_75t_[kit_vt_suffix LVT]] 30.0 90.0 150.0 20
+
+  set kept 0
+  foreach bterm [$block getBTerms] {
+    if {![string match pt_in_data* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      $net setDoNotTouch 1
+      incr kept
+      set loads {}
+      foreach term [$net getITerms] {
+        if {[$term isInputSignal]} {
+          lappend loads $term
+        }
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {[llength $loads] != 1 || [$inst findITerm CLK] ne "NULL"} {
+        break
+      }
+      set net NULL
+      foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+          set net [$term getNet]
+        }
+      }
+    }
+  }
+  puts "Pass-through inputs: $kept nets kept from repair"
+}
