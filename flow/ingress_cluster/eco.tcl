@@ -129,6 +129,34 @@ if {[catch {repair_timing -hold -hold_margin $eco_hold_margin -verbose} message]
   puts "WARNING: hold repair stopped: $message"
 }
 set_dont_use $delay_cells
+
+# The repair leaves a few endpoints where setup is short for its cells (RSZ-0064), such as
+# ring_in_* into the west stage. Each gets SLVT BUFx4, the ring's chain cell, ahead of its
+# register, one at a time while hold misses and setup at SS keeps twice the cell's delay.
+set leftover_cell BUFx4_ASAP7_75t_[kit_vt_suffix SLVT]
+set leftover_setup 50.0                   ;# ps at SS, twice the cell's delay
+set leftover 0
+set endpoints [lmap path [find_timing_paths -path_delay min -sort_by_slack -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $eco_hold_margin] {get_full_name [get_property $path endpoint]}]
+foreach name $endpoints {
+  if {[llength [get_ports -quiet $name]]} {
+    continue
+  }
+  set pin [get_pins $name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
+    continue
+  }
+  for {set count 0} {$count < 4} {incr count} {
+    if {[get_property $pin slack_min] >= $eco_hold_margin || [get_property $pin slack_max] < $leftover_setup} {
+      break
+    }
+    insert_buffer -buffer_cell $leftover_cell -load_pins [list $pin] -buffer_name eco_hold$leftover \
+      -net_name eco_hold$leftover
+    incr leftover
+  }
+}
+puts "ECO: $leftover delay cells on the endpoints that the repair left"
 unset_path_exceptions -hold -from [get_ports $fixed_inputs]
 unset_path_exceptions -hold -to [get_ports $fixed_outputs]
 unset_path_exceptions -hold -to $forwarded
