@@ -124,8 +124,10 @@ The ``core_clk`` setup misses left at SS are the paths that R25 named:
 the top's registers to pipeline 0 over the north margin's M2 hops
 (``cfg_addr``, ``cfg_wdata``, ``arb_grant``, -672.1 ps in run C) and the
 ``arb_demand`` returns from the end partitions. The hold misses at FF
-are mostly ``in_data`` into the partitions (-136.7 ps), which wait for the
-ECO's hold repair.
+are mostly ``in_data`` into the partitions (-136.7 ps). Their nets run
+from the port to the partition pin and are dont-touch, so no hold repair
+at the top can pad them: they close inside the partition or through the
+clock arrivals (run record R30).
 
 What failed or was not checked
 ------------------------------
@@ -144,9 +146,9 @@ What failed or was not checked
 - The BUFx4 chains at the taps gain 1.75 times as much at SS as at FF,
   against 1.54 times for the partition's tree, so that the top's registers
   cannot stand at the partitions' registers at both corners.
-- ``ring_in_*`` hold at FF misses by 3.8 ps (run C). The ECO's hold repair
-  was not run, and it would spend about 8 ps of the 35.5 ps of setup at
-  SS.
+- ``ring_in_*`` hold at FF misses by 3.8 ps (run C). The top's ECO had
+  no hold repair at the time of this run (run record R30 adds it), and
+  closing the miss would spend about 8 ps of the 35.5 ps of setup at SS.
 - ``pt_clk`` gained 68 ps at the first pass-through stage and 19 ps at
   the second (run C). Its forwarded clock is still tapped 500 um from the
   east pin, so that its figures move with that one wire: ``pt_out_data*``

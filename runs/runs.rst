@@ -448,6 +448,16 @@ ps. Area is placed cell area without macros.
      - A 30 (M3, M5, M7), B 0, C 0
      - not run
      - C 4,250.5 (25,778 cells)
+   * - R30
+     - ingress_cluster, delay chains on ``pt_in_data`` within the setup slack, hold repair in the ECO (run 2)
+     - 7442cad and 209f568, 4 threads, early views of the partition's global route on the present RTL
+     - global route; detailed route stopped at 60% of its first iteration; ECO repair on the global route's estimates
+     - -786.3 (core_clk); +12.9 (pt_in_data)
+     - -111,513 (core_clk)
+     - -135.4 (core_clk, FF, ``in_data``); -93.6 (pt_in_data, FF), -36.3 (pt_in_data, SS)
+     - 0
+     - not run (9,011 router violations at 60% of the first iteration)
+     - 4,054.6 (24,756 cells)
    * - R28
      - ingress_pipe, R24's route, ECO with every signal wire routed again, final stage and sign-off
      - 3025289 (ECO on R24's routed database, 8 threads)
