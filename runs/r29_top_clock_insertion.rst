@@ -127,7 +127,7 @@ the top's registers to pipeline 0 over the north margin's M2 hops
 are mostly ``in_data`` into the partitions (-136.7 ps). Their nets run
 from the port to the partition pin and are dont-touch, so no hold repair
 at the top can pad them: they close inside the partition or through the
-clock arrivals (run record R30).
+clock arrivals (run record R31).
 
 What failed or was not checked
 ------------------------------
@@ -147,7 +147,7 @@ What failed or was not checked
   against 1.54 times for the partition's tree, so that the top's registers
   cannot stand at the partitions' registers at both corners.
 - ``ring_in_*`` hold at FF misses by 3.8 ps (run C). The top's ECO had
-  no hold repair at the time of this run (run record R30 adds it), and
+  no hold repair at the time of this run (run record R31 adds it), and
   closing the miss would spend about 8 ps of the 35.5 ps of setup at SS.
 - ``pt_clk`` gained 68 ps at the first pass-through stage and 19 ps at
   the second (run C). Its forwarded clock is still tapped 500 um from the

@@ -448,9 +448,9 @@ ps. Area is placed cell area without macros.
      - A 30 (M3, M5, M7), B 0, C 0
      - not run
      - C 4,250.5 (25,778 cells)
-   * - R30
+   * - R31
      - ingress_cluster, delay chains on ``pt_in_data`` within the setup slack, hold repair in the ECO (run 2)
-     - 7442cad and 209f568, 4 threads, early views of the partition's global route on the present RTL
+     - 0175931 and eafa9fc, 4 threads, early views of the partition's global route on the frozen RTL (R30, trial A)
      - global route; detailed route stopped at 60% of its first iteration; ECO repair on the global route's estimates
      - -786.3 (core_clk); +12.9 (pt_in_data)
      - -111,513 (core_clk)

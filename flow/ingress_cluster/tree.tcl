@@ -525,7 +525,7 @@ pad_inputs Ring $ring_inputs [[ord::get_db] findMaster BUFx4_ASAP7_75t_[kit_vt_s
 # area. The first stage is clocked about 455 ps after the pin at FF and 550 ps at SS, and
 # only chains that take at most 2.2 times as long at SS as at FF could meet hold at FF
 # within setup at SS: SLVT buffers, about 15,000 of them, beyond the SLVT limit. The chains
-# are therefore as long as setup allows, and hold stays short (run record R30). They leave
+# are therefore as long as setup allows, and hold stays short (run record R31). They leave
 # 150 ps of setup at SS, since the global route takes about 135 ps of it from this
 # estimate: pt_clk arrives earlier on M4 to M7 than on the M5 estimate, and the 300 um
 # wires are slower.

@@ -1,4 +1,4 @@
-R30: hold repair at the top and delay on the pass-through inputs
+R31: hold repair at the top and delay on the pass-through inputs
 ================================================================
 
 The top had no hold repair after its tree stage. Its ECO stage only removed
@@ -10,7 +10,8 @@ only ``ring_in_*`` had delay ahead of its first stage, although
 
 We gave the top's ECO a hold repair on the routed database and the tree
 stage delay chains on ``pt_in_data``, and ran the top against the
-partition's early views of the present RTL (the partition's global route,
+partition's early views of the RTL before the mends of run record R30 (the
+global route of its trial A,
 clock latency 404.9 ps at SS and 260.1 ps at FF). The top ran from
 synthesis to global route at 4 threads, and its detailed route was started
 at 3. The scripts were first exercised on a top built against views of the
@@ -59,7 +60,7 @@ Three things went wrong on the way, each seen in a run:
 Sized before the stage's slew repair (run 1 below), the chains were cut
 short on the unbuffered 300 um wires' slews, and some inputs kept 350 ps
 of setup while hold missed at SS. Run 2 sizes them after it and is the
-flow of this record (commit 7442cad). Figures at global route, in
+flow of this record (commit 0175931). Figures at global route, in
 sessions of one corner:
 
 =====================================  ==============  ==============
