@@ -757,7 +757,12 @@ after two reset cycles in a row. It changes assertion code only. A fifth,
 for the failing bench run test=held_over (design review R15, run record
 R17), changes the scheduler's read choice: a read for the current window
 is chosen only while one of its slots is at least four cycles ahead, and
-none once a read for the next window has been made.
+none once a read for the next window has been made. A sixth, for the
+failing bench runs test=lost_slot+pfc_state and test=port_round_robin (run
+record R30), counts a lost slot's cell as demand again from the next
+registration, sends PFC messages from the pause state instead of its
+changes, and keeps the round robin over ports from resting on a read
+dropped at the window switch.
 
 Reduced outline
 ---------------
