@@ -36,6 +36,34 @@ if {[info exists grt_repair_design] && !$grt_repair_design} {
   dict for {port value} $held {
     set_case_analysis $value [get_ports $port]
   }
+
+  # A repeater that the repair puts over a hardened block moves to the block's nearer side
+  # edge, in the channel beside it: one on a net across pipeline[4] stood 25 um inside it,
+  # and legalization failed on it (DPL-0036, run record R30)
+  set blocks {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend blocks [$inst getBBox]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    foreach box $blocks {
+      if {$x + $width > [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        if {$x - [$box xMin] < [$box xMax] - $x} {
+          $inst setLocation [expr {[$box xMin] - $width}] $y
+        } else {
+          $inst setLocation [$box xMax] $y
+        }
+        puts "Repair buffer [$inst getName] moved off a hardened block"
+        break
+      }
+    }
+  }
   detailed_placement
   check_placement -verbose
 }
