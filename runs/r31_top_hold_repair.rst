@@ -132,6 +132,28 @@ What stays
 - The partition's final views were not available. The ECO read its early
   views, which the final ones replace in ``make top``.
 
+On the mended partition
+-----------------------
+
+The top was built again from synthesis to global route at 4 threads on the
+early views of R30's rebuild (the mended RTL, commit bfe65c0). The repair
+before the route first put a BUFx16f 25 um inside ``pipeline[4]`` on a net
+across it, and legalization stopped on it (DPL-0036); the stage now moves
+such cells to the channel beside the block, 19 of them here. The global
+route has no overflow (1,587,867 um):
+
+================  ==========================  ==========================
+clock             setup at SS                 hold at SS, FF
+================  ==========================  ==========================
+``core_clk``      -692.3 ps (1,556)           3.6 ps; -37.5 ps (1,379)
+``pt_clk``        58.1 ps                     -72.0 ps (313); -126.5 ps (548)
+``core_clk_out``  -217.9 ps (13)              10.6 ps; -250.9 ps (65)
+================  ==========================  ==========================
+
+The ``core_clk_out`` hold figure at FF is the forwarded clock read with
+both corners loaded (above). These are global route estimates against
+early views; the top's ECO has not run on them.
+
 What was not run
 ----------------
 

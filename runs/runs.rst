@@ -468,3 +468,43 @@ ps. Area is placed cell area without macros.
      - 0 (first pass)
      - 148 routing markers, 11 shorts, 0 judged DRC markers
      - 10,522.4, 51.3%
+   * - R30
+     - ingress_pipe, frozen RTL, ingress gates on branches without a length bound, hold at global route (trial A)
+     - 253bcfd (flow), 8 threads
+     - global route
+     - -258.8 (tree stage: -46.1)
+     - -176,940
+     - -105.9 (FF)
+     - 0
+     - not run
+     - 51.2% (65,305 cells)
+   * - R30
+     - ingress_pipe, as trial A with branches within 60 um and the constraints read again on the parasitics (trial B)
+     - 253bcfd with the stage library of 64e5ee4, 4 threads, trial A's placement
+     - global route
+     - -110.3 (tree stage: -27.5)
+     - -17,103
+     - -20.1 (FF)
+     - 0
+     - not run
+     - 51.0%
+   * - R30
+     - ingress_pipe, mended RTL from synthesis, fresh global route ahead of a 15-iteration route, no ECO edits
+     - 1d4836b to 09ccfa8 (flow and RTL), 8 threads; sign-off at bfe65c0
+     - signed off (SIGNOFF FAIL: ir row, drc; open: routing, lvs, slack, clocks, electrical)
+     - -341.2 (global route -341.8)
+     - -401,512
+     - -23.0 (FF)
+     - 0
+     - 128 routing markers, 17 shorts, 3 judged DRC markers
+     - 10,527, 51.3% (65,698 cells)
+   * - R31
+     - ingress_cluster, as run 2 on the early views of R30's rebuild
+     - bfe65c0, 4 threads
+     - global route
+     - -692.3 (core_clk)
+     - -132,596 (core_clk)
+     - -37.5 (core_clk, FF); -126.5 (pt_clk, FF)
+     - 0
+     - not run
+     - 24,680 cells

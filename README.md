@@ -10,40 +10,57 @@ max-min fair share inside a priority and an aging guarantee. The top,
 `ingress_cluster`, also serves a 64-bit configuration ring and carries a
 neighbour's 576-bit read bus on its own clock.
 
-![ingress_pipe routed on the one-row floorplan after its ECO: row B at the top, the link pair in the middle band, row A below (run record R28)](runs/r28_ingress_pipe_final.png)
+![ingress_pipe routed on the one-row floorplan: row B at the top, the link pair in the middle band, row A below (run record R30)](runs/r30_ingress_pipe_final.png)
 
 **The design is not signed off.** Neither level has a `SIGNOFF PASS`. The
 floorplan of the plan's Revision 2 (one row of six partitions, each
-143.2 x 322.1 um) is built at both levels. The partition has been taken
-through its route, ECO, final stage and a whole `signoff run` on it
-(R28, commit 3025289): `SIGNOFF FAIL`, with 21 checks passed, `ir` failed
-at 1.52% on VSS, and routing, LVS, slack, clocks and electrical open. The
-`drc` failure of that run came from a pending row with nothing left under
-it, which is removed. The top is built only to global route on the new
-floorplan (R29), and its sign-off figures in the table are still from the
-first floorplan (two rows, run records R12 to R14). The reduced outline
-is built as a flow variant up to its clock tree, and its sign-off has not
-run.
+143.2 x 322.1 um) is built at both levels. The RTL carries the mends of the
+lost slot's demand, the PFC messages and the port round robin, and the
+partition was laid out again from it, from synthesis to a whole `signoff
+run` (R30, commit bfe65c0): `SIGNOFF FAIL`, with 21 checks passed, `ir`
+failed only on a pending row with nothing left under it (removed), `drc`
+failed on three judged markers, and routing, LVS, slack, clocks and
+electrical open. The top was built again to global route on the mended
+partition's early views (R31); it has not been routed in detail on the new
+floorplan, and its sign-off figures in the table are still from the first
+floorplan (two rows, run records R12 to R14). The reduced outline is built
+as a flow variant up to its clock tree on the frozen RTL, and its sign-off
+has not run.
 
-What changed since the first floorplan, in run records R16 to R29:
+What changed since the first floorplan, in run records R16 to R31:
 
-- The partition's ECO now routes every signal wire again on the kept
-  guides, with only new and resized cells moving in legalization (R28).
-  With only the changed nets' wires removed the router stood at 13,613
-  violations after 15 iterations; the full re-route ends at 145. The
-  sign-off run on it has 148 routing markers and 11 shorts (R12: 4,373
-  and 328), hold at FF -26.6 ps (R12: -148.9 ps), 369 slew violations
-  (R12: 2,693), and passes gatesim, equivalence, DRC in its windows and
-  the SRAM input hold. Setup at SS reads -1,254.3 ps: the changed nets took
-  the incremental global route's congested guides and detoured (R28).
+- The RTL mends three faults found with new bench runs (R30):
+  `test=lost_slot` (a cell whose slot was lost was never demanded again),
+  `test=pfc_state` (PFC messages followed changes of the pause state) and
+  `test=port_round_robin` (a read dropped at the window switch moved the
+  port pointer). All three failed on the frozen RTL and pass now.
+- The flow's stages read the constraints again once parasitics are loaded,
+  since the port budgets' reference register had been chosen without them
+  (77 ps off the mean at global route). Hold is repaired at global route,
+  the route stage routes globally afresh before fifteen router iterations,
+  and the partition's ECO makes no edits. The rebuilt partition's sign-off
+  reads setup at SS -341.2 ps against R28's -1,254.3 ps, port registers up
+  to 114.9 ps from the mean against 156.8 ps, and static drop 0.82% against
+  1.52% (R30).
+- The top's ECO repairs hold on its routed database, and its tree stage
+  puts delay chains ahead of the first pass-through stage as it does for
+  the ring's west inputs; both ran only on a global route database (R31).
+- The partition's ECO, where it edits (`eco_edits 1`), routes every signal
+  wire again on a fresh global route of the whole block, with only new and
+  resized cells moving in legalization. On R24's route its re-route on the
+  incremental guides ended at 145 router violations with setup at SS
+  -1,254.3 ps, since the changed nets detoured (R28).
 - The top's clock is built of one buffer a channel hop, with register
   taps by channel, and its insertion delay at the partition pins fell from
   899 to 988 ps at SS to 420 to 427 ps (R29); the ring's west inputs then
   come within 3.8 ps of closing hold at FF with 35.5 ps of setup at SS.
   Blocking the top's north margin and delay chains at the old insertion
   delay were tried and left out (R27).
-- Bounding the partition tree stage's gate moves gave -49.3 ps after the
-  tree but -175.1 ps at global route, and was reverted (R26).
+- The ingress stage's gates that move earlier in the tree hang on branch
+  buffers of their own within 60 um of a tree net. Bounding the moves by
+  the registers' data slack alone was tried and reverted (R26), and
+  branches without a length bound put registers 167 ps after the mean at
+  global route (R30).
 - The partition's link banks moved to the outer columns of the middle
   band, facing across it (R24). Its global route has no overflow in the
   first pass (60 after 50 congestion iterations before), and the repair on
@@ -82,27 +99,27 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the new floorplan: -1,254.3 ps (4,423 endpoints, estimate); at its global route -128.1 ps (estimate). Top at global route -672.1 ps (599 endpoints, estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps (estimate) | R28, R24, R29; R13, R14, R12 |
-| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route -74.1 ps on `pt_clk` (estimate), -194.6 ps on `pt_clk_out` (estimate); first floorplan, flat timing -268.2 ps | R23, R12 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.6 ps at FF (83 endpoints, estimate), -6.8 ps at SS (2 endpoints, estimate). Top at global route -136.7 ps at FF (estimate), before the ECO's hold repair. First floorplan, `signoff run`: top -886.5 ps | R28, R29, R13 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the mended RTL: -341.2 ps (4,504 endpoints, estimate), output setup -192.6 ps on `pfc_quanta` (estimate); its ECO's repair on the routed parasitics, not routed: -171.8 ps (estimate). Top at global route on the mended partition's early views -692.3 ps (1,556 endpoints, estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps (estimate) | R30, R31; R13, R14, R12 |
+| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route +58.1 ps on `pt_clk` (estimate); first floorplan, flat timing -268.2 ps | R31, R12 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -23.0 ps at FF (34 endpoints, estimate), met at SS (estimate). Top at global route: `core_clk` -37.5 ps at FF (1,379 endpoints, estimate), `pt_clk` -72.0 ps at SS and -126.5 ps at FF (estimate), before the top's ECO. First floorplan, `signoff run`: top -886.5 ps | R30, R31, R13 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload, R17 |
 | slot loss with every slot owned | none set; measured | 8.0% (test=slot_loss) | R17 |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
 | partition outline | die at most 46,500 um2 (goal) | 143.208 x 322.11 um, 46,128 um2 | R16 |
 | top outline | about 3:1; at most 56,000 um2 a pipeline (goal) | 968.33 x 335.07 um, 2.89:1, 54,076 um2 a pipeline | R19 |
-| partition utilization | 50% (floorplan check: at most 51%) | 51.3% on the final database; 51.0% at global route | R28, R24 |
-| SLVT share | at most 28% | partition 19.2% on the final database; first floorplan, top 3.4% | R28, R12 |
+| partition utilization | 50% (floorplan check: at most 51%) | 51.3% on the final database and at global route | R30 |
+| SLVT share | at most 28% | partition 20.5% on the final database; top 17.9% at global route; first floorplan, top 3.4% | R30, R31, R12 |
 | plain channels | at most 12 um | partition 0.02 um; top 6.26 um | CI, R23 |
-| coverage | 90% of lines and branches | 99.72% and 97.70% (partition), 99.07% and 97.03% (top) | R17, R21 |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 19 of 20 (partition), 28 of 30 and 20 of 20 (top) | R17, R21 |
-| gate-level simulation | every test from three random starts and from all ones | partition: `gatesim` passes (20 of 20) on the final netlist of R28; top: passed on R12's netlists, not run on R17's RTL | R28, R13 |
-| port-register window | 47.6 ps either side of the mean | partition 156.8 ps at SS (1,062 of 1,935 port registers over, estimate); top at global route: its mean 44.3 ps after the partitions' registers (estimate), the west stage's latest 59.7 ps (estimate); first floorplan, all six in flat timing 186.2 ps (estimate) | R28, R29, R12 |
+| coverage | 90% of lines and branches | 99.33% and 98.27% (partition), 98.83% and 97.48% (top) | R30, CI |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20, one more proved equivalent (partition); 29 of 30 and 19 of 20 (top) | R30, CI |
+| gate-level simulation | every test from three random starts and from all ones | partition: `gatesim` passes (24 of 24) on the final netlist of R30; top: passed on R12's netlists, not run since | R30, R13 |
+| port-register window | 47.6 ps either side of the mean | partition 114.9 ps at SS (514 of 1,939 port registers over, estimate); top on R24's views at global route: its mean 44.3 ps after the partitions' registers (estimate), the west stage's latest 59.7 ps (estimate); first floorplan, all six in flat timing 186.2 ps (estimate) | R30, R29, R12 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | first floorplan, flat timing: met at SS; at FF the ring misses hold by 9.0 ps | R12, R13 |
-| routing, DRC, LVS | no violation | partition: 148 routing markers, 11 shorts, no judged DRC marker in the 99 windows drawn; top not routed on the new floorplan. First floorplan: top 10,574 router violations after one iteration | R28; R12, R13 |
-| IR drop | 1.5% at each level | partition 1.52% on VSS (static, ideal supplies on its M5 pins); top not analysed on the new grid, first floorplan 40.2% on VSS | R28, R14 |
-| power | none set; recorded | partition 118.2 mW at TT on the workload test | R28 |
-| reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
+| routing, DRC, LVS | no violation | partition: 128 routing markers, 17 shorts, 3 judged DRC markers in the 99 windows drawn; top not routed on the new floorplan. First floorplan: top 10,574 router violations after one iteration | R30; R12, R13 |
+| IR drop | 1.5% at each level | partition 0.73% on VDD and 0.82% on VSS (static, ideal supplies on its M5 pins); top not analysed on the new grid, first floorplan 40.2% on VSS | R30, R14 |
+| power | none set; recorded | partition 117.5 mW at TT on the workload test | R30 |
+| reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree on the frozen RTL (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
 | CI | aims at 20 minutes | 11 passed, 0 failed in 651 s (10.9 minutes), the mutant check included, on a clean clone of commit a474219 | `make ci` |
 
 Figures marked estimate rest on the kit's SRAM timing views, which are
@@ -118,14 +135,15 @@ Closed:
   one-row floorplan) and the model check of the buffer protocol
   (`make model`).
 - Full-size RTL of both levels, frozen at `rtl-freeze-1` (commit dd4f8c9;
-  `git tag rtl-freeze-1 dd4f8c9` makes the tag again), with five changes
-  since, each with its reason (R11, R13, R17). The fifth changes the
-  scheduler's read choice (design review R15).
-- The testbench: ten runs, all passing at both levels (R17, R21). Coverage
-  99.72% of lines and 97.70% of branches in the partition, 99.07% and
-  97.03% at the top. Mutants caught: 30 of 30 and 19 of 20 in control logic
-  (partition), 28 of 30 and 20 of 20 (top). The three survivors change no
-  output that the specification defines (R14, R17).
+  `git tag rtl-freeze-1 dd4f8c9` makes the tag again), with six changes
+  since, each with its reason (R11, R13, R17, R30). The sixth mends the
+  lost slot's demand, the PFC messages and the port round robin.
+- The testbench: twelve runs, all passing at both levels (R30, CI), among
+  them `test=lost_slot+pfc_state` and `test=port_round_robin`, which fail
+  on the frozen RTL. Coverage 99.33% of lines and 98.27% of branches in the
+  partition, 98.83% and 97.48% at the top. Mutants caught: 30 of 30 and 18
+  of 20 in control logic, one more proved equivalent (partition); 29 of 30
+  and 19 of 20 (top).
 - Constraints by mode (`func`, `shift`) at both levels, with the port
   budgets of the plan's Revision 2.
 - The one-row floorplan of both levels. The floorplan check passes on the
@@ -137,50 +155,63 @@ Closed:
 - Flow stages through clock tree, global and detailed routing, a scripted
   ECO, extraction, GDS and hand-off views, for the base and the reduced
   outline. On the one-row floorplan the partition has run through all of
-  them to a whole `signoff run` (R28), the top through global route (R29),
-  the reduced outline through its tree; `make handoff` has run only on
-  R12's databases of the first floorplan.
-- On the partition's final database (R28): `gatesim`, `equiv`, `rtl`,
-  bench, coverage and mutants pass in the `signoff run`, DRC has no judged
-  marker in the windows drawn, the scan chains shift (8 chains, 10,875
-  flops), the SLVT share is 19.2% and the SRAM inputs meet hold at FF.
+  them to a whole `signoff run` on the mended RTL (R30), the top through
+  global route (R31), the reduced outline through its tree on the frozen
+  RTL; `make handoff` has run only on R12's databases of the first
+  floorplan.
+- On the partition's final database (R30): `gatesim`, `equiv`, `rtl`,
+  bench, coverage, mutants, `ir` and `power` pass in the `signoff run`, the
+  scan chains shift (8 chains, 10,906 flops) and the SLVT share is 20.5%.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Partition sign-off (R28, `SIGNOFF FAIL`): setup at SS -1,254.3 ps
-  (4,423 endpoints) after the ECO's re-route, whose changed nets took the
-  incremental global route's congested guides and detoured; hold at FF
-  -26.6 ps (83 endpoints) on `in_data` into the ingress stage's gated
-  registers; 369 slew violations; port registers up to 156.8 ps from the
-  mean (design review DR6), the ingress stage's registers behind gates
-  that the tree stage moves onto shared tree nets (R26); 148 routing
-  markers and 11 shorts at two channel mouths above row A; static drop
-  1.52% on VSS; utilization 51.3% against the floorplan check's 51%.
-- The next ECO (written down in R28, not run): a fresh global route of the
-  whole block after the edits instead of the incremental one, and setup
-  repaired again on the final extraction.
-- The tree stage's gate moves (R26): bounded by the registers' data slack
-  they trade the ingress inputs for `stage_hot`'s fan-out; giving moved
-  gates taps of their own is untried.
-- Top at global route (R29, run C, the partition's early views of R24):
-  `core_clk` setup at SS -672.1 ps (599 endpoints), the worst on the hops
-  from the top's registers to pipeline 0 over the north margin's M2
-  (`cfg_addr`, `cfg_wdata`, `arb_grant`) and the `arb_demand` returns;
-  hold at FF -136.7 ps, mostly `in_data` into the partitions, before any
-  hold repair at the top's ECO. The top's clock of design review RV2 is
-  built (R29), but its registers stand 44.3 ps after the partitions' at
-  SS, and the west stage's latest 59.7 ps, outside the 47.6 ps window;
-  `ring_in_*` misses hold at FF by 3.8 ps. No detailed route, ECO or
-  sign-off of the top on this floorplan. The H-tree's routing rule is not
-  applied.
+- Partition sign-off (R30, `SIGNOFF FAIL`): setup at SS -341.2 ps (4,504
+  endpoints) through the `request_hot` buffer tree and the bank select into
+  `read_syndrome`, output setup -192.6 ps on `pfc_quanta`, hold at FF
+  -23.0 ps (34 endpoints); 763 slew violations; port registers up to
+  114.9 ps from the mean (design review DR6), since few ingress gates find
+  a free tree net within 60 um; 128 routing markers, 17 shorts and 3 judged
+  DRC markers where the slice channels open into the middle band above row
+  A; SRAM input hold at FF -11.6 ps; utilization 51.3% against the
+  floorplan check's 51%. The repairs ran at global route only: the ECO's
+  repair on the routed parasitics reaches -171.8 ps and meets hold at FF,
+  but its 5,555 changed nets need the full re-route of the ECO
+  (`eco_edits 1`), which has not run.
+- The gap between the repair's own view at global route (-133.6 ps) and
+  the stage's report after the incremental router (-341.8 ps) was not
+  traced; a fresh global route ahead of the detailed route did not close
+  it (R30).
+- Top at global route (R31, the mended partition's early views):
+  `core_clk` setup at SS -692.3 ps (1,556 endpoints), the worst on the hops
+  from the top's registers to pipeline 0 over the north margin's M2 and
+  the `arb_demand` returns (R29); hold at FF -37.5 ps on `core_clk`, most
+  on `in_data` into the partitions, whose dont-touch port nets can close
+  only inside the partition or through the clock arrivals; `pt_in_data`
+  hold -72.0 ps at SS and -126.5 ps at FF with its delay chains bounded by
+  setup and the SLVT limit. The top's ECO with hold repair has run only on
+  a global route database; no detailed route, ECO or sign-off of the top on
+  this floorplan. Its registers stood 44.3 ps after the partitions' at SS
+  on R24's views (R29). The H-tree's routing rule is not applied.
 - IR drop on the top's new grid has not been analysed.
-- test=reset sends PFC messages from four of the six pipelines before a core
-  reset, so a lost reset of the PFC fields in pipeline 1 or 2 passes from
-  zero starts (R21).
-- The top's gate-level simulation has not run on the RTL of R17.
-- The reduced outline: built to the partition's tree; its top, its
-  `[frozen]` check and its sign-off have not run, and the pin comparison of
-  the two tops waits for both.
+- The reduced outline is not laid out on the mended RTL: its partition is
+  built to its tree on the frozen RTL; its top, its `[frozen]` check and
+  its sign-off have not run, and the pin comparison of the two tops waits
+  for both.
+- Bench weaknesses: test=reset sends PFC messages from four of the six
+  pipelines before a core reset, so a lost reset of the PFC fields in
+  pipeline 1 or 2 passes from zero starts (R21). The window-order check of
+  the bench fails in some heavy traffic mixes, where a priority with no
+  readable cell at its turn is passed over as the Interface allows; the
+  committed runs do not hit it, and the check has not been changed. The
+  top's mutant 98 (`drain_needed` in pipeline 2 held low) survives and
+  needs a better test; the partition's mutant 102 changes no output, by
+  the queue manager's logic after the PFC mend, which was read and not
+  proved.
+- The mended demand is not exact per priority in every case: a lost grant
+  is taken from the end of the send order, so a priority passed over for
+  want of a cell can be counted one off for an epoch; no cell is held back
+  by it in the bench runs.
+- The top's gate-level simulation has not run since R12's netlists.
 - The plan's partition power grid row was not checked again against the
   one-row partition.
 
