@@ -120,7 +120,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | IR drop | 1.5% at each level | partition 0.73% on VDD and 0.82% on VSS (static, ideal supplies on its M5 pins); top not analysed on the new grid, first floorplan 40.2% on VSS | R30, R14 |
 | power | none set; recorded | partition 117.5 mW at TT on the workload test | R30 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree on the frozen RTL (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
-| CI | aims at 20 minutes | 11 passed, 0 failed in 651 s (10.9 minutes), the mutant check included, on a clean clone of commit a474219 | `make ci` |
+| CI | aims at 20 minutes | 11 passed, 0 failed in 950 s (15.8 minutes), the mutant check included, on a clean clone of commit fd5e7c6 | `make ci` |
 
 Figures marked estimate rest on the kit's SRAM timing views, which are
 typical only and carried to SS and FF with a 10% derate, or, for the top on
@@ -228,10 +228,11 @@ The test command is `make ci`. It runs the landing checks, prints
 - the floorplan, scan-chain and SLVT checks on that copy,
 - the top's synthesis, and early sign-off of both levels.
 
-On a clean clone of commit a474219, with an empty home folder, `make ci`
-took 651 s (10.9 minutes) on 8 threads, 6 of them for the function checks
-beside the flow, and ended 11 passed, 0 failed. The mutant check is the
-longest step. Later commits change documents only.
+On a clean clone of commit fd5e7c6, with an empty home folder, `make ci`
+took 950 s (15.8 minutes) on 8 threads, 6 of them for the function checks
+beside the flow, and ended 11 passed, 0 failed. The top's function check,
+with its mutants, is the longest step (934 s). Later commits change
+documents only.
 
 | command | what it builds |
 |---|---|
