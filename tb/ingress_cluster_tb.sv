@@ -12,6 +12,7 @@ module ingress_cluster_tb;
   localparam int SEND_OFFSET = 8;
   localparam int RING_LATENCY = 8;
   localparam int BUFFER_CELLS = 512;
+  localparam int WRITE_ROOM = 248;               // held cells up to which both banks keep free cells
   localparam int HISTORY = 128;                  // cycles of out_ready kept for window checks
   localparam int OCCUPANCY_HISTORY = 32;
   localparam int TOP_TARGET = 15;
@@ -163,6 +164,8 @@ module ingress_cluster_tb;
   int probe_queues [$];
   int unsigned probe_serials [$];
   int accepted_at [int unsigned];                // serial -> cycle accepted
+  int written_by [int unsigned];                 // serial -> cycle by which the cell is in its queue
+  int unsigned recent_accepts [PIPELINE_ROWS][$]; // the latest two serials accepted
   int max_out_per_cycle = 0;
   int last_port_sent [PIPELINES][PRIORITIES];    // -1 after a core reset
   int port_checks = 0;
@@ -397,6 +400,9 @@ module ingress_cluster_tb;
     foreach (grant_read_epoch[n, i])
       grant_read_epoch[n][i] = -1;
     accepted_at.delete();
+    written_by.delete();
+    foreach (recent_accepts[i])
+      recent_accepts[i].delete();
     foreach (snapshot_late[n, i, p]) begin
       snapshot_late[n][i][p] = 0;
       snapshot_early[n][i][p] = 0;
@@ -713,6 +719,15 @@ module ingress_cluster_tb;
         queue = offer_queue[i];
         tracker.push(i, queue, offer_serial[i]);
         accepted_at[offer_serial[i]] = cycle;
+        // A cell is written in the next cycle unless its bank is full. It then waits in the stage, and the
+        // skid behind it keeps in_ready low, so a cell accepted two acceptances later means it has left.
+        if (recent_accepts[i].size() == 2) begin
+          if (written_by.exists(recent_accepts[i][0]) && written_by[recent_accepts[i][0]] > cycle)
+            written_by[recent_accepts[i][0]] = cycle;
+          void'(recent_accepts[i].pop_front());
+        end
+        recent_accepts[i].push_back(offer_serial[i]);
+        written_by[offer_serial[i]] = (occupancy[i] < WRITE_ROOM) ? cycle + 2 : 32'h7fffffff;
         accepted_count[i][queue / 4]++;
         occupancy[i]++;
         queue_occupancy[i][queue]++;
@@ -741,14 +756,14 @@ module ingress_cluster_tb;
   // consecutive reads at it, and the port that left last stands for the round-robin pointer. While out_ready
   // stays high, every cell of a window but its first is read after that window's grant was loaded, 30 cycles
   // before the window starts at the earliest, and the first is read after the previous window's grant when
-  // that window sent a cell. A queue whose head was accepted 30 cycles before that could have been read
+  // that window sent a cell. A queue whose head was written 30 cycles before that could have been read
   // in its place.
   function automatic bit head_waiting(int pipeline, int queue, int limit);
     int unsigned serial;
     if (tracker.expected[pipeline][queue].size() == 0)
       return 1'b0;
     serial = tracker.expected[pipeline][queue][0];
-    return accepted_at.exists(serial) && accepted_at[serial] < limit;
+    return written_by.exists(serial) && written_by[serial] < limit;
   endfunction
 
   function automatic void check_port_order(int pipeline, int queue);
@@ -831,6 +846,7 @@ module ingress_cluster_tb;
 
     check_port_order(pipeline, queue);
     accepted_at.delete(serial);
+    written_by.delete(serial);
     if (pipeline == probe_pipeline && (queue == probe_queue || probe_queue < 0)) begin
       probe_out.push_back(cycle);
       probe_queues.push_back(queue);
