@@ -214,10 +214,12 @@ module ingress_cluster_tb;
   bit sent_last_window [PIPELINES];
   int window_slots [PIPELINE_ROWS][$];
   int window_priorities [PIPELINE_ROWS][$];
+  logic [PRIORITIES-1:0] window_readable [PIPELINE_ROWS][$]; // priorities with a readable cell at each read
 
   // coverage and figures
   int windows_exact = 0;
   int windows_loose = 0;
+  int windows_passed_over = 0;                   // windows that passed over a priority with no readable cell
   int demand_checked = 0;
   int demand_exact = 0;
   int loop_measured = 0;
@@ -413,6 +415,7 @@ module ingress_cluster_tb;
     foreach (window_slots[i]) begin
       window_slots[i].delete();
       window_priorities[i].delete();
+      window_readable[i].delete();
     end
     window_number = -1;
     foreach (sent_last_window[i])
@@ -766,6 +769,18 @@ module ingress_cluster_tb;
     return written_by.exists(serial) && written_by[serial] < limit;
   endfunction
 
+  // Priorities that had a readable cell when a cell of the window was chosen. That choice comes after the
+  // window's grant was loaded, at least ten cycles before the window starts, and a cell written by then and
+  // not sent ahead of this one was still in its queue. The cells left behind this one were read after it.
+  function automatic logic [PRIORITIES-1:0] readable_levels(int pipeline, int window);
+    logic [PRIORITIES-1:0] levels;
+    levels = '0;
+    for (int q = 0; q < QUEUES; q++)
+      if (head_waiting(pipeline, q, window_start(window) - 11))
+        levels[q / 4] = 1'b1;
+    return levels;
+  endfunction
+
   function automatic void check_port_order(int pipeline, int queue);
     int level;
     int port;
@@ -864,6 +879,7 @@ module ingress_cluster_tb;
       else begin
         window_slots[pipeline].push_back((cycle - window_start(0)) % EPOCH);
         window_priorities[pipeline].push_back(queue / 4);
+        window_readable[pipeline].push_back(readable_levels(pipeline, (cycle - window_start(0)) / EPOCH));
       end
     end
   endfunction
@@ -1201,13 +1217,32 @@ module ingress_cluster_tb;
         order.push_back(p);
   endfunction
 
-  function automatic bit is_prefix(int observed [$], int first, int order [$]);
-    if (observed.size() - first > order.size())
-      return 1'b0;
-    for (int n = first; n < observed.size(); n++)
-      if (observed[n] != order[n - first])
-        return 1'b0;
-    return 1'b1;
+  // The sends from position first on follow the order, where a priority may be passed over only while it
+  // has no readable cell. It keeps its place ahead of the rest and is taken at the first read that finds
+  // one. Returns the priorities passed over, or -1 when the sends do not fit.
+  function automatic int fits_order(int observed [$], logic [PRIORITIES-1:0] readable [$], int first, int order [$]);
+    int left [$];
+    int passed;
+    int index;
+    left = order;
+    passed = 0;
+    for (int n = first; n < observed.size(); n++) begin
+      index = -1;
+      foreach (left[k])
+        if (left[k] == observed[n]) begin
+          index = k;
+          break;
+        end
+      if (index < 0)
+        return -1;
+      for (int k = 0; k < index; k++) begin
+        if (readable[n][left[k]])
+          return -1;
+        passed |= 1 << left[k];
+      end
+      left.delete(index);
+    end
+    return passed;
   endfunction
 
   // owned slots in the order they are sent, slot 0 first
@@ -1218,23 +1253,25 @@ module ingress_cluster_tb;
         owned.push_back(j);
   endfunction
 
-  function automatic bit window_matches(int slot, int pipeline, int observed [$], int slots [$]);
+  function automatic bit window_matches(int slot, int pipeline, int observed [$], logic [PRIORITIES-1:0] readable [$],
+                                        int slots [$]);
     int order [$];
     int owned [$];
     send_plan(slot, pipeline, order);
     owned_slots(slot, pipeline, owned);
-    if (observed.size() != order.size())
+    if (observed.size() != order.size() || fits_order(observed, readable, 0, order) < 0)
       return 1'b0;
     foreach (order[n])
-      if (observed[n] != order[n] || slots[n] != owned[n])
+      if (slots[n] != owned[n])
         return 1'b0;
     return 1'b1;
   endfunction
 
   // Grants are compared exactly through LAST_GRANT, read for every pipeline in every epoch. The sends of a
-  // window are checked against the same grant: a prefix of its order in owned slots, slot 0 first, behind
-  // any cells held over in the egress FIFO. Slots may go unused when no cell is ready (a read given up to
-  // drain the pending store) or after out_ready was low, so only a window with none missing is exact.
+  // window are checked against the same grant: its order in owned slots, slot 0 first, behind any cells
+  // held over in the egress FIFO, with a priority passed over only while it has no readable cell. Slots may
+  // go unused when no cell is ready (a read given up to drain the pending store, or a priority passed over
+  // to the end) or after out_ready was low, so only a window with none missing is exact.
   function automatic void finish_window(int window);
     int grant_epoch;
     int slot;
@@ -1243,14 +1280,16 @@ module ingress_cluster_tb;
     int order [$];
     int owned [$];
     int observed [$];
+    logic [PRIORITIES-1:0] readable [$];
     int slots [$];
+    int passed;
     int carry_limit;
     int carried;
     int planned;
     int shortfall;
     int dips;
     int distinct;
-    int position;
+    bit kept;
     grant_epoch = window - 1;
     slot = grant_epoch % 8;
     if (grant_epoch < 0 || history_epoch[slot] != grant_epoch) begin
@@ -1264,6 +1303,7 @@ module ingress_cluster_tb;
       start = history_start[slot][i];
       total = history_total[slot][i];
       observed = window_priorities[i];
+      readable = window_readable[i];
       slots = window_slots[i];
       send_plan(slot, i, order);
       owned_slots(slot, i, owned);
@@ -1286,21 +1326,27 @@ module ingress_cluster_tb;
 
       // order of the grant behind the held-over cells
       carried = -1;
-      for (int k = 0; k <= carry_limit && k <= observed.size(); k++)
-        if (is_prefix(observed, k, order)) begin
+      passed = 0;
+      for (int k = 0; k <= carry_limit && k <= observed.size(); k++) begin
+        passed = fits_order(observed, readable, k, order);
+        if (passed >= 0) begin
           carried = k;
           break;
         end
+      end
       if (carried < 0) begin
-        fail($sformatf("window %0d: pipeline %0d sent priorities %p in slots %p, the grant of epoch %0d orders %p from slot %0d",
-                       window, i, observed, slots, grant_epoch, order, start));
+        fail($sformatf("window %0d: pipeline %0d sent priorities %p in slots %p with readable priorities %p, the grant of epoch %0d orders %p from slot %0d",
+                       window, i, observed, slots, readable, grant_epoch, order, start));
         if (grant_epoch > 0 && history_epoch[(grant_epoch + 7) % 8] == grant_epoch - 1
-            && window_matches((grant_epoch + 7) % 8, i, observed, slots)) begin
+            && window_matches((grant_epoch + 7) % 8, i, observed, readable, slots)) begin
           $display("INFO window %0d of pipeline %0d follows the demand of epoch %0d: grant loop %0d cycles", window, i, grant_epoch - 1, 38);
           loop_max = 38;
         end
         carried = 0;
+        passed = 0;
       end
+      if (passed != 0)
+        windows_passed_over++;
       planned = observed.size() - carried;
       shortfall = total - planned;
       window_shortfall[window % 8][i] = (shortfall > 0) ? shortfall : 0;
@@ -1321,10 +1367,10 @@ module ingress_cluster_tb;
 
       if (dips == 0 && carry_limit == 0 && shortfall == 0) begin
         windows_exact++;
-        if (!window_matches(slot, i, observed, slots))
+        if (!window_matches(slot, i, observed, readable, slots))
           fail($sformatf("window %0d: pipeline %0d sent in slots %p, owns %p", window, i, slots, owned));
         else if (grant_epoch > 0 && history_epoch[(grant_epoch + 7) % 8] == grant_epoch - 1
-                 && !window_matches((grant_epoch + 7) % 8, i, observed, slots)) begin
+                 && !window_matches((grant_epoch + 7) % 8, i, observed, readable, slots)) begin
           // the demand of epoch k, registered in its phase 0, rules the window that starts in epoch k+1
           loop_measured++;
           if (loop_max < 18)
@@ -1333,7 +1379,8 @@ module ingress_cluster_tb;
       end else
         windows_loose++;
 
-      // a cell forced by aging is never the one dropped
+      // A cell forced by aging is never the one dropped, unless its priority was passed over and then
+      // read too late.
       distinct = 0;
       for (int p = 0; p < PRIORITIES; p++)
         if (history_grant[slot][i][p] > 0)
@@ -1341,15 +1388,13 @@ module ingress_cluster_tb;
       if (2 * dips + carried + 1 <= total - distinct)
         for (int p = 0; p < PRIORITIES; p++)
           if (history_forced[slot][i][p] != 0) begin
-            position = 0;
-            foreach (order[n])
-              if (order[n] == p) begin
-                position = n;
-                break;
-              end
-            if (planned <= position)
+            kept = 1'b0;
+            for (int n = carried; n < observed.size(); n++)
+              if (observed[n] == p)
+                kept = 1'b1;
+            if (!kept && !passed[p])
               fail($sformatf("window %0d: pipeline %0d lost the cell of priority %0d that aging forced", window, i, p));
-            else if (dips != 0)
+            else if (kept && dips != 0)
               forced_kept++;
           end
     end
@@ -1417,6 +1462,7 @@ module ingress_cluster_tb;
       foreach (window_slots[i]) begin
         window_slots[i].delete();
         window_priorities[i].delete();
+        window_readable[i].delete();
       end
     end
   endtask
@@ -3145,7 +3191,8 @@ module ingress_cluster_tb;
 
     $display("INFO test %s: %0d cycles, %0d cells in, %0d out, %0d windows exact and %0d loose, %0d LAST_GRANT reads, %0d PFC messages, at most %0d cells per cycle",
              test_name, cycle, cells_in, cells_out, windows_exact, windows_loose, grants_read, pfc_messages, max_out_per_cycle);
-    $display("INFO port order checked on %0d sends", port_checks);
+    $display("INFO port order checked on %0d sends, %0d windows passed over a priority with no readable cell", port_checks,
+             windows_passed_over);
     $display("INFO %0d granted slots unused with out_ready high (at most %0d in a window), in_ready low with room in %0d cycles",
              slots_lost_ready, most_lost_ready, stalled_with_room);
     if (errors == 0)
