@@ -72,7 +72,7 @@
       "+test=reset",
       "+test=held_over",
       "+test=slot_loss",
-      "+test=lost_slot+pfc_state",
+      "+test=lost_slot+pfc_state+passed_over",
       "+test=port_round_robin"
     ]
   },

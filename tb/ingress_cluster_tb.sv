@@ -2969,6 +2969,48 @@ module ingress_cluster_tb;
     ring_wait();
   endtask
 
+  // A priority with no readable cell at its turn is passed over (Interface, Epochs, demand and grants). Pipeline 3
+  // loses the slot of its only cell of queue 20 (priority 5) in cycle F+48, and that cell waits in the egress
+  // FIFO and counts as demand again in epoch 3. Cells of queues 29 and 8 (priorities 7 and 2) arrive after the
+  // demand of epoch 2, so the grant of epoch 3 is one cell at priority 7, one at 5 and three at 2. In window 4
+  // the held cell leaves first, and the grant at priority 5 finds queue 20 empty and is passed over.
+  task automatic test_passed_over();
+    int base;
+    int passed_before;
+    int expected [5] = '{5, 7, 2, 2, 2};
+    out_ready_base = '1;
+    probe_pipeline = 3;
+    probe_queue = -1;
+    restart_core(3, 20);
+    base = first_ready;
+    if (queue_occupancy[3][20] != 1)
+      fail("passed over: the cell offered through the core reset was not accepted in cycle F");
+    probe_out.delete();
+    probe_queues.delete();
+    probe_serials.delete();
+    passed_before = windows_passed_over;
+    drop_ready(base + 47, pipeline_bit(3));
+    while (cycle < base + 44)
+      step();
+    send_cell(3, 7, 1);
+    for (int n = 0; n < 3; n++)
+      send_cell(3, 2, 0);
+    while (cycle < base + 6 * EPOCH + 12)
+      step();
+    $display("INFO passed over: queues %p left in %s", probe_queues, cycles_after(probe_out, base));
+    expect_demand(3, 3, 48'(1) << 42 | 48'(1) << 30 | 48'(3) << 12, "passed over");
+    expect_grant(3, 3, 48'(1) << 35 | 48'(1) << 25 | 48'(3) << 10, "passed over");
+    if (probe_out.size() != 5)
+      fail($sformatf("passed over: %0d of 5 cells left", probe_out.size()));
+    else
+      foreach (expected[n])
+        if (probe_queues[n] / 4 != expected[n] || probe_out[n] != base + 88 + n)
+          fail($sformatf("passed over: priorities %p left in %s, expected %p in F+88 to F+92", probe_queues,
+                         cycles_after(probe_out, base), expected));
+    if (windows_passed_over == passed_before)
+      fail("passed over: no window was seen to pass over a priority");
+  endtask
+
   // Rule M1 of the model check: PFC messages follow the pause state, not its changes. Queue 18 of pipeline 0
   // (priority 4, port 2) changes its state twice within a few cycles after a core reset. The first cell is
   // accepted in cycle F+32 and leaves in its slot in cycle F+68.
@@ -3172,6 +3214,7 @@ module ingress_cluster_tb;
         "held_over": test_held_over();
         "slot_loss": test_slot_loss();
         "lost_slot": test_lost_slot();
+        "passed_over": test_passed_over();
         "pfc_state": test_pfc_state();
         "port_round_robin": test_port_round_robin();
         default: fail($sformatf("unknown test %s", names[n]));
