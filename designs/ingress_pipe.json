@@ -59,7 +59,7 @@
       "+test=ecc",
       "+test=ring",
       "+test=reset",
-      "+test=held_over",
+      "+test=held_over+pending_store",
       "+test=slot_loss",
       "+test=lost_slot+pfc_state+passed_over",
       "+test=port_round_robin"

@@ -2758,6 +2758,38 @@ module ingress_cluster_tb;
       fail("no granted slot went unused with out_ready high");
   endtask
 
+  // Read-ahead and drain cycles (plan, Decisions). A pipeline that owns every slot on two queues has no spare
+  // read cycle, so the link words completed by its arrivals wait in the pending store and the spill word
+  // while the other bank is read, and a completion blocked by a read takes its own queue's pending place.
+  // Five pipelines at a time own every slot, each on a pair of neighbouring queues, and each round moves
+  // the pairs on and rests another pipeline, until every pipeline has taken every queue number.
+  task automatic test_pending_store();
+    int pair [PIPELINES];
+    int queue;
+    int lost_before;
+    out_ready_base = '1;
+    lost_before = slots_lost_ready;
+    foreach (pair[i])
+      pair[i] = i;
+    for (int round = 0; round < 20; round++) begin
+      for (int n = 0; n < 250; n++) begin
+        for (int i = 0; i < PIPELINES; i++)
+          if (i != round % PIPELINES && explicit_cells[i].size() < 2) begin
+            queue = (2 * pair[i] + n % 2) % QUEUES;
+            send_cell(i, queue / 4, queue % 4);
+          end
+        step();
+      end
+      for (int i = 0; i < PIPELINES; i++)
+        if (i != round % PIPELINES)
+          pair[i]++;
+    end
+    drain(6000);
+    $display("INFO pending store: %0d granted slots unused with out_ready high", slots_lost_ready - lost_before);
+    if (slots_lost_ready == lost_before)
+      fail("pending store: no read cycle was given up to write a waiting link word");
+  endtask
+
   // Granted slots and cells sent over whole windows, with arrivals kept up on the given queues.
   task automatic measure_windows(logic [PIPELINES-1:0] pipelines, int queues [$], int windows, output int granted,
                                  output int sent);
@@ -3212,6 +3244,7 @@ module ingress_cluster_tb;
         "ring": test_ring();
         "reset": test_reset();
         "held_over": test_held_over();
+        "pending_store": test_pending_store();
         "slot_loss": test_slot_loss();
         "lost_slot": test_lost_slot();
         "passed_over": test_passed_over();
