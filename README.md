@@ -99,9 +99,9 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the mended RTL: -341.2 ps (4,504 endpoints, estimate), output setup -192.6 ps on `pfc_quanta` (estimate); its ECO's repair on the routed parasitics, not routed: -171.8 ps (estimate). Top at global route on the mended partition's early views -692.3 ps (1,556 endpoints, estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready`; flat -849.5 ps (estimate) | R30, R31; R13, R14, R12 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the mended RTL: -341.2 ps (4,504 endpoints, estimate), output setup -192.6 ps on `pfc_quanta` (estimate); its ECO's repair on the routed parasitics, not routed: -171.8 ps (estimate). Top at global route on the mended partition's early views -692.3 ps (1,556 endpoints, estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready` (estimate); flat -849.5 ps (estimate) | R30, R31; R13, R14, R12 |
 | pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route +58.1 ps on `pt_clk` (estimate); first floorplan, flat timing -268.2 ps | R31, R12 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -23.0 ps at FF (34 endpoints, estimate), met at SS (estimate). Top at global route: `core_clk` -37.5 ps at FF (1,379 endpoints, estimate), `pt_clk` -72.0 ps at SS and -126.5 ps at FF (estimate), before the top's ECO. First floorplan, `signoff run`: top -886.5 ps | R30, R31, R13 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -23.0 ps at FF (34 endpoints, estimate), met at SS (estimate). Top at global route: `core_clk` -37.5 ps at FF (1,379 endpoints, estimate), `pt_clk` -72.0 ps at SS and -126.5 ps at FF (estimate), before the top's ECO. First floorplan, `signoff run`: top -886.5 ps (estimate) | R30, R31, R13 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload, R17 |
 | slot loss with every slot owned | none set; measured | 8.0% (test=slot_loss) | R17 |
