@@ -279,9 +279,11 @@ its phases are 0 to 19.
   A priority with no readable cell at its turn is passed over, and its cell
   is read later in the window. Each priority keeps one round-robin pointer
   across windows, cleared to port 0 by a core reset. The next port is the
-  first after the pointer with a readable cell. A slot lost late in the
-  window therefore falls on a cell of the highest granted priority, which is
-  granted again first. A forced cell is sent within the first eight owned
+  first after the pointer with a readable cell. An owned slot counts
+  against the grant of the cell sent in it if that cell was read for the
+  window and its priority has a grant left. Otherwise (a lost slot, a
+  carried cell, no grant left) it counts against the last grant left in the
+  send order, whose cell counts as demand again. A forced cell is sent within the first eight owned
   slots of its window, and is lost only when one of those slots is lost (for
   example to ``out_ready`` low); the arbiter has then reset its age, which
   climbs to the limit again.

@@ -283,8 +283,11 @@ Messages:
 * M3. Demand counts every cell held, including cells in the read pipeline
   and the egress FIFO. The interface (Epochs, demand and grants) defines it
   so, and the plan's "queued cells" must be read the same way.
-* M4. A slot counts against its own priority's grant, whichever cell is
-  sent in it. When an egress FIFO cell goes out first in another priority's
+* M4. An owned slot counts against the grant of the cell sent in it if
+  that cell was read for the window and its priority has a grant left.
+  Otherwise (a lost slot, a carried cell, no grant left) it counts against
+  the last grant left in the send order, whose cell counts as demand again.
+  When an egress FIFO cell goes out first in another priority's
   slot, its own priority can hold grants for more cells than it has (the
   model reaches this with a correct arbiter). The clamp at zero covers it,
   and the extra slot goes unused.

@@ -207,10 +207,6 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   needs a better test; the partition's mutant 102 changes no output, by
   the queue manager's logic after the PFC mend, which was read and not
   proved.
-- The mended demand is not exact per priority in every case: a lost grant
-  is taken from the end of the send order, so a priority passed over for
-  want of a cell can be counted one off for an epoch; no cell is held back
-  by it in the bench runs.
 - The top's gate-level simulation has not run since R12's netlists.
 - The plan's partition power grid row was not checked again against the
   one-row partition.
