@@ -64,9 +64,6 @@ module pipe_scheduler (
   logic [7:0][2:0]        inflight_current_d;
   logic [7:0][2:0]        inflight_next_d;
   logic [7:0][2:0]        carried_d;
-  logic [7:0][2:0]        uncovered;       // cells read for this window whose grants were lost
-  logic                   next_granted;
-  logic                   future_granted;
   logic                   own_send;
   logic                   grant_lost;
   logic [7:0]             later_left;      // grants left behind the first cell
@@ -238,17 +235,12 @@ module pipe_scheduler (
   assign ending_tag = current_tag_q;
 
   // DEMAND
-  // A cell that was read and missed its window leaves first in the next owned
-  // slot. It counts as granted while such a slot is already granted, and as
-  // demand once none is.
-  assign next_granted = |sent_next_q;
-  assign future_granted = next_granted | (|sent_current_q);
-
+  // The cells held minus the grants not yet sent, per priority. A cell whose
+  // grant a lost slot has taken (BUDGETS), read for this window or carried
+  // from an ended one, is held and no longer granted, so it counts as demand.
   always_comb begin
     for (int level = 0; level < 8; level++) begin
-      uncovered[level] = (5'(inflight_current_q[level]) > sent_current_q[level]) ? 3'(5'(inflight_current_q[level]) - sent_current_q[level]) : 3'd0;
-      granted_unsent[level] = {1'b0, sent_current_q[level]} + {1'b0, sent_next_q[level]}
-                            + 6'(uncovered[level] & {3{next_granted}}) + 6'(carried_q[level] & {3{future_granted}});
+      granted_unsent[level] = {1'b0, sent_current_q[level]} + {1'b0, sent_next_q[level]};
       if (held[level] <= 10'(granted_unsent[level])) begin
         demand_d[level] = 6'd0;
       end else if (held[level] - 10'(granted_unsent[level]) > 10'd63) begin
@@ -562,6 +554,8 @@ module pipe_scheduler (
   a_outstanding_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) outstanding_q <= 3'(HORIZON));
   a_budget_left: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !issue || ((request_window_q ? read_next_q[issue_priority] : read_current_q[issue_priority]) != 5'd0));
+  // The counts of cells read and not yet sent, by window, are read only here, so
+  // synthesis drops them.
   a_carried_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(send && !send_side[1]) || carried_q[send_priority] != 3'd0);
   a_inflight_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
