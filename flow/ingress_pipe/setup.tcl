@@ -27,8 +27,8 @@ set grt_repair_setup_pct 100
 set grt_repair_hold 1                     ;# hold repair on the global route, with the kit's delay cells
 set grt_hold_margin 10                    ;# ps, as after the tree
 set route_fresh_global 1                  ;# global route afresh ahead of the detailed route, run record R30
-set route_iterations 15                   ;# last router iteration (from 0): 925 violations after 4, 145 after 15, run records R24 and R28
-set eco_edits 0                           ;# the repairs are made at global route, run record R30
+set route_iterations 4                    ;# last router iteration (from 0): its wires give the ECO its parasitics, and the ECO routes every wire again; 925 violations after 4, 145 after 15, run records R24 and R28
+set eco_edits 1                           ;# the global route's repair left setup at SS at -341.2 ps on the routed wires, the ECO's on them -171.8 ps with hold met, run record R30
 set eco_setup 1                           ;# timing ECO on the routed database, run record R14
 set eco_setup_sequence sizeup,swap,buffer
 set eco_setup_endpoints_pct 2              ;# the worst 2% of the failing endpoints
