@@ -72,7 +72,7 @@
       "+test=reset",
       "+test=held_over+pending_store",
       "+test=slot_loss",
-      "+test=lost_slot+pfc_state+passed_over",
+      "+test=lost_slot+pfc_state+passed_over+held_demand",
       "+test=port_round_robin"
     ]
   },

@@ -202,6 +202,8 @@ module ingress_cluster_tb;
   int grant_read_epoch [8][PIPELINES];
 
   int window_shortfall [8][PIPELINES];
+  int late_carried [8][PIPELINES][PRIORITIES];   // held-over cells sent from phase 0 of the next epoch on
+  int late_carried_window [8];
   int idle_carry [PIPELINES];                    // cells that may still be held over from the latest window with slots
   bit idle_before [PIPELINES];                   // no slot in the previous window
   int shortfall_window [8] = '{default: -1};
@@ -232,6 +234,17 @@ module ingress_cluster_tb;
   int most_forced = 0;
   int forced_kept = 0;
   int grants_read = 0;
+
+  // demand floor: the cells held at a registration, less the owned slots still to come
+  int floor_accepted [8][PIPELINES][PRIORITIES]; // accepted two cycles before phase 0
+  int floor_sent [8][PIPELINES][PRIORITIES];     // sent before phase 0
+  int floor_epoch [8];
+  int floor_checked = 0;
+  int floor_binding = 0;                         // registrations with more cells held than slots to come
+  int floor_short = 0;
+  int floor_worst = 0;
+  int floor_streak [PIPELINES];
+  int floor_longest = 0;
 
   // RING STATE
   typedef struct {
@@ -401,6 +414,12 @@ module ingress_cluster_tb;
     end
     foreach (grant_read_epoch[n, i])
       grant_read_epoch[n][i] = -1;
+    foreach (floor_epoch[n]) begin
+      floor_epoch[n] = -1;
+      late_carried_window[n] = -1;
+    end
+    foreach (floor_streak[i])
+      floor_streak[i] = 0;
     accepted_at.delete();
     written_by.delete();
     foreach (recent_accepts[i])
@@ -1118,6 +1137,69 @@ module ingress_cluster_tb;
     return count;
   endfunction
 
+  // Owned slots of a pipeline from phase 0 of an epoch on: the slots of the window being sent from slot 12
+  // on, and the whole next window. Returns -1 while a grant is unknown.
+  function automatic int slots_to_come(int epoch, int pipeline);
+    int count;
+    int slot;
+    count = 0;
+    if (epoch >= 1) begin
+      slot = (epoch - 1) % 8;
+      if (history_epoch[slot] != epoch - 1)
+        return -1;
+      count = history_total[slot][pipeline];
+    end
+    if (epoch >= 2) begin
+      slot = (epoch - 2) % 8;
+      if (history_epoch[slot] != epoch - 2)
+        return -1;
+      for (int j = EPOCH - SEND_OFFSET; j < EPOCH; j++)
+        if ((j - history_start[slot][pipeline] + EPOCH) % EPOCH < history_total[slot][pipeline])
+          count++;
+    end
+    return count;
+  endfunction
+
+  // Rules M3 and M4 of the model check. A lost slot's cell counts as demand again, and a granted slot only
+  // covers a cell while it is still to come, so the registered demand summed over the priorities is at least
+  // the cells held less the owned slots still to come. A saturated priority stands for all that it holds.
+  function automatic void check_demand_floor(int epoch, int demand [PIPELINES][PRIORITIES]);
+    int slot;
+    int owned;
+    int held;
+    int level_held;
+    int total;
+    slot = epoch % 8;
+    if (epoch < 1 || floor_epoch[slot] != epoch)
+      return;
+    for (int i = 0; i < PIPELINES; i++) begin
+      owned = slots_to_come(epoch, i);
+      if (owned < 0)
+        continue;
+      held = 0;
+      total = 0;
+      for (int p = 0; p < PRIORITIES; p++) begin
+        level_held = floor_accepted[slot][i][p] - floor_sent[slot][i][p];
+        held += level_held;
+        total += (demand[i][p] == 63 && level_held > 63) ? level_held : demand[i][p];
+      end
+      floor_checked++;
+      if (held > owned)
+        floor_binding++;
+      if (total < held - owned) begin
+        floor_short++;
+        floor_streak[i]++;
+        if (floor_streak[i] > floor_longest)
+          floor_longest = floor_streak[i];
+        if (held - owned - total > floor_worst)
+          floor_worst = held - owned - total;
+        fail($sformatf("epoch %0d pipeline %0d: LAST_DEMAND totals %0d, under the %0d cells held less %0d owned slots to come",
+                       epoch, i, total, held, owned));
+      end else
+        floor_streak[i] = 0;
+    end
+  endfunction
+
   // Demand comes from LAST_DEMAND, which the contract defines as exactly the input of the latest grant.
   // The port count bounds it: cells accepted up to the epoch start, minus those sent by the end of the
   // previous window, minus the previous grant. A few cells accepted just before phase 0 may or may not
@@ -1147,6 +1229,10 @@ module ingress_cluster_tb;
         granted = (epoch > 0) ? history_grant[previous][i][p] : 0;
         tolerance = (snapshot_dips[slot][i] != 0) ? snapshot_dips[slot][i] + 2 : 0;
         low = clamp_demand(snapshot_early[slot][i][p] - snapshot_sent[slot][i][p] - granted - tolerance - recent_shortfall(epoch, i));
+        // A held-over cell that leaves after phase 0 in another priority's slot still counts at its own
+        // priority, whose grant has already been taken again from an earlier demand (rule M4).
+        if (epoch > 0 && late_carried_window[previous] == epoch - 1)
+          tolerance += late_carried[previous][i][p];
         high = clamp_demand(snapshot_late[slot][i][p] - snapshot_sent[slot][i][p] - granted + tolerance);
         demand_checked++;
         if (low == high)
@@ -1155,6 +1241,7 @@ module ingress_cluster_tb;
           fail($sformatf("epoch %0d pipeline %0d priority %0d: LAST_DEMAND %0d outside %0d to %0d from the port counts", epoch, i, p, demand[i][p], low, high));
       end
 
+    check_demand_floor(epoch, demand);
     age_limits(epoch, limit);
     pointer_before = model.pointer;
     model.arbitrate(demand, limit);
@@ -1348,6 +1435,11 @@ module ingress_cluster_tb;
       if (passed != 0)
         windows_passed_over++;
       planned = observed.size() - carried;
+      for (int p = 0; p < PRIORITIES; p++)
+        late_carried[window % 8][i][p] = 0;
+      for (int n = 0; n < carried; n++)
+        if (slots[n] >= EPOCH - SEND_OFFSET)
+          late_carried[window % 8][i][observed[n]]++;
       shortfall = total - planned;
       window_shortfall[window % 8][i] = (shortfall > 0) ? shortfall : 0;
       if (total != 0) begin
@@ -1399,6 +1491,7 @@ module ingress_cluster_tb;
           end
     end
     shortfall_window[window % 8] = window;
+    late_carried_window[window % 8] = window;
   endfunction
 
   function automatic void check_grant_reads();
@@ -1489,6 +1582,16 @@ module ingress_cluster_tb;
     if (epoch == 0 && phase == 0)
       foreach (snapshot_early[0][i, p])
         snapshot_early[0][i][p] = 0;
+
+    // held at the next registration: accepted by its phase 18, not sent by its phase 19
+    if (phase == EPOCH - 2)
+      foreach (floor_accepted[0][i, p])
+        floor_accepted[(epoch + 1) % 8][i][p] = accepted_count[i][p];
+    if (phase == EPOCH - 1) begin
+      foreach (floor_sent[0][i, p])
+        floor_sent[(epoch + 1) % 8][i][p] = sent_count[i][p];
+      floor_epoch[(epoch + 1) % 8] = epoch + 1;
+    end
     check_grant_reads();
   endtask
 
@@ -3043,6 +3146,91 @@ module ingress_cluster_tb;
       fail("passed over: no window was seen to pass over a priority");
   endtask
 
+  // A lost slot's cell counts as demand again even while the pipeline owns later slots (Interface, Epochs,
+  // demand and grants, and rules M3 and M4 of the model check). Pipeline 4 takes cell A of queue 7 in cycle
+  // F+2 and cell B of queue 17 in F+22, and A's slot in F+48 is lost to out_ready low in F+47. At F+60 the
+  // pipeline holds both and owns one slot to come (F+68), so the demand of epoch 3 is A again. A leaves
+  // first in F+68, in B's slot, and B, read for that slot, waits and leaves first in F+88, the slot that
+  // epoch 3 granted to A's priority. B's priority has no grant left, so B is demanded again in epoch 4 and
+  // the slot granted from it goes unused (rule M4).
+  task automatic test_held_demand();
+    int base;
+    int weights [PRIORITIES];
+    int unsigned serial_a;
+    int unsigned serial_b;
+    int checked_before;
+    int binding_before;
+    int short_before;
+    int length;
+    out_ready_base = '1;
+    probe_pipeline = 4;
+    probe_queue = -1;
+    restart_core();
+    base = first_ready;
+    probe_out.delete();
+    probe_queues.delete();
+    probe_serials.delete();
+    while (cycle < base + 1)
+      step();
+    serial_a = next_serial;
+    send_cell(4, 1, 3);
+    step();
+    if (!accepted_at.exists(serial_a) || accepted_at[serial_a] != base + 2)
+      fail("held demand: cell A was not accepted in cycle F+2");
+    while (cycle < base + 21)
+      step();
+    serial_b = next_serial;
+    send_cell(4, 4, 1);
+    step();
+    if (!accepted_at.exists(serial_b) || accepted_at[serial_b] != base + 22)
+      fail("held demand: cell B was not accepted in cycle F+22");
+    drop_ready(base + 47, pipeline_bit(4));
+    while (cycle < base + 7 * EPOCH)
+      step();
+    $display("INFO held demand: queues %p left in %s", probe_queues, cycles_after(probe_out, base));
+    if (tracker.outstanding() != 0)
+      fail($sformatf("held demand: %0d cells still held in F+%0d", tracker.outstanding(), 7 * EPOCH));
+    expect_demand(1, 4, 48'(1) << 6, "held demand, A");
+    expect_grant(1, 4, 48'(1) << 5, "held demand, A");
+    expect_demand(2, 4, 48'(1) << 24, "held demand, B");
+    expect_grant(2, 4, 48'(1) << 20, "held demand, B");
+    expect_demand(3, 4, 48'(1) << 6, "held demand, A after its slot F+48 was lost");
+    expect_grant(3, 4, 48'(1) << 5, "held demand, A after its slot F+48 was lost");
+    expect_demand(4, 4, 48'(1) << 24, "held demand, B after A took its slot");
+    expect_grant(4, 4, 48'(1) << 20, "held demand, B after A took its slot");
+    expect_demand(5, 4, '0, "held demand, after both left");
+    if (probe_out.size() != 2 || probe_queues[0] != 7 || probe_out[0] != base + 68 || probe_queues[1] != 17
+        || probe_out[1] != base + 88)
+      fail($sformatf("held demand: queues %p left in %s, expected 7 in F+68 and 17 in F+88", probe_queues,
+                     cycles_after(probe_out, base)));
+
+    // random traffic on every pipeline, out_ready low in bursts of two to eight cycles
+    checked_before = floor_checked;
+    binding_before = floor_binding;
+    short_before = floor_short;
+    for (int i = 0; i < PIPELINES; i++) begin
+      foreach (weights[p])
+        weights[p] = $urandom_range(1, 4);
+      set_traffic(i, $urandom_range(35, 60), weights);
+    end
+    for (int n = 0; n < 100 * EPOCH; n++) begin
+      for (int i = 0; i < PIPELINES; i++)
+        if ($urandom_range(99) < 2) begin
+          length = $urandom_range(2, 8);
+          for (int c = 1; c <= length; c++)
+            drop_ready(cycle + c, pipeline_bit(i));
+        end
+      step();
+    end
+    drain();
+    $display("INFO stall bursts: demand floor checked at %0d registrations, %0d with more cells held than owned slots to come, %0d short",
+             floor_checked - checked_before, floor_binding - binding_before, floor_short - short_before);
+    if (floor_checked - checked_before < 100 * PIPELINES)
+      fail($sformatf("stall bursts: demand floor checked at only %0d registrations", floor_checked - checked_before));
+    if (floor_binding - binding_before < 200)
+      fail($sformatf("stall bursts: only %0d registrations held more cells than owned slots to come", floor_binding - binding_before));
+  endtask
+
   // Rule M1 of the model check: PFC messages follow the pause state, not its changes. Queue 18 of pipeline 0
   // (priority 4, port 2) changes its state twice within a few cycles after a core reset. The first cell is
   // accepted in cycle F+32 and leaves in its slot in cycle F+68.
@@ -3248,6 +3436,7 @@ module ingress_cluster_tb;
         "slot_loss": test_slot_loss();
         "lost_slot": test_lost_slot();
         "passed_over": test_passed_over();
+        "held_demand": test_held_demand();
         "pfc_state": test_pfc_state();
         "port_round_robin": test_port_round_robin();
         default: fail($sformatf("unknown test %s", names[n]));
@@ -3271,6 +3460,10 @@ module ingress_cluster_tb;
              windows_passed_over);
     $display("INFO %0d granted slots unused with out_ready high (at most %0d in a window), in_ready low with room in %0d cycles",
              slots_lost_ready, most_lost_ready, stalled_with_room);
+    $display("INFO demand floor checked at %0d registrations, %0d with more cells held than owned slots to come; %0d short, by at most %0d cells and %0d registrations in a row",
+             floor_checked, floor_binding, floor_short, floor_worst, floor_longest);
+    if (floor_checked == 0)
+      fail("demand floor never checked");
     if (errors == 0)
       $display("BENCH PASS");
     else begin
