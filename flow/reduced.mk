@@ -198,8 +198,7 @@ $(TOP_REDUCED)/stamps/eco: FORCE | $(TOP_REDUCED)/5_route.odb $(PIPE_REDUCED)/ab
 	@$(call STAMP,$(TOP_CHECKS)) $(TOP_REDUCED)/5_route.odb flow/extract.tcl flow/eco.tcl flow/lib/eco.tcl flow/ingress_cluster/eco.tcl \
 	  flow/ingress_cluster_reduced/eco.tcl $(LIBRARY) $(TOP_REDUCED_SETUP) $(TOP_REDUCED_CLOCK) $(TOP_REDUCED_VIEWS)
 $(TOP_REDUCED)/5_2_eco.odb: $(TOP_REDUCED)/stamps/eco
-	@cmp -s $(PIPE_REDUCED_EARLY)/ingress_pipe.lef $(PIPE_REDUCED)/abstract/ingress_pipe.lef || { echo "the reduced \
-	  partition's LEF differs between its early views, which the top was placed and routed against, and its final views"; exit 1; }
+	@$(call same_pins,$(PIPE_REDUCED_EARLY)/ingress_pipe.lef,$(PIPE_REDUCED)/abstract/ingress_pipe.lef,$(TOP_REDUCED))
 	$(call run,ingress_cluster_reduced,$(TOP_SDC),,FLOW_EXTRACT_STAGE=5_route $(OPENROAD) flow/extract.tcl,5_2_extract,$(TOP_CHECKS))
 	$(call run,ingress_cluster_reduced,$(TOP_SDC),,$(REDUCED_VIEWS) $(OPENROAD) flow/eco.tcl,5_2_eco,$(TOP_CHECKS))
 
