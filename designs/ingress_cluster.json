@@ -68,7 +68,7 @@
       "+test=backpressure",
       "+test=pfc",
       "+test=ecc",
-      "+test=ring",
+      "+test=ring+full_queue",
       "+test=reset",
       "+test=held_over+pending_store",
       "+test=slot_loss",

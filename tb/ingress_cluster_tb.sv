@@ -170,6 +170,8 @@ module ingress_cluster_tb;
   int last_port_sent [PIPELINES][PRIORITIES];    // -1 after a core reset
   int port_checks = 0;
   int turns_after_loss = 0;                      // first departure of a priority after a window with a lost slot
+  int queue_count_read [PIPELINES][QUEUES];      // QUEUE_COUNT as read, and the cycle its word left
+  int queue_count_exit [PIPELINES][QUEUES];
 
   // ECC expectations by serial: 1 single-bit, 2 double-bit
   int ecc_kind [int unsigned];
@@ -1080,6 +1082,8 @@ module ingress_cluster_tb;
         slack = (high == 0) ? 0 : 14;
         if (!expectation.optional && (int'(data) > high || int'(data) + slack < low))
           fail($sformatf("QUEUE_COUNT[%0d] of pipeline %0d read %0d with %0d to %0d cells", expectation.index, expectation.pipeline, data, low, high));
+        queue_count_read[expectation.pipeline][expectation.index] = int'(data);
+        queue_count_exit[expectation.pipeline][expectation.index] = expectation.exit_cycle;
       end
       default: ;
     endcase
@@ -2832,6 +2836,74 @@ module ingress_cluster_tb;
     end
   endtask
 
+  // Every pipeline fills one queue with the whole buffer behind a stopped write port, so its occupancy goes
+  // past 512, the most that one queue holds in the buffer, by the cells waiting in the egress FIFO. Offers are
+  // withdrawn and QUEUE_COUNT is read while nothing moves, so it must equal the cells accepted less those sent.
+  // A core reset then empties the buffers for the next round, and in 32 rounds every pipeline fills every
+  // queue number.
+  task automatic test_full_queue();
+    int queue [PIPELINES];
+    int expected [PIPELINES];
+    int moved;
+    int quiet;
+    int waited;
+    int lowest;
+    int highest;
+    lowest = 1 << 20;
+    highest = 0;
+
+    // about 600 cycles a round, beyond the watchdog's usual budget
+    watchdog_cycles += QUEUES * 700;
+    for (int round = 0; round < QUEUES; round++) begin
+      foreach (queue[i])
+        queue[i] = (round + 5 * i) % QUEUES;
+      out_ready_base = '0;
+
+      // fill until no cell was accepted for two epochs
+      quiet = 0;
+      waited = 0;
+      while (quiet < 2 * EPOCH && waited < 800) begin
+        for (int i = 0; i < PIPELINES; i++)
+          if (explicit_cells[i].size() < 2)
+            send_cell(i, queue[i] / 4, queue[i] % 4);
+        moved = cells_in;
+        step();
+        waited++;
+        quiet = (cells_in == moved) ? quiet + 1 : 0;
+      end
+      foreach (explicit_cells[i])
+        explicit_cells[i].delete();
+      foreach (offer_valid[i])
+        offer_valid[i] = 1'b0;
+      step(4);
+
+      // read with nothing moving
+      moved = cells_in + cells_out;
+      for (int i = 0; i < PIPELINES; i++) begin
+        expected[i] = queue_occupancy[i][queue[i]];
+        queue_count_exit[i][queue[i]] = -1;
+        ring_read(i, 32 + queue[i]);
+      end
+      ring_wait();
+      if (cells_in + cells_out != moved)
+        fail($sformatf("full queue: cells moved while QUEUE_COUNT was read in round %0d", round));
+      for (int i = 0; i < PIPELINES; i++) begin
+        lowest = (expected[i] < lowest) ? expected[i] : lowest;
+        highest = (expected[i] > highest) ? expected[i] : highest;
+        if (expected[i] < BUFFER_CELLS)
+          fail($sformatf("full queue: pipeline %0d took only %0d cells into queue %0d", i, expected[i], queue[i]));
+        if (queue_count_exit[i][queue[i]] < 0)
+          fail($sformatf("full queue: QUEUE_COUNT[%0d] of pipeline %0d was not read", queue[i], i));
+        else if (queue_count_read[i][queue[i]] != expected[i])
+          fail($sformatf("full queue: QUEUE_COUNT[%0d] of pipeline %0d read %0d, expected %0d", queue[i], i,
+                         queue_count_read[i][queue[i]], expected[i]));
+      end
+      restart_core();
+    end
+    out_ready_base = '1;
+    $display("INFO full queue: every queue number of every pipeline read at %0d to %0d cells", lowest, highest);
+  endtask
+
   // Design review R15. LANES pipelines own every slot, so each reads in every cycle, and every read given up to
   // write a waiting link word costs a slot. The window checks still expect each window in its grant's order,
   // with at most one cell held over after a window with an unused slot while out_ready stays high.
@@ -3439,6 +3511,7 @@ module ingress_cluster_tb;
         "held_demand": test_held_demand();
         "pfc_state": test_pfc_state();
         "port_round_robin": test_port_round_robin();
+        "full_queue": test_full_queue();
         default: fail($sformatf("unknown test %s", names[n]));
       endcase
 
