@@ -508,3 +508,23 @@ ps. Area is placed cell area without macros.
      - 0
      - not run
      - 24,680 cells
+   * - R32
+     - ingress_pipe, RTL with the held-demand mend, from synthesis; five-iteration route, then the ECO's repair on its parasitics and a full re-route of sixteen iterations
+     - 46a1b8e to b7d500d (RTL and flow), 8 threads; sign-off at 8584883
+     - signed off (SIGNOFF OPEN: open routing, drc, lvs, slack, clocks, electrical)
+     - -475.9 (global route -433.8; ECO's own view after repair -195.1)
+     - -460,958
+     - -26.4 (FF)
+     - 0
+     - 442 routing markers, 54 shorts (LVS), 26 judged DRC markers
+     - 51.8% on the final database (65,973 cells at global route)
+   * - R32
+     - ingress_cluster, R31's global route routed in detail (one iteration)
+     - 5752831 (flow as at bfe65c0), 4 threads
+     - routed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 16,571 router violations
+     - 24,680 cells

@@ -20,15 +20,15 @@ ingress_pipe,bench_grant_loop_cycles,18
 ingress_pipe,bench_pipelines,6
 ingress_pipe,bench_slot_loss_pct,8
 ingress_pipe,bench_write_gbps,2688
-ingress_pipe,cell_area_um2,10526.8
+ingress_pipe,cell_area_um2,10768.1
 ingress_pipe,core_area_um2,45627.4
 ingress_pipe,die_area_um2,46128.7
 ingress_pipe,excepted_endpoints,0
 ingress_pipe,exceptions,4
-ingress_pipe,hold_slack_ns,-0.023026
+ingress_pipe,hold_slack_ns,-0.02644
 ingress_pipe,period_ns,0.952
-ingress_pipe,power_mw,117.496
-ingress_pipe,setup_slack_ns,-0.341206
-ingress_pipe,synth_cells,52535
-ingress_pipe,timed_endpoints,51618
-ingress_pipe,wire_length_um,848071
+ingress_pipe,power_mw,118.524
+ingress_pipe,setup_slack_ns,-0.47591
+ingress_pipe,synth_cells,51232
+ingress_pipe,timed_endpoints,51686
+ingress_pipe,wire_length_um,875293

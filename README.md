@@ -10,25 +10,34 @@ max-min fair share inside a priority and an aging guarantee. The top,
 `ingress_cluster`, also serves a 64-bit configuration ring and carries a
 neighbour's 576-bit read bus on its own clock.
 
-![ingress_pipe routed on the one-row floorplan: row B at the top, the link pair in the middle band, row A below (run record R30)](runs/r30_ingress_pipe_final.png)
+![ingress_pipe routed on the one-row floorplan: row B at the top, the link pair in the middle band, row A below (run record R32)](runs/r32_ingress_pipe_final.png)
 
 **The design is not signed off.** Neither level has a `SIGNOFF PASS`. The
 floorplan of the plan's Revision 2 (one row of six partitions, each
 143.2 x 322.1 um) is built at both levels. The RTL carries the mends of the
-lost slot's demand, the PFC messages and the port round robin, and the
-partition was laid out again from it, from synthesis to a whole `signoff
-run` (R30, commit bfe65c0): `SIGNOFF FAIL`, with 21 checks passed, `ir`
-failed only on a pending row with nothing left under it (removed), `drc`
-failed on three judged markers, and routing, LVS, slack, clocks and
-electrical open. The top was built again to global route on the mended
-partition's early views (R31); it has not been routed in detail on the new
-floorplan, and its sign-off figures in the table are still from the first
-floorplan (two rows, run records R12 to R14). The reduced outline is built
-as a flow variant up to its clock tree on the frozen RTL, and its sign-off
-has not run.
+lost slot's demand (also while a later window is granted), the PFC messages
+and the port round robin, and the partition was laid out again from it,
+from synthesis through its ECO to a whole `signoff run` (R32, commit
+8584883): `SIGNOFF OPEN`, 22 checks passed, and routing, DRC, LVS, slack,
+clocks and electrical open, each miss in a pending row. The top was routed in detail on the
+new floorplan, one router iteration as its flow sets, against the early
+views of R30's partition (16,571 router violations, R32); its ECO with the
+final views of R32's partition, its final stage and its sign-off have not
+run, and its sign-off figures in the table are still from the first
+floorplan (two rows, run records R12 to R14). The reduced outline's
+partition is built on the present RTL to its tree; its global route
+overflowed and was stopped (R32), and its top and sign-off have not run.
 
-What changed since the first floorplan, in run records R16 to R31:
+What changed since the first floorplan, in run records R16 to R32:
 
+- The scheduler counts the cell of a lost slot as demand again at the next
+  registration, also while its pipeline holds a grant for a later window
+  (`test=held_demand`, and a floor on the demand at every registration,
+  which failed seven of the twelve runs before the mend). The partition's
+  route stage now stops after five iterations and its ECO repairs on the
+  routed parasitics and routes every wire again: the repair reached
+  -195.1 ps on the first route's wires, but the re-route read -475.9 ps at
+  SS, against -341.2 ps for R30's single route of fifteen iterations (R32).
 - The RTL mends three faults found with new bench runs (R30):
   `test=lost_slot` (a cell whose slot was lost was never demanded again),
   `test=pfc_state` (PFC messages followed changes of the pause state) and
@@ -37,14 +46,15 @@ What changed since the first floorplan, in run records R16 to R31:
 - The flow's stages read the constraints again once parasitics are loaded,
   since the port budgets' reference register had been chosen without them
   (77 ps off the mean at global route). Hold is repaired at global route,
-  the route stage routes globally afresh before fifteen router iterations,
-  and the partition's ECO makes no edits. The rebuilt partition's sign-off
+  and the route stage routes globally afresh before the detailed route
+  (fifteen iterations in R30; R32 moved them into the ECO). The rebuilt partition's sign-off
   reads setup at SS -341.2 ps against R28's -1,254.3 ps, port registers up
   to 114.9 ps from the mean against 156.8 ps, and static drop 0.82% against
   1.52% (R30).
 - The top's ECO repairs hold on its routed database, and its tree stage
   puts delay chains ahead of the first pass-through stage as it does for
-  the ring's west inputs; both ran only on a global route database (R31).
+  the ring's west inputs (R31); the hold repair ran on the routed top only
+  as a trial against R30's views (R32).
 - The partition's ECO, where it edits (`eco_edits 1`), routes every signal
   wire again on a fresh global route of the whole block, with only new and
   resized cells moving in legalization. On R24's route its re-route on the
@@ -99,28 +109,28 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the mended RTL: -341.2 ps (4,504 endpoints, estimate), output setup -192.6 ps on `pfc_quanta` (estimate); its ECO's repair on the routed parasitics, not routed: -171.8 ps (estimate). Top at global route on the mended partition's early views -692.3 ps (1,556 endpoints, estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready` (estimate); flat -849.5 ps (estimate) | R30, R31; R13, R14, R12 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the present RTL: -475.9 ps (5,009 endpoints, estimate), output setup -76.5 ps on `in_ready` (estimate); its ECO's repair on the first route's parasitics -195.1 ps before its re-route (estimate); R30's single route -341.2 ps (estimate). Top at global route on the mended partition's early views -692.3 ps (1,556 endpoints, estimate); its ECO trial on its routed parasitics -912.9 ps (estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready` (estimate); flat -849.5 ps (estimate) | R32, R30, R31; R13, R14, R12 |
 | pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route +58.1 ps on `pt_clk` (estimate); first floorplan, flat timing -268.2 ps | R31, R12 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -23.0 ps at FF (34 endpoints, estimate), met at SS (estimate). Top at global route: `core_clk` -37.5 ps at FF (1,379 endpoints, estimate), `pt_clk` -72.0 ps at SS and -126.5 ps at FF (estimate), before the top's ECO. First floorplan, `signoff run`: top -886.5 ps (estimate) | R30, R31, R13 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.4 ps at FF (38 endpoints, from `scan_in`, estimate), -1.6 ps at TT, met at SS (estimate). Top at global route: `core_clk` -37.5 ps at FF (1,379 endpoints, estimate), `pt_clk` -72.0 ps at SS and -126.5 ps at FF (estimate); its ECO trial on the routed top: -155.1 ps at FF, -90.8 ps after its hold repair (estimate). First floorplan, `signoff run`: top -886.5 ps (estimate) | R32, R31, R13 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload, R17 |
 | slot loss with every slot owned | none set; measured | 8.0% (test=slot_loss) | R17 |
 | pipelines | 6 to 8 | 6, by the plan's sizing rule | R01 |
 | partition outline | die at most 46,500 um2 (goal) | 143.208 x 322.11 um, 46,128 um2 | R16 |
 | top outline | about 3:1; at most 56,000 um2 a pipeline (goal) | 968.33 x 335.07 um, 2.89:1, 54,076 um2 a pipeline | R19 |
-| partition utilization | 50% (floorplan check: at most 51%) | 51.3% on the final database and at global route | R30 |
-| SLVT share | at most 28% | partition 20.5% on the final database; top 17.9% at global route; first floorplan, top 3.4% | R30, R31, R12 |
+| partition utilization | 50% (floorplan check: at most 51%) | 51.8% on the final database, 51.4% at global route | R32 |
+| SLVT share | at most 28% | partition 18.4% on the final database; top 17.9% at global route; first floorplan, top 3.4% | R32, R31, R12 |
 | plain channels | at most 12 um | partition 0.02 um; top 6.26 um | CI, R23 |
-| coverage | 90% of lines and branches | 99.33% and 98.27% (partition), 98.83% and 97.48% (top) | R30, CI |
-| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20, one more proved equivalent (partition); 29 of 30 and 19 of 20 (top) | R30, CI |
-| gate-level simulation | every test from three random starts and from all ones | partition: `gatesim` passes (24 of 24) on the final netlist of R30; top: passed on R12's netlists, not run since | R30, R13 |
-| port-register window | 47.6 ps either side of the mean | partition 114.9 ps at SS (514 of 1,939 port registers over, estimate); top on R24's views at global route: its mean 44.3 ps after the partitions' registers (estimate), the west stage's latest 59.7 ps (estimate); first floorplan, all six in flat timing 186.2 ps (estimate) | R30, R29, R12 |
+| coverage | 90% of lines and branches | 99.32% and 98.25% (partition), 98.83% and 97.46% (top) | R32, CI |
+| mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 (partition); 29 of 30 and 20 of 20 (top) | R32, CI |
+| gate-level simulation | every test from three random starts and from all ones | partition: `gatesim` passes (24 of 24) on the final netlist of R32; top: passed on R12's netlists, not run since | R32, R13 |
+| port-register window | 47.6 ps either side of the mean | partition 122.4 ps at SS (213 of 1,941 port registers over, estimate); top on R24's views at global route: its mean 44.3 ps after the partitions' registers (estimate), the west stage's latest 59.7 ps (estimate); first floorplan, all six in flat timing 186.2 ps (estimate) | R32, R29, R12 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | first floorplan, flat timing: met at SS; at FF the ring misses hold by 9.0 ps | R12, R13 |
-| routing, DRC, LVS | no violation | partition: 128 routing markers, 17 shorts, 3 judged DRC markers in the 99 windows drawn; top not routed on the new floorplan. First floorplan: top 10,574 router violations after one iteration | R30; R12, R13 |
-| IR drop | 1.5% at each level | partition 0.73% on VDD and 0.82% on VSS (static, ideal supplies on its M5 pins); top not analysed on the new grid, first floorplan 40.2% on VSS | R30, R14 |
-| power | none set; recorded | partition 117.5 mW at TT on the workload test | R30 |
-| reduced outline | both revisions signed off, no moved pin outside the north edge | partition built to its tree on the frozen RTL (143.208 x 308.61 um, 52.1% after the tree); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R20 |
-| CI | aims at 20 minutes | 11 passed, 0 failed in 950 s (15.8 minutes), the mutant check included, on a clean clone of commit fd5e7c6 | `make ci` |
+| routing, DRC, LVS | no violation | partition: 442 routing markers (131 shorts), 54 LVS shorts, 26 judged DRC markers in the 99 windows drawn; top on the new floorplan: 16,571 router violations after its one iteration, not signed off. First floorplan: top 10,574 router violations after one iteration | R32; R12, R13 |
+| IR drop | 1.5% at each level | partition 1.10% on VDD and 0.66% on VSS (static, ideal supplies on its M5 pins, estimate); top not analysed on the new grid, first floorplan 40.2% on VSS | R32, R14 |
+| power | none set; recorded | partition 118.5 mW at TT on the workload test (estimate: 83.8 mW of it is the SRAMs' Liberty power) | R32 |
+| reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: tree stage -61.7 ps at SS; its global route overflowed (414) and its repair was stopped; floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R32, R20 |
+| CI | aims at 20 minutes | 11 passed, 0 failed in 729 s (12.2 minutes), the mutant check included, on a clean clone of commit 8584883 | `make ci` |
 
 Figures marked estimate rest on the kit's SRAM timing views, which are
 typical only and carried to SS and FF with a 10% derate, or, for the top on
@@ -135,15 +145,18 @@ Closed:
   one-row floorplan) and the model check of the buffer protocol
   (`make model`).
 - Full-size RTL of both levels, frozen at `rtl-freeze-1` (commit dd4f8c9;
-  `git tag rtl-freeze-1 dd4f8c9` makes the tag again), with six changes
-  since, each with its reason (R11, R13, R17, R30). The sixth mends the
-  lost slot's demand, the PFC messages and the port round robin.
-- The testbench: twelve runs, all passing at both levels (R30, CI), among
-  them `test=lost_slot+pfc_state` and `test=port_round_robin`, which fail
-  on the frozen RTL. Coverage 99.33% of lines and 98.27% of branches in the
-  partition, 98.83% and 97.48% at the top. Mutants caught: 30 of 30 and 18
-  of 20 in control logic, one more proved equivalent (partition); 29 of 30
-  and 19 of 20 (top).
+  `git tag rtl-freeze-1 dd4f8c9` makes the tag again), with seven changes
+  since, each with its reason (R11, R13, R17, R30, R32). The sixth mends
+  the lost slot's demand, the PFC messages and the port round robin; the
+  seventh counts the cell of a lost slot as demand while its pipeline holds
+  a grant for a later window.
+- The testbench: twelve runs, all passing at both levels (R32, CI), among
+  them `test=lost_slot+pfc_state+passed_over+held_demand` and
+  `test=port_round_robin`, which fail on the frozen RTL, and a floor on the
+  registered demand checked at every registration of every run, which
+  failed seven runs on R30's RTL. Coverage 99.32% of lines and 98.25% of
+  branches in the partition, 98.83% and 97.46% at the top (R32).
+  Mutants caught at the top: 29 of 30 and 20 of 20 in control logic (R32).
 - Constraints by mode (`func`, `shift`) at both levels, with the port
   budgets of the plan's Revision 2.
 - The one-row floorplan of both levels. The floorplan check passes on the
@@ -155,32 +168,36 @@ Closed:
 - Flow stages through clock tree, global and detailed routing, a scripted
   ECO, extraction, GDS and hand-off views, for the base and the reduced
   outline. On the one-row floorplan the partition has run through all of
-  them to a whole `signoff run` on the mended RTL (R30), the top through
-  global route (R31), the reduced outline through its tree on the frozen
-  RTL; `make handoff` has run only on R12's databases of the first
+  them to a whole `signoff run` on the present RTL (R32), the top through
+  its detailed route (R32), the reduced outline's partition through its
+  tree (R32); `make handoff` has run only on R12's databases of the first
   floorplan.
-- On the partition's final database (R30): `gatesim`, `equiv`, `rtl`,
+- On the partition's final database (R32): `gatesim`, `equiv`, `rtl`,
   bench, coverage, mutants, `ir` and `power` pass in the `signoff run`, the
-  scan chains shift (8 chains, 10,906 flops) and the SLVT share is 20.5%.
+  scan chains shift (8 chains, 10,835 flops) and the SLVT share is 18.4%.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
-- Partition sign-off (R30, `SIGNOFF FAIL`): setup at SS -341.2 ps (4,504
-  endpoints) through the `request_hot` buffer tree and the bank select into
-  `read_syndrome`, output setup -192.6 ps on `pfc_quanta`, hold at FF
-  -23.0 ps (34 endpoints); 763 slew violations; port registers up to
-  114.9 ps from the mean (design review DR6), since few ingress gates find
-  a free tree net within 60 um; 128 routing markers, 17 shorts and 3 judged
-  DRC markers where the slice channels open into the middle band above row
-  A; SRAM input hold at FF -11.6 ps; utilization 51.3% against the
-  floorplan check's 51%. The repairs ran at global route only: the ECO's
-  repair on the routed parasitics reaches -171.8 ps and meets hold at FF,
-  but its 5,555 changed nets need the full re-route of the ECO
-  (`eco_edits 1`), which has not run.
-- The gap between the repair's own view at global route (-133.6 ps) and
-  the stage's report after the incremental router (-341.8 ps) was not
-  traced; a fresh global route ahead of the detailed route did not close
-  it (R30).
+- Partition sign-off (R32, `SIGNOFF OPEN`): setup at SS -475.9 ps (5,009
+  endpoints), the worst from the ECC injection registers in the ingress
+  band through the encoder into the data SRAMs' write data, over repeater
+  wires of up to 228 ps with the SRAM clocked 142 ps ahead; output setup
+  -76.5 ps on `in_ready`; hold at FF -26.4 ps (38 endpoints) from
+  `scan_in`; 528 slew violations at SS; port registers up to 122.4 ps
+  from the mean (design review DR6); clock-pin slew 173.0 ps at 15 pins;
+  442 routing markers (131 shorts), 54 LVS shorts and 26 judged DRC
+  markers, nearly all where the slice channels open into the middle band
+  above row A; SRAM input hold at FF -4.1 ps; utilization 51.8% against
+  the floorplan check's 51%. The ECO's repair on the first route's
+  parasitics reached -195.1 ps, and its full re-route undid most of it,
+  so R30's single route (-341.2 ps) was the better flow; neither closes.
+  The partition's mutants 102 and 109 (control logic) survive and need
+  better tests.
+- The gap between a repair's view and the next route was not traced: the
+  repair at global route read -133.6 ps against -341.8 ps after its
+  incremental route (R30), and the ECO's -195.1 ps against -475.9 ps after
+  its re-route (R32). Both come from wires that the next route lays longer
+  than the one the repair saw.
 - Top at global route (R31, the mended partition's early views):
   `core_clk` setup at SS -692.3 ps (1,556 endpoints), the worst on the hops
   from the top's registers to pipeline 0 over the north margin's M2 and
@@ -188,25 +205,40 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   on `in_data` into the partitions, whose dont-touch port nets can close
   only inside the partition or through the clock arrivals; `pt_in_data`
   hold -72.0 ps at SS and -126.5 ps at FF with its delay chains bounded by
-  setup and the SLVT limit. The top's ECO with hold repair has run only on
-  a global route database; no detailed route, ECO or sign-off of the top on
-  this floorplan. Its registers stood 44.3 ps after the partitions' at SS
-  on R24's views (R29). The H-tree's routing rule is not applied.
+  setup and the SLVT limit. Its detailed route (one iteration, as the top's
+  flow sets) left 16,571 router violations, about 14,000 of them in the
+  centre channel between the two halves (x = 480 to 500 um), where the
+  arbiter meets the six partitions' demand and grant buses (R32). The
+  top's ECO repair on those routed parasitics ran once as a trial against
+  R30's final views (R32, not saved): setup at SS -912.9 ps, hold at FF
+  -155.1 ps and -90.8 ps after its repair, which left `pt_in_data`
+  (-176.4 ps at SS, -210.3 ps at FF), the partition ports (-90.8 ps at FF)
+  and the forwarded buses (-280.2 ps at FF, read with both corners loaded,
+  which mixes their clock latencies) unrepaired. No ECO with R32's views,
+  no final stage and no sign-off of the top on this floorplan. Its
+  registers stood 44.3 ps after the partitions' at SS on R24's views
+  (R29). The H-tree's routing rule is not applied.
 - IR drop on the top's new grid has not been analysed.
-- The reduced outline is not laid out on the mended RTL: its partition is
-  built to its tree on the frozen RTL; its top, its `[frozen]` check and
-  its sign-off have not run, and the pin comparison of the two tops waits
-  for both.
+- The reduced outline's partition is built on the present RTL to its
+  global route (R32, the base's chain order read from the base's tree
+  stage, which the later stages keep): tree stage at SS -61.7 ps (2,115 endpoints), then 414 units of global-route overflow after 50 congestion iterations, and a repair that printed no progress in 80 minutes and was stopped. Its route, ECO, top,
+  `[frozen]` check and sign-off have not run, and the pin comparison of
+  the two tops waits for both.
 - Bench weaknesses: test=reset sends PFC messages from four of the six
   pipelines before a core reset, so a lost reset of the PFC fields in
-  pipeline 1 or 2 passes from zero starts (R21). The window-order check of
-  the bench fails in some heavy traffic mixes, where a priority with no
-  readable cell at its turn is passed over as the Interface allows; the
-  committed runs do not hit it, and the check has not been changed. The
-  top's mutant 98 (`drain_needed` in pipeline 2 held low) survives and
-  needs a better test; the partition's mutant 102 changes no output, by
-  the queue manager's logic after the PFC mend, which was read and not
-  proved.
+  pipeline 1 or 2 passes from zero starts (R21). The window-order check
+  now passes over a priority only while it has no readable cell, as the
+  Interface allows; two of 160 heavy traffic mixes run outside the
+  committed bench had read a cell less than four cycles ahead of its slot
+  on R30's RTL, and pass on the present RTL (R32). `test=pending_store`
+  does not reach every queue number in every pipeline (pipeline 3 queue 4
+  and pipeline 4 queue 17 are left out). The top's mutant 10
+  (`u_arbiter.phase[3]` inverted in the forced term of priority 0)
+  survives: a priority-0 cell is never forced, by the Interface's
+  arbitration (every pipeline with priority-0 demand gets a priority-0
+  slot), and a k-induction check of the arbiter alone, run outside the
+  repository, found no forced priority-0 cell on either the design or the
+  mutant; nothing in the repository proves it.
 - The top's gate-level simulation has not run since R12's netlists.
 - The plan's partition power grid row was not checked again against the
   one-row partition.
@@ -224,11 +256,11 @@ The test command is `make ci`. It runs the landing checks, prints
 - the floorplan, scan-chain and SLVT checks on that copy,
 - the top's synthesis, and early sign-off of both levels.
 
-On a clean clone of commit fd5e7c6, with an empty home folder, `make ci`
-took 950 s (15.8 minutes) on 8 threads, 6 of them for the function checks
+On a clean clone of commit 8584883, with an empty home folder, `make ci`
+took 729 s (12.2 minutes) on 8 threads, 6 of them for the function checks
 beside the flow, and ended 11 passed, 0 failed. The top's function check,
-with its mutants, is the longest step (934 s). Later commits change
-documents only.
+with its mutants, is the longest step. Later commits change documents,
+pending rows and run records only.
 
 | command | what it builds |
 |---|---|
@@ -252,7 +284,9 @@ default its global route) and finished against the views of the routed
 partition (`PIPE_VIEWS`, by default `6_final`); each set's three corners are
 written in sessions of their own. Set `THREADS` to pin the thread count (8
 by default); results repeat exactly at a fixed count, and the count is part
-of every stage's hash.
+of every stage's hash. The partition's databases of R32 are built at 8
+threads, the top's (R31, R32) and the reduced partition's at 4
+(`make top THREADS=4`).
 
 Tools the project needs: the machine's `signoff` command (the project's
 sign-off; only `SIGNOFF PASS` is signed off), Yosys with `read_slang`,
