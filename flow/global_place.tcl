@@ -18,6 +18,17 @@ if {$scan_chains && $design eq "ingress_cluster"} {
   swap_scan_flops $scan_enable_port
 }
 
+# SCAN ORDER OF THE BASE
+# A partition that keeps another database's chain order (the reduced outline's, which keeps
+# the base's) is stitched in that order here, ahead of placement, so that the placer sees
+# the links it will have. Stitched after placement, by the tree stage, the base's order left
+# 150,000 um of scan links against 101,700 um in the base, and the global route overflowed.
+set scan_order_kept [expr {$scan_chains && $design ne "ingress_cluster" && [info exists scan_base_order]}]
+if {$scan_order_kept} {
+  source $::env(FLOW_ROOT)/flow/scripts/scan_keep.tcl
+  stitch_scan_order [read_scan_order $out/$scan_base_order] $scan_in_port $scan_out_port
+}
+
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind for the whole block. Each load gets its own.
 repair_tie_fanout [lindex [get_lib_pins */[kit_cell TIELOx1]/L] 0]
@@ -75,6 +86,8 @@ foreach fence $fences {
 # SCAN CHAINS
 if {$scan_chains && $design eq "ingress_cluster"} {
   stitch_top_scan_chains core_clk pt_clk
+} elseif {$scan_order_kept} {
+  puts "Scan: the chains keep the order stitched before placement"
 } elseif {$scan_chains && [info exists scan_band_macro]} {
   stitch_scan_chains_by_band $scan_chains $scan_in_port $scan_out_port [macro_row_spans $scan_band_macro] $scan_strip_width
 } elseif {$scan_chains} {

@@ -45,8 +45,9 @@ $(PIPE_REDUCED)/stamps/floorplan: FORCE | $(PIPE_REDUCED)/1_synth.v
 $(PIPE_REDUCED)/2_floorplan.odb: $(PIPE_REDUCED)/stamps/floorplan
 	$(call run,ingress_pipe_reduced,$(PIPE_SDC),,$(OPENROAD) flow/floorplan.tcl,2_floorplan,$(PIPE_CHECKS))
 
-$(PIPE_REDUCED)/stamps/gplace: FORCE | $(PIPE_REDUCED)/2_floorplan.odb
-	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/2_floorplan.odb flow/global_place.tcl flow/scripts/scan.tcl $(LIBRARY) \
+$(PIPE_REDUCED)/stamps/gplace: FORCE | $(PIPE_REDUCED)/2_floorplan.odb $(PIPE_REDUCED)/base_chains.txt
+	@$(call STAMP,$(PIPE_CHECKS)) $(PIPE_REDUCED)/2_floorplan.odb $(PIPE_REDUCED)/base_chains.txt flow/global_place.tcl \
+	  flow/scripts/scan.tcl flow/scripts/scan_keep.tcl $(LIBRARY) \
 	  $(PIPE_REDUCED_SETUP) $(PIPE_REDUCED_CLOCK) $(wildcard $(dir $(PIPE_SDC))*) $(SIGNOFF_SDC)
 $(PIPE_REDUCED)/3_1_gplace.odb: $(PIPE_REDUCED)/stamps/gplace
 	$(call run,ingress_pipe_reduced,$(PIPE_SDC),,$(OPENROAD) flow/global_place.tcl,3_1_gplace,$(PIPE_CHECKS))
