@@ -191,8 +191,10 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   the floorplan check's 51%. The ECO's repair on the first route's
   parasitics reached -195.1 ps, and its full re-route undid most of it,
   so R30's single route (-341.2 ps) was the better flow; neither closes.
-  The partition's mutants 102 and 109 (control logic) survive and need
-  better tests.
+  The partition's two surviving mutants (control logic) change no port
+  once a core reset of the specified length has ended, as the note
+  Surviving mutants of the partition argues, so the bench has no test for
+  them.
 - The gap between a repair's view and the next route was not traced: the
   repair at global route read -133.6 ps against -341.8 ps after its
   incremental route (R30), and the ECO's -195.1 ps against -475.9 ps after
@@ -305,7 +307,7 @@ The partition's run and `make ci` need no swap.
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, the model check, integration notes |
+| `doc/` | the plan (specification, floorplan, clocking), the interface, the design review, the model check, integration notes, the surviving mutants |
 | `rtl/` | `pipe/` the partition, `top/` the top, `common/` the SRAM, clock-gate, synchronizer and clock-buffer wrappers |
 | `tb/` | the self-checking testbench, the arbiter reference model, the cell scoreboard, SRAM and cell models for our own simulations |
 | `model/` | Murphi models and their runner |
