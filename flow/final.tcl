@@ -18,6 +18,19 @@ foreach net [$block getNets] {
 }
 puts "Net names: $renamed nets named like an instance renamed"
 
+# A net named like a port that it does not reach is printed by write_verilog as that port,
+# which then has a second driver and a loop through its port buffer (the top's pt_out_data
+# bits in run record R33). Such a net takes the suffix _core.
+set renamed 0
+foreach net [$block getNets] {
+  set bterm [$block findBTerm [$net getName]]
+  if {$bterm ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[$net getName]_core"
+    incr renamed
+  }
+}
+puts "Net names: $renamed nets named like a port that they do not reach renamed"
+
 # FILL
 # Decaps first, then plain fillers for the gaps left, in every Vt of the kit list: the
 # placer fills a gap with cells of its neighbours' implant, and with the first Vt alone it
