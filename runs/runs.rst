@@ -528,3 +528,23 @@ ps. Area is placed cell area without macros.
      - 0
      - 16,571 router violations
      - 24,680 cells
+   * - R33
+     - ingress_cluster, R32's route with its ECO (hold repair, one router iteration) and final stage on the final views of R32's partition
+     - 6ce4c8f (ECO), final stage of 3d98f10, 4 threads
+     - signed off without drc (SIGNOFF FAIL: macros; open: routing, ir, lvs, slack, clocks, electrical, levels)
+     - -907.6 (core_clk)
+     - -151,600
+     - -209.8 (pt_clk, FF); -100.5 (core_clk, FF)
+     - 0
+     - 16,838 router violations, 3,841 shorts, 772 LVS shorts; DRC not run
+     - 24,910 cells, 87.0%
+   * - R33
+     - ingress_pipe_reduced, base scan order stitched before global placement
+     - 51c5ff7 (stamped with an earlier copy of its global-placement script that differed only in an unused option), 4 threads
+     - global route
+     - -367.4 (tree stage: -69.3)
+     - -362,060
+     - 2.6 (FF)
+     - 0
+     - not run
+     - 53.2% (64,443 cells)

@@ -16,20 +16,30 @@ neighbour's 576-bit read bus on its own clock.
 floorplan of the plan's Revision 2 (one row of six partitions, each
 143.2 x 322.1 um) is built at both levels. The RTL carries the mends of the
 lost slot's demand (also while a later window is granted), the PFC messages
-and the port round robin, and the partition was laid out again from it,
-from synthesis through its ECO to a whole `signoff run` (R32, commit
-8584883): `SIGNOFF OPEN`, 22 checks passed, and routing, DRC, LVS, slack,
-clocks and electrical open, each miss in a pending row. The top was routed in detail on the
-new floorplan, one router iteration as its flow sets, against the early
-views of R30's partition (16,571 router violations, R32); its ECO with the
-final views of R32's partition, its final stage and its sign-off have not
-run, and its sign-off figures in the table are still from the first
-floorplan (two rows, run records R12 to R14). The reduced outline's
-partition is built on the present RTL to its tree; its global route
-overflowed and was stopped (R32), and its top and sign-off have not run.
+and the port round robin. The partition was laid out from it through its ECO
+to a whole `signoff run` (R32, commit 8584883): `SIGNOFF OPEN`, 22 checks
+passed, and routing, DRC, LVS, slack, clocks and electrical open, each miss
+in a pending row. The top was finished on that partition's final views, by
+its ECO on the routed top, its final stage and GDS, and signed off without
+the DRC deck (R33, commit 3d98f10): `SIGNOFF FAIL`, 18 checks passed, and
+`macros` failed (the top was laid out against the partition's early LEF,
+whose obstructions end 71 nm short of the final one's), with routing, IR
+drop, LVS, slack, clocks, electrical and levels open in pending rows. The
+reduced outline's partition now routes globally without overflow (R33); its
+detailed route, its top and their sign-off have not run.
 
-What changed since the first floorplan, in run records R16 to R32:
+What changed since the first floorplan, in run records R16 to R33:
 
+- The top's ECO repaired hold on the routed top against the routed
+  partition's views (230 cells), and its final stage, GDS and sign-off ran
+  on the one-row floorplan for the first time (R33). The final stage now
+  renames a net named like a port that it does not reach: each
+  `pt_out_data` port had been written with two drivers, which sign-off's
+  structure and equivalence checks and the scan shift simulation caught.
+- The reduced partition stitches the base's scan order before global
+  placement instead of after it. Its scan links fell from 150,471 to
+  109,243 um, and its global route went from 414 units of overflow to none,
+  with setup at SS -367.4 ps (R33).
 - The scheduler counts the cell of a lost slot as demand again at the next
   registration, also while its pipeline holds a grant for a later window
   (`test=held_demand`, and a floor on the demand at every registration,
@@ -109,9 +119,9 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the present RTL: -475.9 ps (5,009 endpoints, estimate), output setup -76.5 ps on `in_ready` (estimate); its ECO's repair on the first route's parasitics -195.1 ps before its re-route (estimate); R30's single route -341.2 ps (estimate). Top at global route on the mended partition's early views -692.3 ps (1,556 endpoints, estimate); its ECO trial on its routed parasitics -912.9 ps (estimate). First floorplan, `signoff run`: top -559.4 ps at its registers and -616.3 ps at `in_ready` (estimate); flat -849.5 ps (estimate) | R32, R30, R31; R13, R14, R12 |
-| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top at global route +58.1 ps on `pt_clk` (estimate); first floorplan, flat timing -268.2 ps | R31, R12 |
-| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.4 ps at FF (38 endpoints, from `scan_in`, estimate), -1.6 ps at TT, met at SS (estimate). Top at global route: `core_clk` -37.5 ps at FF (1,379 endpoints, estimate), `pt_clk` -72.0 ps at SS and -126.5 ps at FF (estimate); its ECO trial on the routed top: -155.1 ps at FF, -90.8 ps after its hold repair (estimate). First floorplan, `signoff run`: top -886.5 ps (estimate) | R32, R31, R13 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the present RTL: -475.9 ps (5,009 endpoints, estimate), output setup -76.5 ps on `in_ready` (estimate); R30's single route -341.2 ps (estimate). Top, `signoff run` on the routed partition's views: -907.6 ps (920 endpoints, estimate), the worst from the arbiter into pipeline 5's `arb_grant` pins, and -117.4 ps at `in_ready[0]` (estimate). First floorplan: top -559.4 ps; flat -849.5 ps (estimate) | R32, R30, R33; R14, R12 |
+| pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top, `signoff run`: -73.5 ps on `pt_in_data` into the first stage, -96.1 ps at `pt_out_data` against `pt_clk_out` (estimate); first floorplan, flat timing -268.2 ps | R33, R12 |
+| hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.4 ps at FF (38 endpoints, from `scan_in`, estimate), -1.6 ps at TT, met at SS (estimate). Top, `signoff run`: -209.8 ps at FF and -175.5 ps at SS on `pt_in_data` (estimate), -100.5 ps at FF on `in_data` into the partitions (estimate), output hold -45.2 ps at FF on `pt_out_data`; shift mode -100.5 ps at FF (estimate). First floorplan: top -886.5 ps (estimate) | R32, R33, R14 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
 | demand to grant loop | at most 18 cycles | 18 | bench test=workload, R17 |
 | slot loss with every slot owned | none set; measured | 8.0% (test=slot_loss) | R17 |
@@ -119,17 +129,17 @@ Figures name the run record (`runs/`) that made them, and the run table
 | partition outline | die at most 46,500 um2 (goal) | 143.208 x 322.11 um, 46,128 um2 | R16 |
 | top outline | about 3:1; at most 56,000 um2 a pipeline (goal) | 968.33 x 335.07 um, 2.89:1, 54,076 um2 a pipeline | R19 |
 | partition utilization | 50% (floorplan check: at most 51%) | 51.8% on the final database, 51.4% at global route | R32 |
-| SLVT share | at most 28% | partition 18.4% on the final database; top 17.9% at global route; first floorplan, top 3.4% | R32, R31, R12 |
+| SLVT share | at most 28% | partition 18.4% on the final database; top 18.0% on the final database | R32, R33 |
 | plain channels | at most 12 um | partition 0.02 um; top 6.26 um | CI, R23 |
 | coverage | 90% of lines and branches | 99.32% and 98.25% (partition), 98.83% and 97.46% (top) | R32, CI |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 (partition); 29 of 30 and 20 of 20 (top) | R32, CI |
-| gate-level simulation | every test from three random starts and from all ones | partition: `gatesim` passes (24 of 24) on the final netlist of R32; top: passed on R12's netlists, not run since | R32, R13 |
-| port-register window | 47.6 ps either side of the mean | partition 122.4 ps at SS (213 of 1,941 port registers over, estimate); top on R24's views at global route: its mean 44.3 ps after the partitions' registers (estimate), the west stage's latest 59.7 ps (estimate); first floorplan, all six in flat timing 186.2 ps (estimate) | R32, R29, R12 |
-| forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | first floorplan, flat timing: met at SS; at FF the ring misses hold by 9.0 ps | R12, R13 |
-| routing, DRC, LVS | no violation | partition: 442 routing markers (131 shorts), 54 LVS shorts, 26 judged DRC markers in the 99 windows drawn; top on the new floorplan: 16,571 router violations after its one iteration, not signed off. First floorplan: top 10,574 router violations after one iteration | R32; R12, R13 |
-| IR drop | 1.5% at each level | partition 1.10% on VDD and 0.66% on VSS (static, ideal supplies on its M5 pins, estimate); top not analysed on the new grid, first floorplan 40.2% on VSS | R32, R14 |
-| power | none set; recorded | partition 118.5 mW at TT on the workload test (estimate: 83.8 mW of it is the SRAMs' Liberty power) | R32 |
-| reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: tree stage -61.7 ps at SS; its global route overflowed (414) and its repair was stopped; floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R32, R20 |
+| gate-level simulation | every test from three random starts and from all ones | `gatesim` passes (24 of 24) on the final netlists of the partition (R32) and of the top (R33) | R32, R33 |
+| port-register window | 47.6 ps either side of the mean | partition 122.4 ps at SS (213 of 1,941 port registers over, estimate); top 147.5 ps at SS (137 of 138 `core_clk` port registers over, estimate), `pt_clk` within 37.8 ps; first floorplan, all six in flat timing 186.2 ps (estimate) | R32, R33, R12 |
+| forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | top, `signoff run`: `ring_out_*` meets setup at SS (173.9 ps) and hold; `pt_out_data` misses setup by 96.1 ps at SS and output hold by 45.2 ps at FF (estimate) | R33 |
+| routing, DRC, LVS | no violation | partition: 442 routing markers (131 shorts), 54 LVS shorts, 26 judged DRC markers in the 99 windows drawn; top: 16,838 router violations after one iteration (3,841 shorts, 14,476 in the centre channel), 772 LVS shorts, DRC not run | R32; R33 |
+| IR drop | 1.5% at each level | partition 1.10% on VDD and 0.66% on VSS (static, ideal supplies on its M5 pins, estimate); top 6.63% on VDD and 6.45% on VSS, the worst inside pipeline 0 (static, ideal supplies on its M7 pins, estimate) | R32, R33 |
+| power | none set; recorded | partition 118.5 mW at TT on the workload test (estimate: 83.8 mW of it is the SRAMs' Liberty power); top 743.9 mW, 711.1 mW of it the six partitions' own figure (estimate) | R32, R33 |
+| reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: global route without overflow, setup at SS -367.4 ps (estimate); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R33, R20 |
 | CI | aims at 20 minutes | 11 passed, 0 failed in 729 s (12.2 minutes), the mutant check included, on a clean clone of commit 8584883 | `make ci` |
 
 Figures marked estimate rest on the kit's SRAM timing views, which are
@@ -169,12 +179,16 @@ Closed:
   ECO, extraction, GDS and hand-off views, for the base and the reduced
   outline. On the one-row floorplan the partition has run through all of
   them to a whole `signoff run` on the present RTL (R32), the top through
-  its detailed route (R32), the reduced outline's partition through its
-  tree (R32); `make handoff` has run only on R12's databases of the first
-  floorplan.
+  its ECO, final stage and GDS to a `signoff run` without the DRC deck
+  (R33), the reduced outline's partition through its global route (R33);
+  `make handoff` has run only on R12's databases of the first floorplan.
 - On the partition's final database (R32): `gatesim`, `equiv`, `rtl`,
   bench, coverage, mutants, `ir` and `power` pass in the `signoff run`, the
   scan chains shift (8 chains, 10,835 flops) and the SLVT share is 18.4%.
+- On the top's final database (R33): `gatesim` (24 of 24), `equiv`, `rtl`,
+  `structure`, bench (16 of 16), `crossings`, `grid`, `power` and the
+  timing set-up checks pass in the `signoff run`; the SLVT share is 18.0%
+  and the four-state simulation passes.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
@@ -200,32 +214,31 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   incremental route (R30), and the ECO's -195.1 ps against -475.9 ps after
   its re-route (R32). Both come from wires that the next route lays longer
   than the one the repair saw.
-- Top at global route (R31, the mended partition's early views):
-  `core_clk` setup at SS -692.3 ps (1,556 endpoints), the worst on the hops
-  from the top's registers to pipeline 0 over the north margin's M2 and
-  the `arb_demand` returns (R29); hold at FF -37.5 ps on `core_clk`, most
-  on `in_data` into the partitions, whose dont-touch port nets can close
-  only inside the partition or through the clock arrivals; `pt_in_data`
-  hold -72.0 ps at SS and -126.5 ps at FF with its delay chains bounded by
-  setup and the SLVT limit. Its detailed route (one iteration, as the top's
-  flow sets) left 16,571 router violations, about 14,000 of them in the
-  centre channel between the two halves (x = 480 to 500 um), where the
-  arbiter meets the six partitions' demand and grant buses (R32). The
-  top's ECO repair on those routed parasitics ran once as a trial against
-  R30's final views (R32, not saved): setup at SS -912.9 ps, hold at FF
-  -155.1 ps and -90.8 ps after its repair, which left `pt_in_data`
-  (-176.4 ps at SS, -210.3 ps at FF), the partition ports (-90.8 ps at FF)
-  and the forwarded buses (-280.2 ps at FF, read with both corners loaded,
-  which mixes their clock latencies) unrepaired. No ECO with R32's views,
-  no final stage and no sign-off of the top on this floorplan. Its
-  registers stood 44.3 ps after the partitions' at SS on R24's views
-  (R29). The H-tree's routing rule is not applied.
-- IR drop on the top's new grid has not been analysed.
+- Top sign-off (R33, `SIGNOFF FAIL`, without the DRC deck): `macros`
+  fails, since the top was placed and routed against the partition's
+  early LEF, whose obstructions end 71 nm short of the final LEF's (the
+  pins agree). Setup at SS -907.6 ps (920 endpoints), the worst from the
+  arbiter's grant registers to the partitions' `arb_grant` pins, with up
+  to 787 ps on the last driver's wire in the north margin, and -117.4 ps
+  at `in_ready[0]`; 2,371 slew violations at SS on the same wires, which
+  the top's ECO (hold repair only) does not resize. Hold at FF -209.8 ps
+  on `pt_in_data`, whose delay chains are held by setup, and -100.5 ps on
+  `in_data` into the partitions over dont-touch port nets; output hold
+  -45.2 ps on `pt_out_data`. `core_clk` port registers up to 147.5 ps
+  from the mean at SS; clock-pin slew 113.7 ps at 117 pins. One router
+  iteration, as the top's flow sets, left 16,838 violations (3,841
+  shorts), 14,476 of them in the centre channel where the arbiter meets
+  the six partitions' demand and grant buses, and 772 LVS shorts. Static
+  drop 6.63% on VDD and 6.45% on VSS inside pipeline 0, not traced
+  further. The DRC deck, coverage and mutants of the top were not part of
+  this run (coverage and mutants run in CI). The H-tree's routing rule is
+  not applied.
 - The reduced outline's partition is built on the present RTL to its
-  global route (R32, the base's chain order read from the base's tree
-  stage, which the later stages keep): tree stage at SS -61.7 ps (2,115 endpoints), then 414 units of global-route overflow after 50 congestion iterations, and a repair that printed no progress in 80 minutes and was stopped. Its route, ECO, top,
-  `[frozen]` check and sign-off have not run, and the pin comparison of
-  the two tops waits for both.
+  global route (R33): the base's scan order is now stitched before global
+  placement, the global route has no overflow, and setup at SS reads
+  -367.4 ps (4,131 endpoints) with hold met and 53.2% utilization. Its
+  detailed route, ECO, top, `[frozen]` check and sign-off have not run,
+  and the pin comparison of the two tops waits for both.
 - Bench weaknesses: test=reset sends PFC messages from four of the six
   pipelines before a core reset, so a lost reset of the PFC fields in
   pipeline 1 or 2 passes from zero starts (R21). The window-order check
@@ -241,7 +254,6 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   slot), and a k-induction check of the arbiter alone, run outside the
   repository, found no forced priority-0 cell on either the design or the
   mutant; nothing in the repository proves it.
-- The top's gate-level simulation has not run since R12's netlists.
 - The plan's partition power grid row was not checked again against the
   one-row partition.
 
@@ -287,7 +299,7 @@ partition (`PIPE_VIEWS`, by default `6_final`); each set's three corners are
 written in sessions of their own. Set `THREADS` to pin the thread count (8
 by default); results repeat exactly at a fixed count, and the count is part
 of every stage's hash. The partition's databases of R32 are built at 8
-threads, the top's (R31, R32) and the reduced partition's at 4
+threads, the top's (R31 to R33) and the reduced partition's at 4
 (`make top THREADS=4`).
 
 Tools the project needs: the machine's `signoff` command (the project's
