@@ -112,6 +112,27 @@ channel, and 530 at the west pins.
 The project's own checks on the top's final database: the SLVT share is
 18.0% (4,491 of 24,910 cells), and the four-state simulation passes.
 
+Flat timing (``scripts/flat_timing.sh ss ff``, both final netlists with
+their SPEF, one session a corner, 690 s and 500 s) fails, as on the first
+floorplan:
+
+==========================  ===============================  ===============================
+figure                      SS                               FF
+==========================  ===============================  ===============================
+core_clk setup              -984.4 ps (31,285)               -367.9 ps (605)
+core_clk hold               -71.4 ps (576)                   -89.0 ps (3,819)
+pt_clk setup                -73.5 ps (7)                     met (127.7 ps)
+pt_clk hold                 -175.5 ps (379)                  -209.8 ps (547)
+ring_out_* against clock    setup 173.9 ps, hold 94.4 ps     setup 327.6 ps, hold 47.2 ps
+pt_out_* against clock      setup -96.1 ps (11), hold 6.1    setup 52.2 ps, hold -45.2 (51)
+port registers from mean    179.8 ps                         144.8 ps
+==========================  ===============================  ===============================
+
+The worst setup paths cross into pipeline 5's scheduler from the arbiter's
+grant registers, and the worst ``core_clk`` hold paths run from ``in_data``
+and ``out_ready`` into pipeline 0's first registers. Each partition's port
+registers spread over 220.5 to 225.2 ps at SS by themselves.
+
 The reduced partition's scan order
 ----------------------------------
 

@@ -119,7 +119,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the present RTL: -475.9 ps (5,009 endpoints, estimate), output setup -76.5 ps on `in_ready` (estimate); R30's single route -341.2 ps (estimate). Top, `signoff run` on the routed partition's views: -907.6 ps (920 endpoints, estimate), the worst from the arbiter into pipeline 5's `arb_grant` pins, and -117.4 ps at `in_ready[0]` (estimate). First floorplan: top -559.4 ps; flat -849.5 ps (estimate) | R32, R30, R33; R14, R12 |
+| core clock, setup at SS | 952 ps (1.05 GHz), 29 ps uncertainty, 5% OCV | partition, `signoff run` on the present RTL: -475.9 ps (5,009 endpoints, estimate), output setup -76.5 ps on `in_ready` (estimate); R30's single route -341.2 ps (estimate). Top, `signoff run` on the routed partition's views: -907.6 ps (920 endpoints, estimate), the worst from the arbiter into pipeline 5's `arb_grant` pins, and -117.4 ps at `in_ready[0]` (estimate). Flat timing on both final netlists: -984.4 ps (estimate) | R32, R30, R33 |
 | pass-through clock, setup at SS | 909 ps (1.1 GHz), 27 ps uncertainty | top, `signoff run`: -73.5 ps on `pt_in_data` into the first stage, -96.1 ps at `pt_out_data` against `pt_clk_out` (estimate); first floorplan, flat timing -268.2 ps | R33, R12 |
 | hold at SS and FF | no negative slack, 8 ps uncertainty | partition, `signoff run`: -26.4 ps at FF (38 endpoints, from `scan_in`, estimate), -1.6 ps at TT, met at SS (estimate). Top, `signoff run`: -209.8 ps at FF and -175.5 ps at SS on `pt_in_data` (estimate), -100.5 ps at FF on `in_data` into the partitions (estimate), output hold -45.2 ps at FF on `pt_out_data`; shift mode -100.5 ps at FF (estimate). First floorplan: top -886.5 ps (estimate) | R32, R33, R14 |
 | write-port throughput | 400 Gb/s per pipeline, 2,400 Gb/s at six | 2,688 Gb/s (5.0 cells per cycle) | bench test=workload, R17 |
@@ -134,7 +134,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | coverage | 90% of lines and branches | 99.32% and 98.25% (partition), 98.83% and 97.46% (top) | R32, CI |
 | mutants | 85% of 30, 70% of 20 in control logic | 30 of 30 and 18 of 20 (partition); 29 of 30 and 20 of 20 (top) | R32, CI |
 | gate-level simulation | every test from three random starts and from all ones | `gatesim` passes (24 of 24) on the final netlists of the partition (R32) and of the top (R33) | R32, R33 |
-| port-register window | 47.6 ps either side of the mean | partition 122.4 ps at SS (213 of 1,941 port registers over, estimate); top 147.5 ps at SS (137 of 138 `core_clk` port registers over, estimate), `pt_clk` within 37.8 ps; first floorplan, all six in flat timing 186.2 ps (estimate) | R32, R33, R12 |
+| port-register window | 47.6 ps either side of the mean | partition 122.4 ps at SS (213 of 1,941 port registers over, estimate); top 147.5 ps at SS (137 of 138 `core_clk` port registers over, estimate), `pt_clk` within 37.8 ps; all six in flat timing 179.8 ps at SS and 144.8 ps at FF (estimate) | R32, R33 |
 | forwarded clocks | `ring_out_*`, `pt_out_*` against `core_clk_out`, `pt_clk_out` | top, `signoff run`: `ring_out_*` meets setup at SS (173.9 ps) and hold; `pt_out_data` misses setup by 96.1 ps at SS and output hold by 45.2 ps at FF (estimate) | R33 |
 | routing, DRC, LVS | no violation | partition: 442 routing markers (131 shorts), 54 LVS shorts, 26 judged DRC markers in the 99 windows drawn; top: 16,838 router violations after one iteration (3,841 shorts, 14,476 in the centre channel), 772 LVS shorts, DRC not run | R32; R33 |
 | IR drop | 1.5% at each level | partition 1.10% on VDD and 0.66% on VSS (static, ideal supplies on its M5 pins, estimate); top 6.63% on VDD and 6.45% on VSS, the worst inside pipeline 0 (static, ideal supplies on its M7 pins, estimate) | R32, R33 |
