@@ -110,7 +110,12 @@ channel, and 530 at the west pins.
 .. image:: r33_ingress_cluster_final.png
 
 The project's own checks on the top's final database: the SLVT share is
-18.0% (4,491 of 24,910 cells), and the four-state simulation passes.
+18.0% (4,491 of 24,910 cells), the four-state simulation passes, and the
+scan shift simulation passes on the renamed netlist:
+
+::
+
+   SCAN_SHIFT PASS: ingress_cluster, 18 chains of 4206, 4209, 4206, 4206, 4209, 4206, 4206, 4209, 4206, 4209, 4206, 4206, 4208, 4205, 4206, 4208, 576, 578 flops (68465), 4465 shift cycles, 11905 bits compared (2271 s)
 
 Flat timing (``scripts/flat_timing.sh ss ff``, both final netlists with
 their SPEF, one session a corner, 690 s and 500 s) fails, as on the first

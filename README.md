@@ -187,8 +187,9 @@ Closed:
   scan chains shift (8 chains, 10,835 flops) and the SLVT share is 18.4%.
 - On the top's final database (R33): `gatesim` (24 of 24), `equiv`, `rtl`,
   `structure`, bench (16 of 16), `crossings`, `grid`, `power` and the
-  timing set-up checks pass in the `signoff run`; the SLVT share is 18.0%
-  and the four-state simulation passes.
+  timing set-up checks pass in the `signoff run`; the scan chains shift
+  (18 chains, 68,465 flops through the partitions), the SLVT share is
+  18.0% and the four-state simulation passes.
 
 Open (every sign-off miss stands in `signoff/pending` with its figure):
 
