@@ -61,10 +61,14 @@ foreach region [$block getRegions] {
 # One timing-driven pass, at 20% overflow. Each pass rebuffers the whole netlist: a second
 # one at 63% gained about 80 ps on the partition but took four more minutes, which would
 # push CI's run of this stage past its budget.
+set place_options [list -density $place_density]
+if {[info exists place_overflow]} {
+  lappend place_options -overflow $place_overflow
+}
 if {$place_timing_driven} {
-  global_placement -timing_driven -timing_driven_net_reweight_overflow 20 -density $place_density
+  global_placement -timing_driven -timing_driven_net_reweight_overflow 20 {*}$place_options
 } else {
-  global_placement -density $place_density
+  global_placement {*}$place_options
 }
 
 foreach fence $fences {

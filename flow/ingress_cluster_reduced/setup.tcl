@@ -13,3 +13,10 @@ set die_height [expr {2 * $margin + $partition_height}]
 
 # SCAN
 set scan_base_order base_chains.txt       ;# in the build folder
+
+# PLACEMENT
+# The top's cells sit in the channels and margins, about 1% of the core. The base's global
+# placement diverged at 24% overflow and went back to that snapshot; the reduced top's ran on
+# to 34% and then stopped on an invalid step (GPL-0305). It ends at 35% instead, and the
+# regions and the detailed placer legalize from there, as on the base.
+set place_overflow 0.35
