@@ -31,7 +31,11 @@ estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
 # DETAILED PLACEMENT
-detailed_placement
+if {[info exists place_max_displacement]} {
+  detailed_placement -max_displacement $place_max_displacement
+} else {
+  detailed_placement
+}
 optimize_mirroring
 check_placement -verbose
 global_connect

@@ -20,3 +20,6 @@ set scan_base_order base_chains.txt       ;# in the build folder
 # to 34% and then stopped on an invalid step (GPL-0305). It ends at 35% instead, and the
 # regions and the detailed placer legalize from there, as on the base.
 set place_overflow 0.35
+# The place stage's repair put one buffer beyond the legalizer's default reach of 500 sites
+# (DPL-0036). A partition is 2,652 sites wide, so the reach is raised to just over half of it.
+set place_max_displacement {1400 100}

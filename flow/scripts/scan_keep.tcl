@@ -205,21 +205,22 @@ proc stitch_scan_order {orders in_port out_port} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster [kit_cell BUFx2]]
   set listed {}
+  # A partition is on several chains, once through each of its scan inputs
   dict for {chain elements} $orders {
     foreach element $elements {
-      set name [lindex $element 1]
+      lassign $element kind name input
       if {[$block findInst $name] eq "NULL"} {
-        error "scan: [lindex $element 0] $name of chain $chain is not in this design"
+        error "scan: $kind $name of chain $chain is not in this design"
       }
-      if {[dict exists $listed $name]} {
-        error "scan: $name is on two chains or twice on one"
+      if {[dict exists $listed [list $name $input]]} {
+        error "scan: $name/$input is on two chains or twice on one"
       }
-      dict set listed $name $chain
+      dict set listed [list $name $input] $chain
     }
   }
   set unlisted {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $listed [list [$inst getName] SI]]} {
       lappend unlisted [$inst getName]
     }
   }
