@@ -178,3 +178,49 @@ utilization at global route         not reached                      53.2% (limi
 The base partition read -433.8 ps at the same stage (R32). The worst path
 is the base's: ``inject_index`` through the ECC encoder into a data SRAM's
 write data.
+
+The reduced partition's route stage (a fresh global route and five router
+iterations, as the base's) took 72 minutes at 4 threads, peak 30.0 GB, and
+left 1,238 violations against the base's 1,793 (R32): 34,050, 9,472, 8,669,
+2,187 and 1,238 after each iteration. 988 of them lie at x = 80 to 120 um,
+y = 120 to 140 um, the mouth of slice 1's channel above row A, where the
+base's lie too; 358 are shorts. Its ECO (about three hours at this thread
+count, by R32's) was not started.
+
+The reduced top
+---------------
+
+The reduced top (968.3 x 321.6 um) was built from the base top's
+synthesized netlist on the reduced partition's early views (from its global
+route above), with the base top's final chain order. Three stages stopped
+on their first run, and each is mended in the flow:
+
+- Global placement diverged (``GPL-0305``, an invalid step at 34%
+  overflow). The base top's had diverged at 24% and gone back to that
+  snapshot. The reduced top's global placement now ends at 35% overflow
+  (``place_overflow``), and its regions take their cells from there.
+- The place stage's legalizer could not place one buffer of
+  ``repair_design`` (``wire904``, ``DPL-0036``) within its default reach
+  of 500 sites and 100 rows. The reduced top opens the reach to the whole
+  die (``place_max_displacement``).
+- The tree stage's stitch in the base's order stopped on
+  ``pipeline[0].u_pipe is on two chains or twice on one``: the check keyed
+  each element by its instance, and a partition is on each of its chains
+  through its own scan input. Elements are now keyed by instance and input
+  pin. The 18 chains then stitched as ordered.
+
+==================================  ===============================  ===============================
+figure                              base top (R31)                   reduced top (this run)
+==================================  ===============================  ===============================
+place stage, setup at SS (ideal)    not listed                       -133.6 ps (24)
+tree stage, hold at FF              not listed                       -46.4 ps (2,651)
+global route, overflow              0                                15 on M6 after 11 iterations
+global route, core_clk setup, SS    -692.3 ps (1,556)                -666.5 ps (811)
+global route, core_clk hold, FF     -37.5 ps                         -44.5 ps (2,005)
+global route, pt_clk hold, FF       -126.5 ps                        -96.4 ps (576)
+cells at global route               24,680                           24,239
+==================================  ===============================  ===============================
+
+Its detailed route (one iteration, as the base top's) was started at the
+end of this run and is recorded with its result in the run table only if it
+ended before the commit that closes this record.

@@ -548,3 +548,23 @@ ps. Area is placed cell area without macros.
      - 0
      - not run
      - 53.2% (64,443 cells)
+   * - R33
+     - ingress_pipe_reduced, the global route above routed in detail (fresh global route, five iterations)
+     - 3d98f10 (route stage as at 6ce4c8f), 4 threads
+     - routed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,238 router violations (358 shorts)
+     - 53.2% (64,443 cells at global route)
+   * - R33
+     - ingress_cluster_reduced, on the reduced partition's early views, with the base top's chain order
+     - 74c3809, 4 threads
+     - global route
+     - -666.5 (core_clk)
+     - -156,051 (core_clk)
+     - -44.5 (core_clk, FF); -96.4 (pt_clk, FF)
+     - 15 (M6)
+     - not run
+     - 24,239 cells

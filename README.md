@@ -25,8 +25,10 @@ the DRC deck (R33, commit 3d98f10): `SIGNOFF FAIL`, 18 checks passed, and
 `macros` failed (the top was laid out against the partition's early LEF,
 whose obstructions end 71 nm short of the final one's), with routing, IR
 drop, LVS, slack, clocks, electrical and levels open in pending rows. The
-reduced outline's partition now routes globally without overflow (R33); its
-detailed route, its top and their sign-off have not run.
+reduced outline's partition now routes globally without overflow and is
+routed in detail (1,238 router violations after five iterations, R33), and
+the reduced top is built on it to its global route (R33); their ECOs, final
+stages and sign-off have not run.
 
 What changed since the first floorplan, in run records R16 to R33:
 
@@ -39,7 +41,10 @@ What changed since the first floorplan, in run records R16 to R33:
 - The reduced partition stitches the base's scan order before global
   placement instead of after it. Its scan links fell from 150,471 to
   109,243 um, and its global route went from 414 units of overflow to none,
-  with setup at SS -367.4 ps (R33).
+  with setup at SS -367.4 ps (R33). The reduced top needed three flow
+  mends to reach its global route: an overflow target for its global
+  placement, a wider reach for its legalizer, and a kept scan order in
+  which a partition is on several chains (R33).
 - The scheduler counts the cell of a lost slot as demand again at the next
   registration, also while its pipeline holds a grant for a later window
   (`test=held_demand`, and a floor on the demand at every registration,
@@ -139,7 +144,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | routing, DRC, LVS | no violation | partition: 442 routing markers (131 shorts), 54 LVS shorts, 26 judged DRC markers in the 99 windows drawn; top: 16,838 router violations after one iteration (3,841 shorts, 14,476 in the centre channel), 772 LVS shorts, DRC not run | R32; R33 |
 | IR drop | 1.5% at each level | partition 1.10% on VDD and 0.66% on VSS (static, ideal supplies on its M5 pins, estimate); top 6.63% on VDD and 6.45% on VSS, the worst inside pipeline 0 (static, ideal supplies on its M7 pins, estimate) | R32, R33 |
 | power | none set; recorded | partition 118.5 mW at TT on the workload test (estimate: 83.8 mW of it is the SRAMs' Liberty power); top 743.9 mW, 711.1 mW of it the six partitions' own figure (estimate) | R32, R33 |
-| reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: global route without overflow, setup at SS -367.4 ps (estimate); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R33, R20 |
+| reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: global route without overflow, setup at SS -367.4 ps (estimate), 1,238 router violations after its route stage; top at global route, 15 units of overflow, setup at SS -666.5 ps (estimate); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R33, R20 |
 | CI | aims at 20 minutes | 11 passed, 0 failed in 729 s (12.2 minutes), the mutant check included, on a clean clone of commit 8584883 | `make ci` |
 
 Figures marked estimate rest on the kit's SRAM timing views, which are
@@ -180,7 +185,8 @@ Closed:
   outline. On the one-row floorplan the partition has run through all of
   them to a whole `signoff run` on the present RTL (R32), the top through
   its ECO, final stage and GDS to a `signoff run` without the DRC deck
-  (R33), the reduced outline's partition through its global route (R33);
+  (R33), the reduced outline's partition through its detailed route and
+  its top through its global route (R33);
   `make handoff` has run only on R12's databases of the first floorplan.
 - On the partition's final database (R32): `gatesim`, `equiv`, `rtl`,
   bench, coverage, mutants, `ir` and `power` pass in the `signoff run`, the
@@ -234,12 +240,16 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   further. The DRC deck, coverage and mutants of the top were not part of
   this run (coverage and mutants run in CI). The H-tree's routing rule is
   not applied.
-- The reduced outline's partition is built on the present RTL to its
-  global route (R33): the base's scan order is now stitched before global
-  placement, the global route has no overflow, and setup at SS reads
-  -367.4 ps (4,131 endpoints) with hold met and 53.2% utilization. Its
-  detailed route, ECO, top, `[frozen]` check and sign-off have not run,
-  and the pin comparison of the two tops waits for both.
+- The reduced outline's partition is built on the present RTL through its
+  detailed route (R33): the base's scan order is now stitched before
+  global placement, the global route has no overflow, setup at SS reads
+  -367.4 ps there (4,131 endpoints) with hold met and 53.2% utilization,
+  and the route stage leaves 1,238 router violations, 988 of them at the
+  mouth of slice 1's channel above row A, as in the base. The reduced top
+  is built to its global route (15 units of overflow on M6, `core_clk`
+  setup at SS -666.5 ps). Their ECOs, final stages, the `[frozen]` check
+  and sign-off have not run, and the pin comparison of the two tops waits
+  for both.
 - Bench weaknesses: test=reset sends PFC messages from four of the six
   pipelines before a core reset, so a lost reset of the PFC fields in
   pipeline 1 or 2 passes from zero starts (R21). The window-order check
