@@ -21,5 +21,6 @@ set scan_base_order base_chains.txt       ;# in the build folder
 # regions and the detailed placer legalize from there, as on the base.
 set place_overflow 0.35
 # The place stage's repair put one buffer beyond the legalizer's default reach of 500 sites
-# (DPL-0036). A partition is 2,652 sites wide, so the reach is raised to just over half of it.
+# and 100 rows (DPL-0036). The reach, given in um, is opened to the whole die, so that the
+# legalizer takes such a buffer to the nearest free row.
 set place_max_displacement {1400 100}
