@@ -560,7 +560,7 @@ ps. Area is placed cell area without macros.
      - 53.2% (64,443 cells at global route)
    * - R33
      - ingress_cluster_reduced, on the reduced partition's early views, with the base top's chain order
-     - 74c3809, 4 threads
+     - 74c3809 (its setup file before the comment of 5a5ecd8), 4 threads
      - global route
      - -666.5 (core_clk)
      - -156,051 (core_clk)

@@ -145,7 +145,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | IR drop | 1.5% at each level | partition 1.10% on VDD and 0.66% on VSS (static, ideal supplies on its M5 pins, estimate); top 6.63% on VDD and 6.45% on VSS, the worst inside pipeline 0 (static, ideal supplies on its M7 pins, estimate) | R32, R33 |
 | power | none set; recorded | partition 118.5 mW at TT on the workload test (estimate: 83.8 mW of it is the SRAMs' Liberty power); top 743.9 mW, 711.1 mW of it the six partitions' own figure (estimate) | R32, R33 |
 | reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: global route without overflow, setup at SS -367.4 ps (estimate), 1,238 router violations after its route stage; top at global route, 15 units of overflow, setup at SS -666.5 ps (estimate); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R33, R20 |
-| CI | aims at 20 minutes | 11 passed, 0 failed in 729 s (12.2 minutes), the mutant check included, on a clean clone of commit 8584883 | `make ci` |
+| CI | aims at 20 minutes | 11 passed, 0 failed in 780 s (13.0 minutes), the mutant check included, on a clean clone of commit 74c3809 | `make ci` |
 
 Figures marked estimate rest on the kit's SRAM timing views, which are
 typical only and carried to SS and FF with a 10% derate, or, for the top on
@@ -281,11 +281,11 @@ The test command is `make ci`. It runs the landing checks, prints
 - the floorplan, scan-chain and SLVT checks on that copy,
 - the top's synthesis, and early sign-off of both levels.
 
-On a clean clone of commit 8584883, with an empty home folder, `make ci`
-took 729 s (12.2 minutes) on 8 threads, 6 of them for the function checks
+On a clean clone of commit 74c3809, with an empty home folder, `make ci`
+took 780 s (13.0 minutes) on 8 threads, 6 of them for the function checks
 beside the flow, and ended 11 passed, 0 failed. The top's function check,
 with its mutants, is the longest step. Later commits change documents,
-pending rows and run records only.
+run records and a comment in the reduced top's setup only.
 
 | command | what it builds |
 |---|---|
