@@ -93,7 +93,10 @@ time since R12, as do ``equiv``, ``rtl``, ``structure``, ``bench``
 (16 of 16), ``crossings``, ``grid``, ``power`` and the timing set-up checks.
 ``macros`` fails: the top was placed and routed against the partition's
 early LEF and is judged against its final LEF, whose obstructions end
-71 nm further east; this is a new row of ``signoff/pending``.
+71 nm further east; this is a new row of ``signoff/pending``. The same
+checks were run again with the new rows and ``--record`` (19 figures
+written to ``runs/signoff.csv``): ``SIGNOFF PARTIAL``, with the same
+figures and ``macros`` open.
 
 The worst setup path runs from the arbiter's ``arb_grant[244]_reg`` in the
 centre channel to pipeline 5's ``arb_grant[4]`` pin, and 787 ps of it lie on
