@@ -24,8 +24,9 @@ its ECO on the routed top, its final stage and GDS, and signed off without
 the DRC deck (R33, commit 3d98f10): `SIGNOFF FAIL`, 18 checks passed, and
 `macros` failed (the top was laid out against the partition's early LEF,
 whose obstructions end 71 nm short of the final one's), with routing, IR
-drop, LVS, slack, clocks, electrical and levels open in pending rows. The
-reduced outline's partition now routes globally without overflow and is
+drop, LVS, slack, clocks, electrical and levels open in pending rows;
+`macros` has a pending row since, and the same checks run again read
+`SIGNOFF PARTIAL` with every miss open. The reduced outline's partition now routes globally without overflow and is
 routed in detail (1,238 router violations after five iterations, R33), and
 the reduced top is built on it to its global route (R33); their ECOs, final
 stages and sign-off have not run.
