@@ -224,6 +224,8 @@ global route, pt_clk hold, FF       -126.5 ps                        -96.4 ps (5
 cells at global route               24,680                           24,239
 ==================================  ===============================  ===============================
 
-Its detailed route (one iteration, as the base top's) was started at the
-end of this run and is recorded with its result in the run table only if it
-ended before the commit that closes this record.
+Its detailed route (one iteration, as the base top's) took 48 minutes at
+4 threads, peak 13.2 GB, and left 8,619 violations against the base top's
+16,571 (R32): 2,916 end-of-line keep-out, 1,801 shorts and 1,389 spacing,
+6,549 of them in the centre channel (x = 470 to 500 um). Its ECO waits for
+the reduced partition's final views.

@@ -568,3 +568,13 @@ ps. Area is placed cell area without macros.
      - 15 (M6)
      - not run
      - 24,239 cells
+   * - R33
+     - ingress_cluster_reduced, the global route above routed in detail (one iteration)
+     - 5a5ecd8 (route stage as at 6ce4c8f), 4 threads
+     - routed
+     - not timed
+     - not timed
+     - not timed
+     - 15 (M6)
+     - 8,619 router violations
+     - 24,239 cells

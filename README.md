@@ -28,8 +28,9 @@ drop, LVS, slack, clocks, electrical and levels open in pending rows;
 `macros` has a pending row since, and the same checks run again read
 `SIGNOFF PARTIAL` with every miss open. The reduced outline's partition now routes globally without overflow and is
 routed in detail (1,238 router violations after five iterations, R33), and
-the reduced top is built on it to its global route (R33); their ECOs, final
-stages and sign-off have not run.
+the reduced top is built on it through its detailed route (8,619 router
+violations after one iteration, R33); their ECOs, final stages and sign-off
+have not run.
 
 What changed since the first floorplan, in run records R16 to R33:
 
@@ -145,7 +146,7 @@ Figures name the run record (`runs/`) that made them, and the run table
 | routing, DRC, LVS | no violation | partition: 442 routing markers (131 shorts), 54 LVS shorts, 26 judged DRC markers in the 99 windows drawn; top: 16,838 router violations after one iteration (3,841 shorts, 14,476 in the centre channel), 772 LVS shorts, DRC not run | R32; R33 |
 | IR drop | 1.5% at each level | partition 1.10% on VDD and 0.66% on VSS (static, ideal supplies on its M5 pins, estimate); top 6.63% on VDD and 6.45% on VSS, the worst inside pipeline 0 (static, ideal supplies on its M7 pins, estimate) | R32, R33 |
 | power | none set; recorded | partition 118.5 mW at TT on the workload test (estimate: 83.8 mW of it is the SRAMs' Liberty power); top 743.9 mW, 711.1 mW of it the six partitions' own figure (estimate) | R32, R33 |
-| reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: global route without overflow, setup at SS -367.4 ps (estimate), 1,238 router violations after its route stage; top at global route, 15 units of overflow, setup at SS -666.5 ps (estimate); floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R33, R20 |
+| reduced outline | both revisions signed off, no moved pin outside the north edge | partition on the present RTL: global route without overflow, setup at SS -367.4 ps (estimate), 1,238 router violations after its route stage; top at global route, 15 units of overflow, setup at SS -666.5 ps (estimate), 8,619 router violations after one iteration; floorplans compare clean (593 pins unchanged, 716 north pins in base order) | R33, R20 |
 | CI | aims at 20 minutes | 11 passed, 0 failed in 780 s (13.0 minutes), the mutant check included, on a clean clone of commit 74c3809 | `make ci` |
 
 Figures marked estimate rest on the kit's SRAM timing views, which are
@@ -186,8 +187,8 @@ Closed:
   outline. On the one-row floorplan the partition has run through all of
   them to a whole `signoff run` on the present RTL (R32), the top through
   its ECO, final stage and GDS to a `signoff run` without the DRC deck
-  (R33), the reduced outline's partition through its detailed route and
-  its top through its global route (R33);
+  (R33), the reduced outline's partition and top through their detailed
+  routes (R33);
   `make handoff` has run only on R12's databases of the first floorplan.
 - On the partition's final database (R32): `gatesim`, `equiv`, `rtl`,
   bench, coverage, mutants, `ir` and `power` pass in the `signoff run`, the
@@ -247,8 +248,9 @@ Open (every sign-off miss stands in `signoff/pending` with its figure):
   -367.4 ps there (4,131 endpoints) with hold met and 53.2% utilization,
   and the route stage leaves 1,238 router violations, 988 of them at the
   mouth of slice 1's channel above row A, as in the base. The reduced top
-  is built to its global route (15 units of overflow on M6, `core_clk`
-  setup at SS -666.5 ps). Their ECOs, final stages, the `[frozen]` check
+  is built through its detailed route (15 units of overflow on M6 at
+  global route, `core_clk` setup at SS -666.5 ps there, 8,619 router
+  violations after one iteration, 6,549 of them in the centre channel). Their ECOs, final stages, the `[frozen]` check
   and sign-off have not run, and the pin comparison of the two tops waits
   for both.
 - Bench weaknesses: test=reset sends PFC messages from four of the six
