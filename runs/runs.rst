@@ -570,7 +570,7 @@ ps. Area is placed cell area without macros.
      - 24,239 cells
    * - R33
      - ingress_cluster_reduced, the global route above routed in detail (one iteration)
-     - 5a5ecd8 (route stage as at 6ce4c8f), 4 threads
+     - 74c3809 (its setup file before the comment of 5a5ecd8; route stage as at 6ce4c8f), 4 threads
      - routed
      - not timed
      - not timed
