@@ -190,6 +190,15 @@ y = 120 to 140 um, the mouth of slice 1's channel above row A, where the
 base's lie too; 358 are shorts. Its ECO (about three hours at this thread
 count, by R32's) was not started.
 
+Slice 1's channel runs from x = 88.32 to 108.32 um and opens at y =
+125.04 um, 11 um below link bank 1 (x = 108.32 to 125.04 um, from y =
+136.08 um), whose pins face west along x = 108.32 um, in line with the
+channel's east side. The placed cells cover 42.3% of the hotspot window
+(x = 80 to 120, y = 120 to 140 um) and 42.2% of its mirror over slice 0's
+channel, so the router's misses there come from the wires that meet at
+that corner, not from a denser placement. This was read from the routed
+database and not tried.
+
 The reduced top
 ---------------
 
