@@ -287,8 +287,10 @@ The test command is `make ci`. It runs the landing checks, prints
 On a clean clone of commit 74c3809, with an empty home folder, `make ci`
 took 780 s (13.0 minutes) on 8 threads, 6 of them for the function checks
 beside the flow, and ended 11 passed, 0 failed. The top's function check,
-with its mutants, is the longest step. Later commits change documents,
-run records and a comment in the reduced top's setup only.
+with its mutants, is the longest step. A clean clone of 61cda7b, after
+the pending rows, recorded figures and a comment in the reduced top's
+setup changed, ended the same in 693 s; later commits change run records
+only.
 
 | command | what it builds |
 |---|---|
